@@ -135,17 +135,23 @@ field equals PATCH.NUMBER into a syndrome buffer. There are two buffers. One
 is filled while the other is decoded. The rules are as follows, taken in
 order for each captured beat:
 
-1. If no buffer is free to fill (one is being decoded and the other holds a
-   complete window that waits), the beat is dropped and ERRORS.OVERRUN is set.
+1. If no buffer is free to fill (one is being decoded or waits and the other
+   holds a complete window that waits), the beat is dropped and
+   ERRORS.OVERRUN is set. A beat in the cycle in which a decoded buffer is
+   freed is still dropped.
 2. If the filling buffer holds beats of another sequence number, those beats
    are discarded, ERRORS.INCOMPLETE is set, and the beat starts a new window.
 3. If the filling buffer already holds a beat with the same beat number, the
    new beat replaces it and ERRORS.DUPLICATE is set.
 4. Otherwise the beat is stored.
 
-A window is complete when all eight beat numbers have been stored. A complete
-window is decoded as soon as the decoder is free and the posteriors are
-initialized (section 5.3). The buffer being decoded is never written.
+CONTROL.ENABLE and PATCH.NUMBER are sampled when the beat is in the west
+register, one cycle after the pins. A beat of an already complete window
+starts a new window, which is later discarded as incomplete.
+
+A window is complete when all eight beat numbers have been stored. Complete
+windows are decoded in the order in which they completed, each as soon as the
+decoder is free and the posteriors are initialized (section 5.3). The buffer being decoded is never written.
 Clearing ENABLE discards a partly filled or waiting window. A reset of
 ``rst_n`` empties both buffers.
 
@@ -180,8 +186,9 @@ A finished correction beat enters a two-entry queue. The head of the queue
 is loaded into the east correction register in a cycle in which no valid
 correction beat is moving from the west register to the east register.
 Passing beats therefore always win, and a local beat waits for a free slot.
-If the queue is full when a window finishes, its beat is dropped and
-ERRORS.QUEUE_FULL is set. A reset of ``rst_n`` empties the queue.
+If both entries are held when a window finishes, its beat is dropped and
+ERRORS.QUEUE_FULL is set, even if the head leaves in that cycle. A local beat
+spends at least one cycle in the queue. A reset of ``rst_n`` empties the queue.
 
 The decode latency of a window is counted from the cycle in which its last
 syndrome beat is at the west pins to the cycle in which its correction beat is
@@ -194,13 +201,15 @@ often than one every 2,000 cycles and the correction stream has free slots.
 4.1 Transfers
 -------------
 
-The slave accepts one access at a time. A write is accepted when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_awready`` and
-``s_axi_wready`` are raised together for one cycle. A read is accepted when
-``s_axi_arvalid`` is high. When a write and a read are both waiting, the write
-is taken first. The response follows after the access has been carried out in
-the ``clk`` domain, and the next access is accepted after the response has
-been taken.
+The slave accepts one access at a time. A write waits when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and a read waits when
+``s_axi_arvalid`` is high. ``s_axi_awvalid`` alone does not hold off a read.
+When a write and a read are both waiting, the write is taken first. The ready
+outputs are registered, so ``s_axi_awready`` and ``s_axi_wready`` (or
+``s_axi_arready``) are raised together for one cycle, in the ``axi_clk`` cycle
+after the one in which the valid inputs are first sampled. The response follows
+after the access has been carried out in the ``clk`` domain, and the next
+access is accepted after the response has been taken.
 
 The responses are OKAY (0) and SLVERR (2). SLVERR is given, and a write has no
 effect, in the following cases:
@@ -209,12 +218,20 @@ effect, in the following cases:
 * The address is not word aligned or lies outside the map of section 4.2.
 * A table or memory window is accessed while CONTROL.ENABLE is 1 or
   STATUS.BUSY is 1.
-* A graph table entry is written with a shift of 96 or more, or a column
-  block of 16 or more.
-* ``rst_n`` is asserted while the access is in flight.
+* A graph table entry is written with a shift of 96 or more.
+
+The table and memory lock applies to reads and to writes of staged parts too.
+A refused write leaves the staging register unchanged.
+
+An access is in flight from its address handshake to the ``axi_clk`` edge at
+which ``s_axi_bvalid`` or ``s_axi_rvalid`` is set. An access that ``rst_n`` cuts
+off in that time answers SLVERR. Registers and the graph table are cleared by
+the reset, but a memory write cut off so may already have landed, and a staged
+part may already be held.
 
 A read with SLVERR returns zero data. Writes to read-only registers and
-reserved bits are ignored with OKAY, and reserved bits read as zero.
+reserved bits are ignored with OKAY, and reserved bits read as zero. An error
+event in the same cycle as the write that clears its flag leaves the flag set.
 
 4.2 Address map
 ---------------
@@ -265,7 +282,8 @@ ERRORS              0       W1C    INCOMPLETE, a partial window was discarded
 ERRORS              1       W1C    DUPLICATE, a beat replaced a stored one
 ERRORS              2       W1C    OVERRUN, a beat was dropped, no free buffer
 ERRORS              3       W1C    QUEUE_FULL, a correction beat was dropped
-WINDOWS             15:0    RO     COUNT, incremented as each beat is queued
+WINDOWS             15:0    RO     COUNT, incremented as each beat is queued,
+                                   not for a beat dropped for a full queue
 LAST_CORRECTION     31:0    RO     Bits 31:0 of the last queued beat
 LAST_CORRECTION_HI  7:0     RO     Bits 39:32 of the last queued beat
 ==================  ======  =====  ===============================================
@@ -281,7 +299,7 @@ CONTROL.ENABLE is 0.
 
 Entry ``e`` (0 to 39) lies at 0x1000 + 4e. The entries are processed in
 order, and a layer ends at an entry with LAST set. Entry 39 ends the last layer
-whatever its LAST bit. The fields are given in the following table.
+whatever its LAST bit. Reserved bit 11 is written as 0. The fields are given in the following table.
 
 ========  ======  =================================================
 Bits      Field   Description
@@ -350,10 +368,11 @@ end of these writes until the next window starts. A window waits for them, so
 a reload of the priors between runs always takes effect for the next window.
 
 A window that finishes while CONTROL.ENABLE is 0 leaves its memories as they
-are, so software can read them back. With CONTROL.EARLY_STOP clear, posterior
-words 0 to 47 then hold P after iteration 5, and words 48 to 95 hold the state
-S after iteration 4, since the state of the last iteration is formed and
-reported but not written. After a window that stopped early, words 48 to 95
+are, so software can read them back. After a window that ran all six
+iterations, with or without early stop, posterior words 0 to 47 hold P after
+iteration 5, and words 48 to 95 hold the state S after iteration 4, since the
+state of the last iteration is formed and reported but not written. After a
+window that stopped early (fewer than six iterations reported), words 48 to 95
 hold the state of the reported iteration, and the contents of words 0 to 47
 are not specified.
 
@@ -376,7 +395,10 @@ Reset             Effect
 ================  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low while either
-synchronized reset is asserted and rise in the first ``axi_clk`` cycle after
-both are released. No syndrome beat is captured while ``rst_n`` is asserted.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the first
+``axi_clk`` edge at which either synchronized reset is asserted. A valid that
+waits through a reset is answered with ready in the first ``axi_clk`` cycle that
+starts after both synchronized resets are released. The one exception is a
+table or memory access that ``axi_rst_n`` cut off: it still finishes in the
+``clk`` domain, and the next access is accepted once it has finished. No syndrome beat is captured while ``rst_n`` is asserted.
 An access made in the first cycle after a reset ends is carried out normally.
