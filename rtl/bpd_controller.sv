@@ -24,8 +24,8 @@ module bpd_controller
   output logic [39:0]  result_data,
   input  logic         mem_request,
   input  logic         mem_write,
-  input  logic [15:0]  mem_address,
-  input  logic [15:0]  mem_entry,
+  input  logic [15:2]  mem_address,
+  input  logic [14:0]  mem_entry,
   output logic         mem_done,
   output logic [31:0]  mem_rdata,
   output logic         datapath_enable,
@@ -1026,7 +1026,7 @@ module bpd_controller
       // shift division off the path from the AXI clock
       if ((phase == PHASE_MEMORY) & (memory_step == 3'd0)) begin
         graph_index <= mem_address[7:2];
-        graph_entry <= {mem_entry[15:12], mem_entry[10:0]};
+        graph_entry <= mem_entry;
       end
       if ((phase == PHASE_MEMORY) & (memory_step == 3'd1) & graph_access) begin
         mem_done <= 1'b1;
