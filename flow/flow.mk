@@ -1,0 +1,252 @@
+# ============================================================================
+# flow.mk  Synthesis and layout targets
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+TOOLS_DIR   := $(PROJECT_DIR)/tools
+include $(TOOLS_DIR)/tools.mk
+
+# ----------------------------------------------------------------------------
+# Inputs and folders
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD   := $(PROJECT_DIR)/build/flow
+SYNTH_BUILD  := $(FLOW_BUILD)/synth
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+
+RTL_SOURCES  ?= $(wildcard $(PROJECT_DIR)/rtl/bpd_pkg.sv) \
+                $(filter-out %/bpd_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+FUNC_SDC     := $(PROJECT_DIR)/constraints/masirah_bpd.func.sdc
+SHIFT_SDC    := $(PROJECT_DIR)/constraints/masirah_bpd.shift.sdc
+NETLIST      := $(SYNTH_BUILD)/masirah_bpd.v
+
+SETUP        := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/settings/common.tcl $(LAYOUT_HOOKS)
+
+# ----------------------------------------------------------------------------
+# Restarts by content
+# ----------------------------------------------------------------------------
+
+# A stage's stamp lists the hashes of its inputs and is rewritten only when
+# they differ, so a stage reruns when the content of an input changes
+.PHONY: flow-force
+$(FLOW_BUILD)/%.inputs: flow-force
+	@mkdir -p $(@D) $(FLOW_LOGS) $(FLOW_REPORTS)
+	@sha256sum $(filter-out flow-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Runs one stage script: stage, input, constraints
+define run_stage
+	cd $(FLOW_BUILD) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(LAYOUT_THREADS) \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(2) FLOW_SDC=$(3) \
+	$(LAYOUT_RUN) $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || \
+	{ tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/synth.inputs: $(RTL_SOURCES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(FUNC_SDC)
+
+$(NETLIST): $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(SYNTH_BUILD)
+	cd $(SYNTH_BUILD) && \
+	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_OUTPUT=$(SYNTH_BUILD) SYNTH_SDC=$(FUNC_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/2_1_floorplan.inputs: $(NETLIST) $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/2_1_floorplan.inputs
+	$(call run_stage,floorplan,$(NETLIST),$(FUNC_SDC))
+
+$(FLOW_BUILD)/2_2_power_grid.inputs: $(FLOW_BUILD)/2_1_floorplan.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/power_grid.tcl $(FLOW_DIR)/settings/floorplan.tcl $(FLOW_DIR)/settings/power_grid.tcl
+$(FLOW_BUILD)/2_2_power_grid.odb: $(FLOW_BUILD)/2_2_power_grid.inputs
+	$(call run_stage,power_grid,$(FLOW_BUILD)/2_1_floorplan.odb,$(FUNC_SDC))
+
+$(FLOW_BUILD)/2_3_scan_insert.inputs: $(FLOW_BUILD)/2_2_power_grid.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/settings/scan.tcl
+$(FLOW_BUILD)/2_3_scan_insert.odb: $(FLOW_BUILD)/2_3_scan_insert.inputs
+	$(call run_stage,scan_insert,$(FLOW_BUILD)/2_2_power_grid.odb,$(FUNC_SDC))
+
+# ----------------------------------------------------------------------------
+# Placement and chains
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/3_1_global_place.inputs: $(FLOW_BUILD)/2_3_scan_insert.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/settings/place.tcl
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/3_1_global_place.inputs
+	$(call run_stage,global_place,$(FLOW_BUILD)/2_3_scan_insert.odb,$(FUNC_SDC))
+
+$(FLOW_BUILD)/3_2_scan_stitch.inputs: $(FLOW_BUILD)/3_1_global_place.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/settings/scan.tcl
+$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_2_scan_stitch.inputs
+	$(call run_stage,scan_stitch,$(FLOW_BUILD)/3_1_global_place.odb,$(FUNC_SDC))
+
+$(FLOW_BUILD)/3_3_place.inputs: $(FLOW_BUILD)/3_2_scan_stitch.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/place.tcl $(FLOW_DIR)/settings/place.tcl
+$(FLOW_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_3_place.inputs
+	$(call run_stage,place,$(FLOW_BUILD)/3_2_scan_stitch.odb,$(FUNC_SDC))
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/4_1_clock_tree.inputs: $(FLOW_BUILD)/3_3_place.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/settings/clock_tree.tcl
+$(FLOW_BUILD)/4_1_clock_tree.odb: $(FLOW_BUILD)/4_1_clock_tree.inputs
+	$(call run_stage,clock_tree,$(FLOW_BUILD)/3_3_place.odb,$(FUNC_SDC))
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/5_1_route.inputs: $(FLOW_BUILD)/4_1_clock_tree.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/route.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl
+$(FLOW_BUILD)/5_1_route.odb: $(FLOW_BUILD)/5_1_route.inputs
+	$(call run_stage,route,$(FLOW_BUILD)/4_1_clock_tree.odb,$(FUNC_SDC))
+
+$(FLOW_BUILD)/5_2_eco.inputs: $(FLOW_BUILD)/5_1_route.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl
+$(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_2_eco.inputs
+	$(call run_stage,eco,$(FLOW_BUILD)/5_1_route.odb,$(FUNC_SDC))
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Timing of a stage in one mode, one session each: stage, mode, corners,
+# clock tree built, extracted wires
+define run_report
+	cd $(FLOW_BUILD) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNERS="$(3)" \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	FLOW_INPUT=$(FLOW_BUILD)/$(1).odb FLOW_SDC=$(PROJECT_DIR)/constraints/masirah_bpd.$(2).sdc \
+	REPORT_MODE=$(2) REPORT_FILE=$@ REPORT_CLOCK_TREE=$(4) REPORT_EXTRACT=$(5) \
+	$(LAYOUT_RUN) $(FLOW_DIR)/report.tcl > $(FLOW_LOGS)/report_$(1)_$(2)_$(3).log 2>&1 || \
+	{ tail -20 $(FLOW_LOGS)/report_$(1)_$(2)_$(3).log; exit 1; }
+	@cat $@
+endef
+
+REPORT_INPUTS = $(FLOW_DIR)/report.tcl $(SETUP) $(FLOW_DIR)/settings/clock_tree.tcl
+
+# Placed timing at the slow corner
+$(FLOW_REPORTS)/place_%.rpt: $(FLOW_BUILD)/3_3_place.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
+	$(call run_report,3_3_place,$*,ss,0,0)
+
+# Timing behind the tree, slow corner for setup and fast for hold
+$(FLOW_REPORTS)/clock_tree_%_ss.rpt: $(FLOW_BUILD)/4_1_clock_tree.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc \
+    $(REPORT_INPUTS)
+	$(call run_report,4_1_clock_tree,$*,ss,1,0)
+$(FLOW_REPORTS)/clock_tree_%_ff.rpt: $(FLOW_BUILD)/4_1_clock_tree.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc \
+    $(REPORT_INPUTS)
+	$(call run_report,4_1_clock_tree,$*,ff,1,0)
+
+# Routed timing on extracted wires
+$(FLOW_REPORTS)/route_%_ss.rpt: $(FLOW_BUILD)/5_1_route.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
+	$(call run_report,5_1_route,$*,ss,1,1)
+$(FLOW_REPORTS)/route_%_ff.rpt: $(FLOW_BUILD)/5_1_route.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
+	$(call run_report,5_1_route,$*,ff,1,1)
+$(FLOW_REPORTS)/eco_%_ss.rpt: $(FLOW_BUILD)/5_2_eco.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
+	$(call run_report,5_2_eco,$*,ss,1,1)
+$(FLOW_REPORTS)/eco_%_ff.rpt: $(FLOW_BUILD)/5_2_eco.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
+	$(call run_report,5_2_eco,$*,ff,1,1)
+
+$(FLOW_BUILD)/3_3_place.png: $(FLOW_BUILD)/3_3_place.odb $(FLOW_DIR)/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/3_3_place.def PICTURE_FILE=$@ \
+	$(PICTURE_RUN) $(FLOW_DIR)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || \
+	{ tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Constraints, endpoints, macros and supplies once the first global placement
+# has its chains, in each mode
+$(FLOW_REPORTS)/ci_check_%.rpt: $(FLOW_BUILD)/3_2_scan_stitch.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc \
+    $(FLOW_DIR)/ci_check.tcl $(SETUP)
+	cd $(FLOW_BUILD) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNERS=ss \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$< FLOW_SDC=$(PROJECT_DIR)/constraints/masirah_bpd.$*.sdc \
+	CHECK_REPORT=$@ \
+	$(LAYOUT_RUN) $(FLOW_DIR)/ci_check.tcl > $(FLOW_LOGS)/ci_check_$*.log 2>&1 || \
+	{ tail -30 $(FLOW_LOGS)/ci_check_$*.log; exit 1; }
+	@cat $@
+
+# The same check with a constraint that names a missing port must fail
+flow-ci-bad: $(FLOW_BUILD)/3_2_scan_stitch.odb $(FUNC_SDC) $(FLOW_DIR)/ci_check.tcl $(SETUP)
+	@mkdir -p $(FLOW_BUILD)/bad
+	@cp $(FUNC_SDC) $(FLOW_BUILD)/bad/masirah_bpd.func.sdc
+	@echo 'set_load 3 [get_ports {east_syn_data[0] east_parity}]' >> $(FLOW_BUILD)/bad/masirah_bpd.func.sdc
+	@if cd $(FLOW_BUILD) && \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNERS=ss \
+	    LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$< FLOW_SDC=$(FLOW_BUILD)/bad/masirah_bpd.func.sdc \
+	    CHECK_REPORT=$(FLOW_BUILD)/bad/ci_check.rpt \
+	    $(LAYOUT_RUN) $(FLOW_DIR)/ci_check.tcl > $(FLOW_LOGS)/ci_check_bad.log 2>&1; then \
+	    echo "ci_check passed a constraint that matches nothing"; exit 1; \
+	fi
+	@grep -h "unmatched_names\|FAIL" $(FLOW_BUILD)/bad/ci_check.rpt $(FLOW_LOGS)/ci_check_bad.log
+	@echo "ci_check failed on the bad constraints, as it must"
+
+# Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+$(FLOW_REPORTS)/check_floorplan.rpt: $(FLOW_BUILD)/3_3_place.odb $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+    $(wildcard $(FLOW_DIR)/settings/*.tcl)
+	CHECK_INPUT=$< $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	grep -h "^check_floorplan" $(FLOW_LOGS)/check_floorplan.log > $@; cat $@; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+# The same check on a copy with a turned macro, a moved stream pin and a
+# broken chain must fail
+check-floorplan-bad: $(FLOW_BUILD)/3_3_place.odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	PLATFORM_DIR=$(PLATFORM_DIR) BREAK_INPUT=$< BREAK_OUTPUT=$(FLOW_BUILD)/bad/3_3_place.odb \
+	$(LAYOUT_RUN) $(PROJECT_DIR)/scripts/break_floorplan.tcl > $(FLOW_LOGS)/break_floorplan.log 2>&1 || \
+	{ tail -20 $(FLOW_LOGS)/break_floorplan.log; exit 1; }
+	@if CHECK_INPUT=$(FLOW_BUILD)/bad/3_3_place.odb $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
+	    grep -h "^check_floorplan" $(FLOW_LOGS)/check_floorplan_bad.log; \
+	    echo "check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	@grep -h "^check_floorplan: FAIL" $(FLOW_LOGS)/check_floorplan_bad.log
+	@echo "check_floorplan failed on the broken floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place clock_tree route eco flow-ci flow-ci-bad check-floorplan check-floorplan-bad \
+    tool-versions
+
+synth: $(NETLIST)
+
+floorplan: $(FLOW_BUILD)/2_2_power_grid.odb
+
+place: $(FLOW_BUILD)/3_3_place.odb $(FLOW_REPORTS)/place_func.rpt $(FLOW_REPORTS)/place_shift.rpt \
+    $(FLOW_BUILD)/3_3_place.png
+
+clock_tree: $(FLOW_BUILD)/4_1_clock_tree.odb \
+    $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_REPORTS)/clock_tree_$(mode)_$(corner).rpt))
+
+route: $(FLOW_BUILD)/5_1_route.odb \
+    $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_REPORTS)/route_$(mode)_$(corner).rpt))
+
+eco: $(FLOW_BUILD)/5_2_eco.odb \
+    $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_REPORTS)/eco_$(mode)_$(corner).rpt))
+
+flow-ci: $(FLOW_REPORTS)/ci_check_func.rpt $(FLOW_REPORTS)/ci_check_shift.rpt
+
+check-floorplan: $(FLOW_REPORTS)/check_floorplan.rpt
+
+tool-versions:
+	@$(TOOL_VERSIONS)
