@@ -34,6 +34,7 @@
       "+test=early_stop",
       "+test=degree16",
       "+test=saturation",
+      "+test=stall",
       "+test=axi_map",
       "+test=reload",
       "+test=core_reset",

@@ -1525,7 +1525,7 @@ module masirah_bpd_tb;
   endtask
 
   // ==========================================================================
-  // Test: degree16 and saturation
+  // Test: degree16, saturation and stall
   // ==========================================================================
 
   task automatic test_case_windows(string case_name, int most_errors, bit read_memories);
@@ -2527,6 +2527,7 @@ module masirah_bpd_tb;
       "early_stop":    test_early_stop();
       "degree16":      test_case_windows("degree16", 8, 1'b0);
       "saturation":    test_case_windows("saturation", 8, 1'b1);
+      "stall":         test_case_windows("stall", 8, 1'b1);
       "axi_map":       test_axi_map();
       "reload":        test_reload();
       "core_reset":    test_core_reset();

@@ -528,6 +528,17 @@ set priors [prior_words realistic_prior]
 write_case [file join $output base] $base_entries $rams $priors $masks \
     {1 2 2 3 3 3} {2 3 3 4 4 4}
 
+# Stall: the base graph with every layer's circulants in reverse order, so
+# that the first reads of a layer meet the pending writes of the one before
+set stall_layers {}
+foreach layer $base_layers {
+    lappend stall_layers [lreverse $layer]
+}
+set stall_entries [graph_entries $stall_layers $base_numbers]
+write_case [file join $output stall] $stall_entries $rams $priors $masks \
+    {1 2 2 3 3 3} {2 3 3 4 4 4}
+describe stall $stall_layers
+
 # Degree 16: every column once in the first layer, then 24 more circulants
 seed_random 20263
 set wide_degrees [shuffle {2 2 2 2 2 2 2 2 3 3 3 3 3 3 3 3}]
