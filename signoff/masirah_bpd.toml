@@ -1,0 +1,69 @@
+# ============================================================================
+# masirah_bpd.toml  Sign-off configuration of the decoder macro
+# ============================================================================
+
+include = "signoff/masirah_bpd.limits.toml"
+design = "design.json"
+patience = 3.0
+
+# axi_clk is clk divided by two outside the macro, with a fixed phase
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/synth/masirah_bpd.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/masirah_bpd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/masirah_bpd.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's model of the register file has other ports than its LEF
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Clocks and crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, released through two-flop synchronizers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into eight chains after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "full_load_start_ns"
+to_ns    = "full_load_end_ns"
