@@ -28,7 +28,7 @@ model-check:
 	tests/model_check/run.sh
 
 bench:
-	tb/run_bench.sh both
+	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" tb/run_bench.sh both
 
 # ----------------------------------------------------------------------------
 # Continuous integration
