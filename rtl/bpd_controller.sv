@@ -110,12 +110,12 @@ module bpd_controller
   // Entry fields: last, layer, column, shift div 3, shift mod 3
   table_entry_t table_entry [40];
 
-  function automatic table_entry_t lookup(logic [5:0] index);
+  function automatic table_entry_t lookup(table_entry_t entries [40], logic [5:0] index);
     table_entry_t value;
     value = '0;
     for (int entry = 0; entry < 40; entry++) begin
       if (index == 6'(entry)) begin
-        value = table_entry[entry];
+        value = entries[entry];
       end
     end
     return value;
@@ -123,6 +123,16 @@ module bpd_controller
 
   function automatic logic entry_last(logic last, logic [5:0] index);
     return last | (index == 6'd39);
+  endfunction
+
+  // Words 48 to 63 read 0
+  function automatic logic word_flag(logic [63:0] flags, logic [5:0] index);
+    return flags[index];
+  endfunction
+
+  // Iterations 6 and 7 read 0
+  function automatic logic [2:0] iteration_field(logic [23:0] fields, logic [2:0] index);
+    return fields[3*index +: 3];
   endfunction
 
   // Slice k of an entry: word offset (k + s) mod 3 and rotation (k + s) div 3
@@ -189,14 +199,14 @@ module bpd_controller
 
   // The sequence rests at entry 0, slice 0 outside the layer pass, so the
   // first candidate needs no multiplexer in front of the table lookup
-  assign source_value = lookup(sequence_entry);
+  assign source_value = lookup(table_entry, sequence_entry);
   assign source_last = entry_last(source_value.last, sequence_entry);
 
   // The last read of a slice waits until the previous slice's outputs are
   // done, which also keeps the edge store within 16 entries. A word that
   // the same slice already read is not waited for: only a table that names
   // a column twice in a layer does that, and it must still finish.
-  assign layer_issue = (phase == PHASE_LAYER) & candidate_valid & !(scoreboard[candidate_word] & !slice_words[candidate_word]) & !(candidate_last & (output_remaining > 6'd1)) & !abandon;
+  assign layer_issue = (phase == PHASE_LAYER) & candidate_valid & !(word_flag(64'(scoreboard), candidate_word) & !word_flag(64'(slice_words), candidate_word)) & !(candidate_last & (output_remaining > 6'd1)) & !abandon;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -259,7 +269,7 @@ module bpd_controller
   logic [7:0]   output_weight_address;
 
   assign pulse = output_remaining != 6'd0;
-  assign output_value = lookup(output_entry);
+  assign output_value = lookup(table_entry, output_entry);
   assign output_word = 6'(output_value.column) * 6'd3 + 6'(slice_offset(output_value.rest, output_slice));
   assign output_rotation = slice_rotation(output_value.third, output_value.rest, output_slice);
   assign output_message = 7'(output_entry) * 7'd3 + 7'(output_slice);
@@ -322,7 +332,7 @@ module bpd_controller
       pulse_weight_address[1] <= output_weight_address;
       pulse_weight_ram[1] <= output_iteration[2:1];
       pulse_store[1] <= store_read_pointer;
-      pulse_damping[1] <= cfg_damping[3*output_iteration +: 3];
+      pulse_damping[1] <= iteration_field(24'(cfg_damping), output_iteration);
       for (int stage = 2; stage <= 11; stage++) begin
         pulse_valid[stage] <= pulse_valid[stage-1];
         pulse_word[stage] <= pulse_word[stage-1];
@@ -437,7 +447,7 @@ module bpd_controller
 
   // A posterior read waits for a pending layer write, and a state write must
   // come after the last layer write
-  assign post_stall = is_word & !is_state & (scoreboard[post_word] | (writes_state & (write_countdown > 4'd6)));
+  assign post_stall = is_word & !is_state & (word_flag(64'(scoreboard), post_word) | (writes_state & (write_countdown > 4'd6)));
   assign post_issue = (phase == PHASE_POST) & (is_word | is_mask) & !post_stall;
 
   // The recheck of a column runs during the next slot
@@ -683,7 +693,7 @@ module bpd_controller
   assign posterior_access = mem_address[15:12] == 4'h2;
   assign weight_access = mem_address[15:14] == 2'b01;
   assign highest_part = posterior_access ? (mem_address[4:2] == 3'd7) : (mem_address[3:2] == 2'd3);
-  assign graph_value = lookup(graph_index);
+  assign graph_value = lookup(table_entry, graph_index);
 
   // Table entries keep the shift as s div 3 and s mod 3; s < 96 is checked
   // by the slave, and s * 43 / 128 equals s div 3 below 128
@@ -820,7 +830,7 @@ module bpd_controller
           reported_iterations <= iteration;
         end else begin
           kind <= (iteration == 3'd0) ? KIND_FIRST : (iteration == 3'd5) ? KIND_FINAL : KIND_UPDATE;
-          post_state_factor <= cfg_state_factor[3*iteration +: 3];
+          post_state_factor <= iteration_field(24'(cfg_state_factor), iteration);
           reported_iterations <= 3'd6;
         end
       end

@@ -45,6 +45,20 @@ module bpd_post_stage (
     return total;
   endfunction
 
+  // Buffer and entry 3 do not exist and read 0
+  function automatic logic [31:0] stored_decision(logic [31:0] words [3][3], logic [1:0] buffer, logic [1:0] entry);
+    logic [31:0] value;
+    value = '0;
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < 3; column++) begin
+        if ((buffer == 2'(row)) & (entry == 2'(column))) begin
+          value = words[row][column];
+        end
+      end
+    end
+    return value;
+  endfunction
+
   // --------------------------------------------------------------------------
   // State update, S = rnd(((8 - b) P + b S_old) / 8) as 8 P + b (S_old - P)
   // --------------------------------------------------------------------------
@@ -152,8 +166,8 @@ module bpd_post_stage (
   logic [31:0] high_decision;
   logic [3:0]  mask_parity;
 
-  assign low_decision = decisions[mask_low_buffer][mask_low_entry];
-  assign high_decision = decisions[mask_high_buffer][mask_high_entry];
+  assign low_decision = stored_decision(decisions, mask_low_buffer, mask_low_entry);
+  assign high_decision = stored_decision(decisions, mask_high_buffer, mask_high_entry);
 
   always_comb begin
     mask_parity = 4'd0;
@@ -181,6 +195,7 @@ module bpd_post_stage (
   logic [2:0]   apply_layer;
   logic [14:0]  apply_rotation;
   logic [31:0]  source [3];
+  logic [4:0]   source_lane;
   logic [31:0]  rotated [3];
 
   // Stage 1, the decision word of each slice
@@ -189,7 +204,7 @@ module bpd_post_stage (
     apply_layer <= check_layer;
     apply_rotation <= check_rotation;
     for (int slice = 0; slice < 3; slice++) begin
-      source[slice] <= decisions[check_buffer][check_entry[2*slice +: 2]];
+      source[slice] <= stored_decision(decisions, check_buffer, check_entry[2*slice +: 2]);
     end
   end
 
@@ -197,7 +212,8 @@ module bpd_post_stage (
   always_comb begin
     for (int slice = 0; slice < 3; slice++) begin
       for (int lane = 0; lane < 32; lane++) begin
-        rotated[slice][lane] = source[slice][(lane + int'(apply_rotation[5*slice +: 5])) % 32];
+        source_lane = 5'(lane) + apply_rotation[5*slice +: 5];
+        rotated[slice][lane] = source[slice][source_lane];
       end
     end
   end
@@ -224,6 +240,7 @@ module bpd_post_stage (
   // --------------------------------------------------------------------------
 
   logic [575:0] unsatisfied_checks;
+  logic [767:0] padded_checks;
   logic [17:0]  partial_difference;
   logic [95:0]  layer_checks;
   logic         layer_valid;
@@ -231,6 +248,9 @@ module bpd_post_stage (
   logic         segment_valid;
 
   assign unsatisfied_checks = recheck ^ syndrome;
+
+  // Layers 6 and 7 read 0
+  assign padded_checks = 768'(unsatisfied_checks);
 
   always_ff @(posedge clk) begin
     for (int segment = 0; segment < 18; segment++) begin
@@ -241,7 +261,7 @@ module bpd_post_stage (
 
   // One layer of 96 checks per step, selected, counted and added
   always_ff @(posedge clk) begin
-    layer_checks <= unsatisfied_checks[96*count_layer +: 96];
+    layer_checks <= padded_checks[96*count_layer +: 96];
     for (int part = 0; part < 3; part++) begin
       segment_count[part] <= count_ones(layer_checks[32*part +: 32]);
     end

@@ -9,9 +9,11 @@ module bpd_rotator (
   output logic [255:0] data_out
 );
 
+  logic [4:0]   coarse_source;
   logic [255:0] coarse;
   logic [255:0] coarse_data;
   logic [1:0]   fine_amount;
+  logic [4:0]   fine_source;
   logic [255:0] fine;
 
   // Element t of the output is element (t + amount) mod 32 of the input
@@ -19,7 +21,8 @@ module bpd_rotator (
   // Stage 1, steps of four elements
   always_comb begin
     for (int element = 0; element < 32; element++) begin
-      coarse[8*element +: 8] = data_in[8*((element + 4*int'(amount[4:2])) % 32) +: 8];
+      coarse_source = 5'(element) + {amount[4:2], 2'b00};
+      coarse[8*element +: 8] = data_in[8*coarse_source +: 8];
     end
   end
 
@@ -31,7 +34,8 @@ module bpd_rotator (
   // Stage 2, single elements
   always_comb begin
     for (int element = 0; element < 32; element++) begin
-      fine[8*element +: 8] = coarse_data[8*((element + int'(fine_amount)) % 32) +: 8];
+      fine_source = 5'(element) + 5'(fine_amount);
+      fine[8*element +: 8] = coarse_data[8*fine_source +: 8];
     end
   end
 
