@@ -380,8 +380,11 @@ are not specified.
 ========
 
 Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer in its own clock domain. The following table gives what each
-reset does when it is asserted alone.
+synchronizer in its own clock domain. With ``test_mode`` at 1 and ``scan_en``
+at 0 the synchronizers are bypassed, so each reset pin acts directly and its
+release is seen at the next edge of its clock. All else then works as in
+functional mode, except that ``scan_out`` is not specified. The following
+table gives what each reset does when it is asserted alone.
 
 ================  ============================================================
 Reset             Effect
@@ -393,6 +396,11 @@ Reset             Effect
                   response, and may or may not have taken effect. Decoding,
                   registers and memories are unchanged.
 ================  ============================================================
+
+A reset of ``rst_n`` stops a window at once. Each state word (posterior
+memory words 48 to 95) then holds its value from before the window or the
+state ``S`` of one of the window's iterations, also after several pulses in
+quick succession.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the first

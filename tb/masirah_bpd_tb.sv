@@ -48,6 +48,16 @@ module masirah_bpd_tb;
   localparam int AXI_TIMEOUT      = 4000;
   localparam int MOST_ERRORS      = 20;
 
+  // Two rst_n pulses in a base-table window: the first in its first post pass, this many cycles after the last
+  // beat, and the gap between them
+  localparam int RESET_OFFSET     = 150;
+  localparam int RESET_GAP        = 7;
+
+  // Window latencies without early stop, design plan sections 4.5 and 6.3
+  localparam int PLAN_LATENCY_DEGREE16   = 1419;
+  localparam int PLAN_LATENCY_SATURATION = 1371;
+  localparam int PLAN_LATENCY_STALL      = 1451;
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -423,6 +433,7 @@ module masirah_bpd_tb;
   int          core_reset_low_cycles;
   int          axi_reset_low_cycles;
   int          last_sent_cycle;
+  int          exact_latency [int];
 
   logic        history_syn_valid [4];
   logic [7:0]  history_syn_tag [4];
@@ -482,6 +493,10 @@ module masirah_bpd_tb;
     if (expected.check_latency && latency > LATENCY_LIMIT) begin
       fail($sformatf("window %0d decode latency %0d cycles over %0d", expected.window, latency, LATENCY_LIMIT));
     end
+    if (exact_latency.exists(expected.window) && latency != exact_latency[expected.window]) begin
+      fail($sformatf("window %0d decode latency %0d cycles, the design plan gives %0d", expected.window, latency,
+                     exact_latency[expected.window]));
+    end
   endfunction
 
   // Values at the west pins change just after each falling clk edge; the east pins are sampled then too
@@ -523,7 +538,7 @@ module masirah_bpd_tb;
     end
 
     // Scan outputs rest in functional mode
-    if (correction_check_on && scan_out !== 8'h00) begin
+    if (correction_check_on && test_mode === 1'b0 && scan_out !== 8'h00) begin
       fail($sformatf("scan_out is %h in functional mode", scan_out));
     end
 
@@ -1528,7 +1543,7 @@ module masirah_bpd_tb;
   // Test: degree16, saturation and stall
   // ==========================================================================
 
-  task automatic test_case_windows(string case_name, int most_errors, bit read_memories);
+  task automatic test_case_windows(string case_name, int most_errors, bit read_memories, int plan_latency);
     int          window;
     logic [39:0] beat;
     int          count;
@@ -1542,10 +1557,14 @@ module masirah_bpd_tb;
     enable_decoder(1'b0);
     wait_initialized();
 
+    // The first window starts on an idle decoder, so its latency is the plan's figure for the table
+    correction_background_percent = 0;
     count = 0;
     beat = plan::error_window(1 + plan::random_below(most_errors), 1'b0, 1'b0, window);
+    exact_latency[window] = plan_latency;
     beat = plan::error_window(1 + plan::random_below(most_errors), 1'b0, 1'b0, window);
     wait_corrections(2 * WINDOW_PERIOD, {case_name, " windows"});
+    correction_background_percent = 20;
     count = count + 2;
 
     // Early stop on, then the last window disabled while it runs
@@ -2056,7 +2075,129 @@ module masirah_bpd_tb;
     release_cycle = cycle;
   endtask
 
+  // State words 48 to 95 as the memory holds them
+  task automatic read_state_words(output logic [255:0] words [48]);
+    logic [31:0] data;
+    for (int word = 0; word < 48; word++) begin
+      for (int part = 0; part < 8; part++) begin
+        read_register(plan::posterior_address(48 + word, part), data);
+        words[word][32 * part +: 32] = data;
+      end
+    end
+  endtask
+
+  // Two rst_n pulses close together in a window; each state word keeps its value or holds a state of the window
+  task automatic reset_twice_in_window(input int offset, input int gap, inout logic [255:0] held [48]);
+    logic [575:0] syndrome;
+    logic [39:0]  beat;
+    logic [255:0] states [6][48];
+    logic [255:0] seen [48];
+    bit           known;
+    int           written;
+
+    load_graph();
+    load_registers();
+    syndrome = syndrome_of(plan::random_errors(1 + plan::random_below(8)));
+    beat = decode(syndrome, 1'b0, plan::local_patch, plan::next_sequence);
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      for (int word = 0; word < 48; word++) begin
+        states[iteration][word] = state_word(iteration, word);
+      end
+    end
+    enable_decoder(1'b0);
+    wait_initialized();
+    plan::lost_window(syndrome);
+    wait_beats_sent();
+
+    // Pulses
+    wait_until_cycle(last_sent_cycle + offset);
+    rst_n <= 1'b0;
+    wait_cycles(3);
+    rst_n <= 1'b1;
+    wait_cycles(gap);
+    rst_n <= 1'b0;
+    wait_cycles(3);
+    rst_n <= 1'b1;
+    wait_cycles(20);
+
+    read_state_words(seen);
+    written = 0;
+    for (int word = 0; word < 48; word++) begin
+      known = (seen[word] === held[word]);
+      for (int iteration = 0; iteration < 6; iteration++) begin
+        if (seen[word] === states[iteration][word]) begin
+          known = 1'b1;
+          written = written + 1;
+          break;
+        end
+      end
+      if (!known) begin
+        fail($sformatf("state word %0d after rst_n in a window is %h, neither its old value nor a state of the window",
+                       48 + word, seen[word]));
+      end
+    end
+    $display("cycle %0d: rst_n twice in a window, %0d state words hold its states", cycle, written);
+    held = seen;
+  endtask
+
+  // test_mode = 1 and scan_en = 0: each reset pin acts directly, otherwise as in functional mode
+  function automatic void expect_direct_accept(string what);
+    $display("cycle %0d: %s taken %0d cycles after the release", cycle, what, accept_cycle - release_cycle);
+    if (accept_cycle - release_cycle > 3) begin
+      fail($sformatf("%s: access offered at the release taken %0d cycles after it, not in the next axi_clk cycle", what,
+                     accept_cycle - release_cycle));
+    end
+  endfunction
+
+  task automatic test_mode_resets();
+    int          window;
+    logic [39:0] beat;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          answered;
+
+    wait_drive_point();
+    test_mode <= 1'b1;
+    wait_cycles(4);
+    write_register(ADDRESS_DAMPING, 32'h0001_2345);
+    expect_read(ADDRESS_DAMPING, 32'h0001_2345, OKAY, "DAMPING in test mode");
+
+    // rst_n clears the registers, and a read offered at its release is taken in the next axi_clk cycle
+    core_reset_pulse(6);
+    axi_read_access(ADDRESS_DAMPING, 1'b1, data, response, answered);
+    if (!answered || response !== OKAY || data !== 32'h0) begin
+      fail($sformatf("DAMPING read at the release of rst_n in test mode answered %b/%08h, expected OKAY/0", response,
+                     data));
+    end
+    expect_direct_accept("read after rst_n in test mode");
+
+    // axi_rst_n leaves the registers
+    write_register(ADDRESS_DAMPING, 32'h0002_5432);
+    axi_reset_pulse(6);
+    axi_read_access(ADDRESS_DAMPING, 1'b1, data, response, answered);
+    if (!answered || response !== OKAY || data !== 32'h0002_5432) begin
+      fail($sformatf("DAMPING read at the release of axi_rst_n in test mode answered %b/%08h, expected OKAY/00025432",
+                     response, data));
+    end
+    expect_direct_accept("read after axi_rst_n in test mode");
+
+    // A window decoded in test mode
+    load_graph();
+    load_registers();
+    enable_decoder(1'b0);
+    wait_initialized();
+    beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b1, window);
+    wait_corrections(WINDOW_PERIOD, "window in test mode");
+    expect_counters(1, beat, "in test mode");
+    disable_decoder();
+    wait_status(STATUS_BUSY, 32'h0, 2000, "busy after disable in test mode");
+    wait_drive_point();
+    test_mode <= 1'b0;
+    wait_cycles(4);
+  endtask
+
   task automatic test_core_reset();
+    logic [255:0] state_before [48];
     int           window;
     logic [39:0]  beat;
     logic [575:0] syndrome;
@@ -2212,6 +2353,16 @@ module masirah_bpd_tb;
     wait_corrections(WINDOW_PERIOD, "window after the resets");
     expect_read(ADDRESS_ERRORS, ERROR_INCOMPLETE, OKAY, "ERRORS after the emptied partial window");
     expect_counters(1, beat, "after the resets");
+
+    // rst_n twice in quick succession during windows
+    disable_decoder();
+    wait_status(STATUS_BUSY, 32'h0, 2000, "busy after disable");
+    read_state_words(state_before);
+    for (int trial = 0; trial < 2; trial++) begin
+      reset_twice_in_window(RESET_OFFSET + 10 * trial, RESET_GAP - trial, state_before);
+    end
+
+    test_mode_resets();
   endtask
 
   // ==========================================================================
@@ -2525,9 +2676,9 @@ module masirah_bpd_tb;
       "random":        test_random();
       "workload":      test_workload();
       "early_stop":    test_early_stop();
-      "degree16":      test_case_windows("degree16", 8, 1'b0);
-      "saturation":    test_case_windows("saturation", 8, 1'b1);
-      "stall":         test_case_windows("stall", 8, 1'b1);
+      "degree16":      test_case_windows("degree16", 8, 1'b0, PLAN_LATENCY_DEGREE16);
+      "saturation":    test_case_windows("saturation", 8, 1'b1, PLAN_LATENCY_SATURATION);
+      "stall":         test_case_windows("stall", 8, 1'b1, PLAN_LATENCY_STALL);
       "axi_map":       test_axi_map();
       "reload":        test_reload();
       "core_reset":    test_core_reset();
