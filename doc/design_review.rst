@@ -1,0 +1,167 @@
+.. ==========================================================================
+.. design_review.rst  Findings of the plan review
+.. ==========================================================================
+
+===========================
+masirah_bpd Design Review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed by working concrete cases through it, and each finding
+below was shown with its failing case. The plan was corrected for every one,
+and the *masirah_bpd Design Specification* states the corrected design.
+Findings 1 to 11 were made before design work. Findings 12 to 15 were found
+later by reading the specification and were handled the same way.
+
+The findings are listed in the following table. Bench runs are named by their
+``+test`` argument, and the layout checks are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Early stop on, window converged after iteration 2. Its recheck ends
+       during iteration 3, after part of P was rewritten, and the closing
+       pass updated the state a second time (b = 4, P = -10, S = +11 gave
+       e = 1 instead of 0).
+     - Serious
+     - The layer pass is abandoned, and a closing pass reads S and the masks
+       only, with no state update. The model follows the same rule.
+     - ``+test=early_stop``
+   * - 2
+     - Loads after reset with the decoder disabled. The datapath clock gate
+       was closed, so no SRAM write landed, and reset flops behind the gate
+       stayed unknown.
+     - Serious
+     - The gate is also open while a memory access or initialization is
+       pending and while a synchronized reset is asserted.
+     - ``+test=axi_map``, four-state reset simulation
+   * - 3
+     - A reset of one domain after an odd number of accesses. The cleared
+       toggle differed from the other, so the staged access was repeated.
+     - Serious
+     - Both toggles clear while either reset is asserted, the ready outputs
+       stay low until both are released, and an access cut off by ``rst_n``
+       answers SLVERR.
+     - ``+test=core_reset``, ``+test=axi_reset``
+   * - 4
+     - A legal table with layers of 16, 5, 5, 5, 5 and 4 circulants. An edge
+       store of about 14 entries lost the first edges of a degree-16 check.
+     - Serious
+     - 16 entries per lane, and the last read of a slice waits until the
+       previous slice's outputs are done, which keeps the store within them.
+     - ``+test=degree16``
+   * - 5
+     - One instance held in reset for 20 cycles. The beats of other patches
+       crossing it were lost.
+     - Serious
+     - The pass-through registers are not reset, only capture and insertion.
+     - ``+test=core_reset``
+   * - 6
+     - 8,640 data path flops and their logic in the 8,350 um2 between the
+       posterior columns reached 75 to 80% before placement growth.
+     - Serious
+     - The control units take a strip along the south edge, and the data
+       path extends over the rest of the core.
+     - Density and congestion maps of the first placement
+   * - 7
+     - About 250 um of wire from the clock pins to the north macros' clock
+       pins gave 320 to 400 ps of insertion at SS with RVT clock cells.
+     - Serious
+     - SLVT clock buffers and gates, trunks on M5 to M7, and an MX flip of
+       the north macros if needed.
+     - Insertion and skew script after clock tree synthesis
+   * - 8
+     - The weight was read with the edge but used about d + 1 cycles later,
+       and the edge store did not hold it.
+     - Minor
+     - The weight address is issued with the lane outputs.
+     - ``+test=random``
+   * - 9
+     - Iteration 6 pointed at a fourth weight RAM.
+     - Minor
+     - Iterations are numbered 0 to 5 throughout.
+     - ``+test=random``
+   * - 10
+     - About 1,400 SRAM inputs needing up to 65 ps more hold at FF, so 1,400
+       to 7,100 buffers that the floorplan did not count.
+     - Minor
+     - Regfile write masks tied high (974 inputs left), HB delay cells
+       allowed, room kept in the channels.
+     - Hold-repair count after clock tree synthesis
+   * - 11
+     - The Liberty models carried the clock pin's driving cell in every arc,
+       about 25 ps against the 5 ps agreement with flat timing.
+     - Minor
+     - One corner per session, from constraints without that cell.
+     - Liberty model check on two abutted instances
+   * - 12
+     - The priors reloaded between runs. Initialization was tied to the
+       previous window's closing pass, so the first window started from the
+       old priors.
+     - Serious
+     - Initialization also runs after every enable, and a window waits for
+       it.
+     - ``+test=reload``
+   * - 13
+     - An early stop with layer writes still in flight. Initialization
+       started at once, and the late writes overwrote initialized posteriors.
+     - Serious
+     - Initialization starts only when the scoreboard is empty.
+     - ``+test=early_stop``
+   * - 14
+     - Weight 15 and m = 127. The text saturated the weight product but the
+       formula did not, so R_w reached 238.
+     - Serious
+     - ``R_w = sign * sat6(rnd(w * m / 8))`` in the specification, the model
+       and the RTL.
+     - ``+test=saturation``
+   * - 15
+     - The enable cleared during a window and weights loaded at once. The
+       loads collided with the decode.
+     - Serious
+     - The window finishes and no other starts, STATUS.BUSY shows it, and
+       table and memory accesses answer SLVERR until the decoder is idle.
+     - ``+test=reload``, ``+test=axi_map``
+
+2 Changes reviewed after the first build
+========================================
+
+Two changes made while the design was built were reviewed in the same way,
+by working a concrete case through the changed plan. They are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 16
+     - The post-stage runs as a pass of its own after each layer pass, in
+       place of read slots taken from the layer pass. The window budget was
+       recomputed for the base table (720 layer reads, 480 post-stage reads,
+       a closing pass of 120 reads, fill and drain) and for a table whose
+       layers meet on shared columns.
+     - None
+     - No fault was found. The budget stays under 1,600 cycles, and early
+       stop needs no abandoned reads inside a post pass.
+     - ``+test=workload``, ``+test=stall``, ``+test=early_stop``
+   * - 17
+     - Functional mode after reset on the scan-stitched netlist. The last
+       flops of four chains are data flops without a reset, so ``scan_out``
+       was unknown although the interface gives it as 0.
+     - Minor
+     - An AND gate with ``test_mode`` drives each scan output.
+     - Four-state reset simulation, scan shift simulation

@@ -1,0 +1,1072 @@
+.. ==========================================================================
+.. plan.rst  Design specification of the decoder macro
+.. ==========================================================================
+
+==================================
+masirah_bpd Design Specification
+==================================
+
+1 Design
+========
+
+masirah_bpd is a weighted layered min-sum belief-propagation decoder for the
+syndrome windows of one logical-qubit patch. It is hardened as one flat ASAP7
+macro of about 76,000 standard cells and ten SRAM macros, and the qubit
+controller abuts eight instances in a row. The core clock ``clk`` runs
+at 1.0 GHz. A window arrives for each patch every 2,000 cycles and is decoded
+in at most 1,600.
+
+The check graph of a window is a 6 by 16 array of 96x96 circulants, of which
+40 are nonzero. Each block row is a layer of 96 checks (576 detectors in all),
+each block column holds 96 error mechanisms (1,536 in all), and the graph has
+3,840 edges. Decoding runs six iterations of a layered min-sum schedule. A
+learned 4-bit weight per edge and per iteration takes the place of the fixed
+message scale of 0.75 used in *4MORE LDPC and duo-binary turbo decoder
+architectures* (section II-A.2), and a 3-bit damping factor per iteration
+mixes each new message with the old one.
+
+The layered schedule follows the optimized variable-node update of the same
+paper (section II-A.3). A posterior is updated as soon as the checks of one
+layer have been processed, within the iteration, and the paper reports that
+this converges in fewer iterations than the two-phase schedule. The data path
+follows the paper's LDPC architecture template (section III-A). Check nodes
+are processed serially, one edge per cycle in each check-node unit, and
+posteriors are exchanged between memory and check-node units by barrel
+shifters, which suit every code built from permutation matrices. The
+circulant shifts take the role of the paper's code vectors and are held in a
+graph table in the controller.
+
+The following table gives the figures from which the rest of this
+specification is derived.
+
+==============================  ================================================
+Item                            Value
+==============================  ================================================
+Core clock ``clk``              1.0 ns in functional mode
+AXI clock ``axi_clk``           2.0 ns, ``clk`` divided by two outside the macro
+Scan shift                      5.0 ns on both clock pins
+Lanes (parameter ``LANES``)     32
+Slices per circulant            96 / ``LANES`` = 3
+Iterations                      6, numbered 0 to 5
+Window budget                   1,600 cycles, 1,373 in the workload bench run
+Message, posterior, prior       6, 8 and 4 bits
+Corners                         SS 0.63 V 100 C for setup and hold, FF for
+                                hold, TT for power
+Standard cells                  76,656 cells, 11,459 um2 (first synthesis
+                                run), planned at 49,000
+SRAM macros                     7 ``fakeregfile_128x64``, 3 ``fakeram_256x128``
+==============================  ================================================
+
+``LANES`` can only take divisors of 96, so within the accepted range of 24 to
+32 lanes only 24 and 32 qualify. At 24 lanes a circulant takes four slices, so
+the messages need 160 words against the 128 of a message macro, and the
+weights and priors need 1,024 words against the 768 of the three weight RAMs.
+The memory set therefore fixes 32 lanes. The first synthesis run gave 76,656
+cells against the 49,000 planned, so the outline was derived from it (section
+8.1) and the lane count stayed at 32.
+
+2 Arithmetic
+============
+
+2.1 Number formats
+------------------
+
+Every quantity is an integer. Signed quantities are two's complement and
+saturate symmetrically, so that the most negative code is never produced and a
+magnitude fits one bit fewer. A positive posterior or state means "no error".
+The formats are given in the following table.
+
+===============  =====  ===============  =====================================
+Quantity         Bits   Format           Range
+===============  =====  ===============  =====================================
+P (posterior)    8      signed           -127 to +127
+Q (edge input)   8      signed           -127 to +127
+R (message)      6      signed           -31 to +31
+S (state)        8      signed           -127 to +127
+min1, min2       7      unsigned         0 to 127
+w (weight)       4      unsigned         0 to 15, a scale of w / 8
+d(n), b(n)       3      unsigned         0 to 7, a mix of d / 8 or b / 8
+Prior            4      unsigned         0 to 15
+===============  =====  ===============  =====================================
+
+2.2 Rounding and saturation
+---------------------------
+
+Every division by 8 rounds to nearest with ties away from zero::
+
+    rnd(x / 8) = sign(x) * floor((|x| + 4) / 8)
+
+``sat8`` limits a value to -127 to +127 and ``sat6`` to -31 to +31. Each
+product is rounded first and saturated after. The model and the RTL agree bit
+for bit on every value named in this section.
+
+2.3 Layer update
+----------------
+
+For check ``c`` with syndrome bit ``s(c)``, iteration ``n`` and edge
+``(c, v)``, the layer update is::
+
+    Q     = sat8(P(v) - R_old(c, v))                R_old = 0 in iteration 0
+    R_w   = sign * sat6(rnd(w(c, v, n) * m / 8))
+    R_new = sat6(rnd(((8 - d(n)) * R_w + d(n) * R_old(c, v)) / 8))
+    P(v)  = sat8(Q + R_new)
+
+Here ``m`` is min2 for the edge that holds min1 and min1 for every other edge,
+``sign`` is the product of the signs of the other edges' Q and of ``(-1)^s(c)``,
+and ``w(c, v, n)`` is the edge's weight for iteration ``n``.
+
+The weight product is saturated to 6 bits before damping. The product
+``w * m`` reaches 1,905, so ``rnd(w * m / 8)`` reaches 238 and would otherwise
+dominate the damped sum. The product ``w * m`` is never negative, and both the
+rounding and the saturation are symmetric, so applying the sign before or
+after them gives the same ``R_w``.
+
+Because both terms of the damped sum lie within -31 to +31 and the two factors
+add up to 8, ``R_new`` lies within that range as well, and its ``sat6`` never
+changes a value. The same holds for ``sat8`` in the state update of section
+2.5. Both are kept in the formulas to state the range of the stored value, and
+the RTL may leave them out. The saturations of Q and P do act. With high
+priors a positive P saturates in a column of degree 3 or more and a positive Q
+in one of degree 4 or more. A negative P saturates only in a column of degree
+5 or more, and a negative Q only in one of degree 6 or more.
+
+2.4 Check-node fold
+-------------------
+
+A check-node unit folds one edge per cycle, in the order of the graph table.
+It starts each check from min1 = min2 = 127, with no index and a sign parity
+equal to ``s(c)``. For each edge it forms ``|Q|`` and:
+
+* replaces min1 only if ``|Q|`` is strictly smaller, moving the old min1 to
+  min2 and recording the edge as the index of min1,
+* otherwise replaces min2 only if ``|Q|`` is strictly smaller than min2,
+* adds the sign of Q into the parity, where Q = 0 counts as positive.
+
+On a tie the earliest edge in table order keeps min1. The tie rule cannot
+change an output, because on a tie min1 equals min2 and every edge receives
+the same ``m``. What matters is that a magnitude equal to min1 still updates
+min2. The output sign of an edge is negative when the parity, with the edge's
+own sign taken out, is 1. A layer of one circulant gives its only edge ``m`` =
+127. Starting the fold from the first edge instead of from 127 gives the same
+outputs for every degree.
+
+2.5 State and hard decision
+---------------------------
+
+Posteriors start every window at four times the prior, from 0 to 60. After
+each iteration ``n`` the post-stage updates the state of every mechanism,
+including those of a column block that no entry names::
+
+    S = sat8(rnd(((8 - b(n)) * P + b(n) * S_old) / 8))       S_old = 0 before iteration 0
+
+With ``S_old`` = 0, the first state is ``rnd((8 - b(0)) * P / 8)``, so
+``b(0)`` scales it, and it can round a small negative P to 0. The hard
+decision of iteration ``n`` is ``e(v)`` = 1 where S < 0. The
+post-stage then rechecks the syndrome, ``H * e`` against ``s``, and forms the
+four observables ``L * e`` from the observable masks.
+
+2.6 Reported result
+-------------------
+
+With early stop enabled, the reported decision is that of the first iteration
+``n`` whose ``H * e`` equals the syndrome, reported as ``n + 1`` iterations
+run. Otherwise it is the decision after iteration 5, reported as 6
+iterations. The correction beat carries the converged flag, the iterations
+run, the number of unsatisfied checks, the number of mechanisms in the
+decision and the four observable flips, in the fields of the *masirah_bpd
+Interface Specification* (section 3.4).
+
+3 Units and memories
+====================
+
+3.1 Units
+---------
+
+The RTL holds one module per file. The units are listed in the following
+table, with their flop counts from the synthesis of the 07:15 layout run.
+
+=========================  ===============================================  ===========================  ======
+Unit                       Function                                         Main storage                 Flops
+=========================  ===============================================  ===========================  ======
+``bpd_stream``             Edge registers of both streams, correction       Pass-through registers,      326
+                           queue and insertion                              not reset
+``bpd_syndrome_buffer``    Two 576-bit buffers, filled from this patch's    Two buffers                  1,168
+                           beats
+``bpd_lane`` (32)          Q, serial check-node fold, weight product,       Edge store of 16 x 14 bits   369
+                           damping, posterior update                                                     each
+``bpd_rotator`` (2)        32-lane 8-bit barrel rotator in two pipeline     Two stage registers          514
+                           stages, one for reads and one for writes                                      each
+``bpd_post_stage``         State update, decisions, recheck, observables,   576-bit recheck              2,553
+                           counts, posterior write register                 accumulator, 9 e-words
+``bpd_controller``         Graph table, schedule, addresses, scoreboard,    40 x 15-bit table, 48-bit    1,714
+                           pipeline controls, window control                scoreboard
+``bpd_axi_slave``          AXI4-Lite slave, registers, staging register     Channel state, 224-bit       450
+                                                                            staging register
+Wrappers                   ``bpd_regfile_128x64``, ``bpd_ram_256x128``,     Read data registers at the
+                           ``bpd_clock_gate``, ``bpd_reset_sync``           SRAM pins
+=========================  ===============================================  ===========================  ======
+
+3.2 Memories
+------------
+
+The memories are built from the kit's fakeram macros, each behind its own
+wrapper, as given in the following table. A message or posterior word is
+spread over several regfiles, and regfile ``k`` of the memory holds bits
+``64k+63:64k`` of the word.
+
+=======================  ==================================  =====================  ==================
+Memory                   Macros                              Word                   Ports
+=======================  ==================================  =====================  ==================
+Messages                 3 x ``fakeregfile_128x64``          192 bits, 120 used     1 read, 1 write
+Posterior and state      4 x ``fakeregfile_128x64``          256 bits, 120 used     1 read, 1 write
+Weights and priors       3 x ``fakeram_256x128``             128 bits, 256 used     1 shared, loaded
+                                                                                    while idle
+=======================  ==================================  =====================  ==================
+
+The regfiles' write masks are tied high, since whole words are always
+written. The weight and prior RAMs, the observable masks and the graph table
+are loaded over AXI only while the decoder is disabled and idle.
+
+3.3 Message memory
+------------------
+
+Message word ``a`` holds the 32 messages of slice ``a`` of the schedule, where
+slice ``a`` = ``3 e + k`` is slice ``k`` of graph table entry ``e``. Lane ``t``
+occupies bits ``6t+5:6t``. The word is not rotated, because a lane always
+handles the same check rows of a circulant. The message memory is not visible
+over AXI. It needs no clearing, because iteration 0 uses R_old = 0.
+
+3.4 Posterior and state memory
+------------------------------
+
+Mechanism ``v`` of column block ``j`` is stored in posterior word
+``3j + (v mod 3)``, element ``v div 3``, and element ``u`` occupies bits
+``8u+7:8u``. The words are used as given in the following table.
+
+===========  ==========================================================
+Words        Contents
+===========  ==========================================================
+0 to 47      Posteriors P
+48 to 95     States S, word ``48 + x`` for the mechanisms of P word ``x``
+96 to 119    Observable masks, loaded by software
+120 to 127   Unused, readable and writable over AXI
+===========  ==========================================================
+
+Mask word ``96 + m`` covers posterior words ``2m`` and ``2m + 1``. Bit
+``128h + 4u + o`` is observable ``o`` of element ``u`` of posterior word
+``2m + h``.
+
+3.5 Weight and prior RAMs
+-------------------------
+
+Weight RAM ``n div 2`` holds the weights of iteration ``n`` at address
+``120 (n mod 2) + a`` for slice ``a``, with the weight of lane ``t`` at bits
+``4t+3:4t``. Prior word ``p`` (0 to 47) is stored in RAM ``p div 16`` at
+address ``240 + (p mod 16)``, and bits ``4u+3:4u`` hold the prior of element
+``u`` of posterior word ``p``. Every address of the three RAMs is used.
+
+3.6 Slice and lane mapping
+--------------------------
+
+Check row ``r`` of a layer is processed in slice ``k = r mod 3`` by lane
+``t = r div 3``. For circulant ``(i, j, s)`` the mechanism of check row ``r``
+is ``v = (r + s) mod 96``. Since 96 and ``3t`` are multiples of 3, slice ``k``
+finds every mechanism of its 32 rows in one posterior word::
+
+    word    = 3j + ((k + s) mod 3)
+    element = (t + q) mod 32,        q = (k + s) div 3
+
+Each slice therefore reads exactly one posterior word, and the read rotator
+turns it by ``q`` elements so that lane ``t`` receives element ``(t + q) mod
+32``. The write rotator turns the results back by the same amount. A rotation
+by ``q`` of 32 elements of 8 bits is a barrel rotator of five levels, split
+into two pipeline stages, the first turning by steps of 16, 8 and 4 elements
+and the second by 2 and 1. Where ``k + s`` reaches 96 or 97, ``q`` is 32, which
+is a rotation by 0. The syndrome bits of slice
+``k`` are bits ``96 i + 3t + k`` of the window, one per lane.
+
+4 Layer schedule and pipeline
+=============================
+
+4.1 Schedule
+------------
+
+A window runs six iterations. Each iteration is a layer pass over the 40 graph
+table entries in table order, followed by a post pass over the 48 posterior
+words (section 5). A layer is the run of entries that ends at an entry with
+LAST set, or at entry 39. The LAYER field of the layer's entries selects its
+syndrome bits, and a LAYER value of 6 or 7, which the table rules forbid,
+gives syndrome bits of 0.
+
+Reads are made slice by slice. Slice 0 of a layer reads one posterior word
+and one message word for each entry of the layer, in table order, then slice
+1 does the same, then slice 2. A layer of degree ``d`` therefore makes ``3d``
+reads, and an iteration 120. All checks of a layer read the posteriors as the
+previous layer left them. The order of layers and of circulants within the
+table is chosen offline to keep the stalls of section 4.5 short.
+
+4.2 Read pipeline
+-----------------
+
+The controller decides one read per cycle. The posterior word and the message
+word are read from their regfiles, registered at the SRAM pins, and the
+posterior word is turned in the two read rotator stages. Each lane then forms
+Q, stores Q and R_old in its edge store and folds ``|Q|``. In iteration 0 no
+message is read and R_old is taken as 0. The steps are given in the following
+table, in cycles after the read decision ``D`` (RTL).
+
+==========  ==================================================================
+Cycle       Step
+==========  ==================================================================
+D           Read decided (candidate, scoreboard and degree rule)
+D + 1       Posterior address at the regfile pins, read at the end of the cycle
+D + 2       Message address at the regfile pins
+D + 3       Posterior data in the pin register, read rotator stage 1
+D + 4       Read rotator stage 2, message data in its pin register
+D + 5       Rotator output register, Q formed in the lane
+D + 6       Fold of ``|Q|``, Q and R_old written to the edge store
+D + 7       Fold result of the slice's last edge in the lane's hold register
+==========  ==================================================================
+
+4.3 Output pipeline
+-------------------
+
+After the decision of a slice's last read in cycle ``D``, the controller emits
+one output pulse per edge, for edge ``i`` in cycle ``c = D + 1 + i``. The
+weight address is issued in step with the pulses, not with the reads, so no
+weight is stored in the lane. Each lane passes the edge through four output
+stages, and the write rotator returns the results to the posterior write
+pins. The steps are given in the following table (RTL).
+
+==========  ==================================================================
+Cycle       Step
+==========  ==================================================================
+c           Entry looked up, word, rotation and addresses formed
+c + 3       Weight RAM address at the pins
+c + 5       Weight in its pin register, RAM selected, lane weight register
+c + 6       Stage 1, edge store read, ``m`` selected, ``w * m + 4``
+c + 7       Stage 2, ``sat6`` of the weight product, ``(8 - d) |R_w|`` and
+            ``d R_old``
+c + 8       Stage 3, damped sum
+c + 9       Stage 4, rounding of R_new, ``P = sat8(Q + R_new)``
+c + 10      P and R_new registered, message write at the pins, write rotator
+            stage 1
+c + 11      Write rotator stage 2, scoreboard bit cleared at the end
+c + 12      Posterior write at the pins, at the end of the cycle
+==========  ==================================================================
+
+A check's first posterior write must land at most 14 cycles after its last
+read, SRAM accesses included, because consecutive layers share columns and
+every cycle of this latency can reappear as a scoreboard stall. As built, the
+last read of a check is made at the end of ``D + 1`` and its first posterior
+write at the end of ``D + 13``, 12 cycles later. A read of the same word can
+be decided in the cycle of the write and reads one cycle later.
+
+Each lane finds the edge that holds min1 with a 4-bit count, loaded with the
+index of min1 when the fold result is held and decremented at every output.
+Since the outputs of a slice are consecutive, the count reaches 0 at that
+edge, and no index is broadcast to the lanes' multipliers.
+
+4.4 Edge store
+--------------
+
+Each lane keeps 16 entries of Q and R_old (14 bits each), enough for a layer
+that names all 16 column blocks. Entries are written in a circular order, one
+per read, and read in the same order, one per output pulse. With the degree
+rule of section 4.5 an edge is held for at most ``d`` cycles between its
+read decision and its pulse, so at most 16 entries are ever occupied. The
+edge store needs no stall of its own, and layers of degree 16 run without
+one.
+
+4.5 Scoreboard and stalls
+-------------------------
+
+The controller holds one scoreboard bit for each of the 48 posterior words. A
+layer read sets the bit of its word when it is decided, and the write of the
+same word clears it at the end of ``c + 11``. Within a layer every word is
+read once, since a layer names each column block at most once, so the
+scoreboard only stalls reads across layer boundaries. The stall rules are:
+
+* a layer read, or a P read of a post pass, stalls while the scoreboard bit of
+  its word is set,
+* the last read of a slice is decided only when at most one output pulse of
+  the previous slice is left, so the outputs of consecutive slices follow
+  each other without overlap,
+* a P read of a first or update post pass waits until the last layer write
+  is at most six cycles from the write port, so that its own state write, six
+  cycles after the read, follows it,
+* nothing else stalls, and layer reads, post reads, initialization and AXI
+  accesses use the read port in separate phases.
+
+The second rule costs ``d - d'`` cycles where a slice of degree ``d`` is
+followed by one of degree ``d' < d``, which happens only where the degree
+falls at a layer boundary. The third rule delays the start of each first or
+update post pass by about ``d + 7`` cycles, ``d`` being the degree of the
+last layer. With a read-to-write latency of 12 cycles the base test table
+has no scoreboard stall in its layer passes. The stall test table, the base
+table with the entries of every layer reversed, stalls 84 cycles per window on
+the scoreboard, for a latency of 1,451 cycles.
+
+5 Post-stage and early stop
+===========================
+
+5.1 Post pass
+-------------
+
+The post pass follows each layer pass. It takes the column blocks in order 0
+to 15, one slot per column, and reads the words given in the following
+table.
+
+===============  ==========================  ===================================  =======  ========
+Pass             After layer pass            Reads in slot ``j``                  Writes   Result
+                                                                                  S
+===============  ==========================  ===================================  =======  ========
+First            0                           P of the column's three words,       yes      no
+                                             S_old taken as 0
+Update           1 to 4                      S and P of each of the three         yes      no
+                                             words, in turn
+Final            5                           As update, then the masks of         no       yes
+                                             column ``j - 1``
+Closing          ``n``, after an early stop  S of the three words, then the       no       yes
+                                             masks of column ``j - 1``
+===============  ==========================  ===================================  =======  ========
+
+The final and closing passes add a slot 16 that only reads the masks of
+column 15. A slot reads the masks whose higher posterior word ``2m + 1`` lies
+in column ``j - 1``, one mask after an even column and two after an odd one,
+24 in all. A slot lasts as long as its reads or the recheck of column ``j -
+1``, whichever is longer, plus stalls.
+
+For each element the post-stage forms ``S = rnd(((8 - b) P + b S_old) / 8)``
+in three registered stages, as ``8 P + b (S_old - P)``, then the rounding. The
+state is written to word ``48 + x`` through the posterior write register,
+which also serves initialization and AXI writes, at the end of ``D + 6`` for a
+read decided in ``D``. The sign bits of the new states form the e-word of the
+posterior word, which is kept in a decision buffer of three columns of three
+words, indexed by the column modulo 3. The closing pass feeds each stored
+state through the same stages with ``b`` = 0 and ``S_old`` = 0, which returns
+it unchanged, so every pass uses the same decision, recheck, weight and
+observable hardware.
+
+5.2 Recheck, observables and counts
+-----------------------------------
+
+The recheck of column ``j - 1`` runs during slot ``j``, one circulant of the
+column per cycle. For each circulant the three e-words of the column are
+turned as the read rotator would turn them for the three slices, and added
+modulo 2 into a 576-bit accumulator at detectors ``96 i + 3t + k`` of the
+circulant's layer. Each mask word read is ANDed with the e-words of its two
+posterior words into the four observable parities. The correction weight is
+the sum of the counts of ones of all e-words. After the final or closing
+pass, the accumulator is compared with the syndrome one layer of 96 checks
+per cycle, to count the unsatisfied checks, and the correction beat follows
+15 cycles after the last slot.
+
+5.3 Early stop and closing pass
+-------------------------------
+
+After the last slot of a first or update pass, the next layer pass starts at
+once, and the recheck of column 15 finishes in the background. The recheck of
+pass ``n`` settles 9 cycles after its last circulant. If the decision then
+satisfies the syndrome and early stop is enabled, layer pass ``n + 1`` is
+abandoned at once. Slices whose last read was decided still finish their
+outputs and P writes, so part of P has been rewritten, and a partial slice
+never writes. The closing pass therefore reads S and the masks only (72
+reads) and reports ``n + 1`` iterations. The scoreboard is cleared as a
+whole once every write has landed, at the end of the window.
+
+After layer pass 5 the final pass reads P, S and the masks (120 reads), forms
+the final state without writing it back, and produces the correction beat. If
+iteration 5 is the first whose decision satisfies the syndrome, the window
+runs the final pass and reports six iterations, and the state memory holds
+the state of iteration 4, as without early stop. The reference model follows
+the same rules, so both report the same decision.
+
+6 Window control and cycle budget
+=================================
+
+6.1 Window start and initialization
+-----------------------------------
+
+A window starts when a complete window waits in the syndrome buffer, the
+decoder is idle and the posteriors are initialized. Initialization reads the
+48 prior words and writes each one three cycles later, through the posterior
+write register, as 4 x prior. It is requested by every rising edge of
+CONTROL.ENABLE and by the end of every window while CONTROL.ENABLE is 1. It
+runs only when no window is in flight and every write has landed, so no
+posterior write of the previous window, early stop included, can land on an
+initialized word. STATUS.INITIALIZED is set at the end of the writes and
+cleared when a window or another initialization starts, and a window starts
+only while it is set and no initialization is requested.
+
+With windows spaced at 2,000 cycles, initialization runs while the next
+window's beats arrive and is not on the window's path, as long as the decode
+time plus initialization stays under the spacing.
+
+6.2 Disable and memory access
+-----------------------------
+
+Clearing CONTROL.ENABLE lets a window in flight finish and queue its
+correction beat, and starts no other. STATUS.BUSY is 1 while a syndrome buffer
+is busy, a window is in flight, or initialization is requested or runs. Table
+and memory accesses are answered with SLVERR while CONTROL.ENABLE or
+STATUS.BUSY is 1, so loads never meet a decode. A legal access is served by
+the controller in its idle phase, through the same SRAM ports as the decoder.
+A graph entry is stored as LAST, LAYER, COLUMN, ``s div 3`` and ``s mod 3``,
+and rebuilt on a read, with bit 11 read as 0. The *masirah_bpd Interface
+Specification* (sections 4.1, 5.2 and 5.3) gives the behaviour at the
+registers.
+
+6.3 Cycle budget
+----------------
+
+The cycle budget of one window at 32 lanes and six iterations without early
+stop, on the base test table, is given in the following table. It was
+measured in a simulation of the RTL, from the last syndrome beat at the west
+pins to the correction beat at the east pins.
+
+===========================================================================  ========
+Part                                                                         Cycles
+===========================================================================  ========
+Layer passes, 6 x (120 reads + 1)                                            726
+Post passes, 48 + 4 x 96 + 120 reads, 3 idle cycles in slot 16 and 71        626
+stall cycles
+Count of unsatisfied checks and correction beat                              15
+Capture, window start, stream registers and queue                            5
+Window latency                                                               1,372
+===========================================================================  ========
+
+The table with a layer of degree 16 takes 1,419 cycles (72 cycles of degree
+stalls) and the saturation table 1,371. A window that stops early after
+iteration 0 takes about 290 cycles, and after iteration 1 about 520. The
+margin against 1,600 cycles is therefore 181 cycles on the degree-16 table and
+228 on the base table. Window cycles scale inversely with the lane count. The
+``+test=workload`` bench run on the RTL printed ``FIGURE window_cycles 1373``,
+the largest latency over its windows, which share the correction stream with
+other instances' beats. The figures above are those of a window that starts
+on an idle, initialized decoder with no passing correction beats.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The macro has two clocks, ``clk`` and ``axi_clk``, and the constraints use
+these names in every mode. ``axi_clk`` is ``clk`` divided by two outside the
+macro, with every rising edge of ``axi_clk`` on a rising edge of ``clk``. The
+two clocks are timed as synchronous, so every path between them has one
+``clk`` period. Configuration, tables and status live in the ``clk`` domain.
+The ``axi_clk`` domain holds only the AXI channel state.
+
+7.2 AXI crossing
+----------------
+
+The slave passes each access to the ``clk`` domain by a request toggle and
+answers it when an acknowledge toggle returns. Both toggles are plain
+synchronous paths between the two clocks, with no synchronizer. Both clear
+while either synchronized reset is asserted, so a reset of one domain never
+replays an access. The slave holds AWREADY, WREADY and ARREADY low until both
+resets are released, and answers SLVERR to an access that ``rst_n`` cuts off.
+
+7.3 Resets
+----------
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. All other flops use the synchronized reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset, and
+data path flops that need no reset get none. A reset of ``rst_n`` alone clears
+the decoder, configuration, syndrome capture and correction queue. A reset of
+``axi_rst_n`` alone drops the channel state and leaves decoding and
+configuration as they are. The stream pass-through registers are never reset,
+so the row keeps passing other patches' beats while one instance is in reset,
+and they refill from the west pins within two cycles. In ``test_mode`` each
+synchronizer passes its reset pin directly, so scan controls the reset and a
+release is seen at the next clock edge. A reset of ``rst_n`` stops a window at
+once, and each state word then holds its value from before the window or the
+state of one of the window's iterations.
+
+7.4 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In ``shift`` both clock pins run at
+200 MHz, ``scan_en`` and ``test_mode`` are 1, and every clock gate is held
+open by its test enable.
+
+7.5 Clock gating
+----------------
+
+Clock gates (``ICGx2_ASAP7_75t_SL``) sit near the root of each large branch,
+as given in the following table.
+
+====================  ==============================  ================================================
+Gate                  Branch                          Open while
+====================  ==============================  ================================================
+``u_datapath_gate``   Lanes, rotators, post-stage,    A window is in flight, an AXI table or memory
+                      SRAM clocks, SRAM registers     access or initialization is pending, or a
+                                                      synchronized reset is asserted
+``u_buffer_gate_0``,  One syndrome buffer each        The buffer captures a beat or is cleared
+``u_buffer_gate_1``
+``u_staging_gate``    AXI staging register            A staging write is accepted
+====================  ==============================  ================================================
+
+The datapath gate stays open during loads and resets so that writes land and
+synchronous resets reach every flop behind it, and it is closed between
+windows. The controller, the stream registers and queue, the registers of the
+AXI slave and the reset synchronizers stay on the free clock, about 2,200 of
+the 19,878 flops of the 07:15 layout run (11%). Idle standard-cell power,
+with the row still passing other patches' beats, was expected at 10 to 14% of
+full load. The idle-power check of 08:28 on the final layout, at TT with the
+activity of the workload run, measured 5.35 mW idle against 30.38 mW at full
+load, 17.6%, over the limit of 15%. Of the idle power, 3.05 mW is in
+registers and 1.30 mW in the clock tree. The 600 flops of the graph table,
+which change only during loads, are to move behind the datapath gate, which
+saves about 0.8 mW (estimate) and brings the share to about 15%, so the
+controller's other flops that hold still between windows need the same
+treatment.
+
+7.6 Scan
+--------
+
+The macro has eight scan chains, with ports ``scan_in[7:0]`` and
+``scan_out[7:0]``, shifted at 200 MHz. Each chain holds flops of one clock
+only, so no lockup latch is needed. Chains 0 to 6 hold the ``clk`` flops and
+chain 7 the ``axi_clk`` flops. In the 07:15 layout run chains 0 to 5 held
+2,827 flops each, chain 6 held 2,823 and chain 7 held 89, so all 19,874 flops
+of that run are chained. The flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after a first global
+placement. The kit's scan flop has an inverted
+output only, so a pattern inverts at every stage of a chain, and the scan
+shift simulation expects that. No chain ends on the first stage of a
+synchronizer. Each ``scan_out`` is 0 in functional mode, as the *masirah_bpd
+Interface Specification* (section 2.1) states, so the last flop of a chain
+reaches its pin through a gate that ``test_mode`` opens.
+
+8 Floorplan
+===========
+
+8.1 Outline and area
+--------------------
+
+The core is a rectangle 1.4 times as tall as it is wide. Its area is set from
+the first synthesis, so that standard cells and macros fill 52% of the core,
+with every flop counted at the area of its scan flop. The outline adds a
+margin of 2.16 um (eight rows) on every side, which holds the supply ring of
+section 8.6. The sizes are derived in the following table, from the macro
+sizes of the kit's LEF views and the first synthesis run.
+
+==========================================  ===========================================
+Item                                        Value
+==========================================  ===========================================
+``fakeregfile_128x64``                      8.36 x 33.6 um = 280.9 um2
+``fakeram_256x128``                         16.72 x 84.0 um = 1,404.5 um2
+Macros, 7 + 3                               1,966.3 + 4,213.4 = 6,179.7 um2
+Standard cells (first synthesis run)        76,656 cells, 19,558 flops, 11,459.3 um2
+Standard cells with scan flops              13,010.3 um2
+Core at 52%                                 (13,010.3 + 6,179.7) / 0.52 = 36,904 um2
+Core width, ``sqrt(36,904 / 1.4)``          162.32 um, 3,006 sites of 0.054 um
+Core height                                 227.07 um, 841 rows of 0.27 um
+Outline                                     166.64 x 231.39 um
+Area left for standard cells                30,680 um2, 42% filled
+==========================================  ===========================================
+
+The first synthesis gave 1.56 times the 49,000 cells and 2.3 times the data
+path flops that were planned, mostly in the lanes (224 flops of each form the
+edge store), the post-stage and the controller. About 13,000 of the cells are
+AO32 multiplexers that hold the value of a register with an enable, most of
+them in the edge stores, which clock gates inferred in synthesis would
+remove. The outline was derived from that synthesis and stays frozen at it,
+and the lane count stays at 32. The synthesis of the 07:15 layout run gave
+75,741 cells, 19,878 flops and 11,400.7 um2 (12,975.1 um2 with scan flops),
+within 0.3% of it, with 96.5% RVT, 2.4% LVT and 1.1% SLVT cells. The outline
+itself is 1.39 times as tall as it is wide, since the margin is the same on
+all sides.
+
+8.2 Macro placement
+-------------------
+
+No macro is turned by 90 degrees, because the FinFET gate direction is fixed.
+All pins of both macro types are on their west edge, on M4, so R0 places the
+pins west and MY places them east. Every macro's pin edge faces open core
+area. The floorplan script places the macros by rule from the core edges, and
+the resulting lower-left corners in outline coordinates are given in the
+following table (07:15 layout run).
+
+=====================  =================  ===========  ================  ===================
+Macro                  Instance           Orientation  Lower left (um)   Pins face
+=====================  =================  ===========  ================  ===================
+Weight RAM 0           ``u_weight_0``     MY           (2.16, 145.20)    East, channel A
+Weight RAM 1           ``u_weight_1``     R0           (38.88, 145.20)   West, channel A
+Message regfile 0      ``u_message_0``    MY           (91.04, 195.60)   East, channel B
+Message regfile 1      ``u_message_1``    R0           (119.40, 195.60)  West, channel B
+Message regfile 2      ``u_message_2``    R0           (119.40, 162.00)  West, channel B
+Weight RAM 2           ``u_weight_2``     R0           (147.76, 145.20)  West, channel C
+Posterior regfile 0    ``u_posterior_0``  MY           (2.16, 111.60)    East, middle band
+Posterior regfile 1    ``u_posterior_1``  MY           (2.16, 78.00)     East, middle band
+Posterior regfile 2    ``u_posterior_2``  R0           (156.12, 111.60)  West, middle band
+Posterior regfile 3    ``u_posterior_3``  R0           (156.12, 78.00)   West, middle band
+=====================  =================  ===========  ================  ===================
+
+The weight RAMs and message regfiles form a north band 84 um tall against the
+north core edge. The outer RAMs sit flush with the side core edges. Between
+neighbours there is a channel of 20 um wherever pins face each other, and none
+otherwise. The width left over in the band, 35.4 um, goes to the gap between
+the pinless backs of weight RAM 1 and message regfile 0, where it opens core
+area beside the band. The posterior regfiles form two columns of 67.2 um on
+the west and east core edges below the north band, so the middle band between
+them is 145.6 um wide and 67.2 um tall (9,785 um2). Each posterior column holds
+half of every posterior word, elements 0 to 15 on the west and 16 to 31 on the
+east.
+
+8.3 Channels
+------------
+
+Macro channels are either abutted or at least 14 um wide, because rows
+narrower than 14 um beside a macro get no tap cell. The three pin channels of
+the north band carry the macros' signals south to the data path, and their
+width is derived in the following table. The vertical capacity is the sum of
+the M3, M5 and M7 tracks (pitches 36, 48 and 64 nm), 64.2 tracks per um, of
+which half is taken as usable for these signals (estimate).
+
+=========  =========================  ===============  =============  =========
+Channel    Pins into it               Signals          Width needed   Width
+=========  =========================  ===============  =============  =========
+A          Weight RAMs 0 and 1        2 x 267 = 534    16.6 um        20.0 um
+B          Message regfiles 0 to 2    3 x 146 = 438    13.6 um        20.0 um
+C          Weight RAM 2               267              8.3 um         20.0 um
+=========  =========================  ===============  =============  =========
+
+A regfile has 146 signal pins once its 64 mask pins are tied, and a weight RAM
+267. Channel C needs only 8.3 um for its signals and takes 20 um for its taps
+and hold buffers. Soft placement blockages cover the three channels, so the
+placer keeps them clear for the routing at the macro pins and for the hold
+buffers of section 8.8.
+
+8.4 Standard-cell regions
+-------------------------
+
+The read and write rotators sit at the center of the middle band, and the 32
+lanes fill the rest of it. The data path flops alone (15,400 in the 07:15
+layout run, 5,610 um2 as ``SDFHx1`` scan flops of 0.3645 um2) take over half
+of the 9,785 um2 of the middle band, so the data path also extends into the
+gap of the north band and down into the south band. The post-stage works
+element by element and is placed beside the posterior columns.
+
+The controller, the syndrome buffers, the AXI slave and the reset
+synchronizers are fenced in a control strip along the south edge, between the
+two stream fences, at least 15 um tall and taller if their cells would fill it
+beyond 70%. In the 07:15 layout run it held 3,284 flops (958 um2), and the
+tightest spot of the placed design, at 107% of the routing capacity, lay next
+to it, with 18% of the M2 to M7 capacity used over the die and no overflow. The
+stream registers are fenced in regions 8 um wide at the west and east edges,
+beside their pins, and the pass-through runs between them along the south
+band. Tap cells are placed every 25 um, within the 30 um that the kit allows.
+
+8.5 Pins
+--------
+
+Pins are placed on routing tracks, with the pitches and edge lengths given in
+the following table (07:15 layout run).
+
+======================  =====  ======  ==========  ===========  =====================
+Pins                    Count  Layer   Pitch       Span         Edge used
+======================  =====  ======  ==========  ===========  =====================
+``west_syn_*``          81     M4      0.384 um    30.7 um      40% of the 75.8 um
+                                                                south band
+``west_cor_*``          41     M6      0.512 um    20.5 um      27% of the band
+``east_syn_*``          81     M4      0.384 um    30.7 um      as ``west_syn_*``
+``east_cor_*``          41     M6      0.512 um    20.5 um      as ``west_cor_*``
+South                   136    M5, M7  0.768 um    103.7 um     64% of 162.3 um
+North                   0
+======================  =====  ======  ==========  ===========  =====================
+
+The stream pins are centered in the south band, below the posterior columns,
+from 24.7 to 55.5 um, at identical offsets and layers on the west and east
+edges, so each instance's east pins meet its neighbour's west pins. Pin
+``west_X[b]`` and pin ``east_X[b]`` have the same offset and layer. The pitch is
+eight tracks of the pin's layer, which leaves room to reach each pin on its
+own track.
+
+The south edge holds 114 AXI pins, four clock and reset pins and 18 test pins.
+Inputs are on M5 and outputs on M7. The clock and reset pins sit at the center
+of the edge, on M7 (``clk`` at 82.19 um), so that the farthest clock sinks are
+equally far on both sides. The test inputs and the write channels lie to the
+west of them, and the read channels and the test outputs to the east.
+
+8.6 Power grid and static IR drop
+---------------------------------
+
+Signals use M1 to M7, and M8 and M9 carry the supplies only. The power grid
+is given in the following table.
+
+===============  =========  ===============================  ================================
+Layer            Width      Placement                        Connection
+===============  =========  ===============================  ================================
+M1, M2 rails     0.018 um   Every row boundary               Cell supply pins
+M9 straps        0.8 um     VDD and VSS alternating, one     Stacks of two cut columns to
+                            net every 10.8 um                every same-net rail and macro
+                                                             M4 supply pin below
+M8 straps        0.144 um   Centred between two rails,       Stacks to M9 only
+                            nets alternating every 5.4 um,
+                            edge to edge across the macros
+M8 and M9 ring   0.4 um     In the outline margin, M8        Stacks between M8 and M9
+                            sides extended to both side
+                            edges
+===============  =========  ===============================  ================================
+
+The M9 straps are the block's supply pins. An M8 strap that lay over a rail
+would block the stacks from M9 to that rail, so each M8 strap lies between
+two rails, clear of the stacks' pads, and connects to M9 only. The M8 straps
+and the M8 sides of the ring run out to both side edges at the same offsets,
+so that the straps of abutted instances join. Over each macro the M8 lines
+are continued by the macro's own grid, so each one is a single strap from
+edge to edge.
+
+Every macro must be crossed by at least one M9 strap of each net. A regfile is
+8.36 um wide, less than the 10.8 um between two straps of one net, so the grid
+adds a strap of the missing net over any macro that the regular straps miss.
+In the floorplan of the first placement run this adds VSS straps over
+message regfiles 1 and 2.
+
+The static drop is held to 2% of the supply on each rail, measured from the M9
+pins. The chip's own grid up to those pins adds its drop to the macro's, so
+the macro grid is designed for at most half of that, 1% or 7 mV at 0.7 V
+(TT), and the other half is left to the chip. The drop is estimated in the
+following table.
+
+=============================================  =========================================
+Item                                           Value
+=============================================  =========================================
+Macro power (specification's figures)          7 x 2.0 + 3 x 3.0 = 23 mW
+Standard-cell power at full load, TT            30.4 mW (idle-power check, 08:28)
+Current per rail at 0.7 V                      about 76 mA
+Rail current, data path at twice the average   1.5 uA per um of VDD rail (estimate)
+M1 and M2 rails in parallel                    about 28 ohm per um (estimate)
+Via stack from M9 to M2, single cuts           about 81 ohm
+Rail drop between stacks 10.8 um apart         1.5 uA x 28 x 10.8\ :sup:`2` / 8 = 0.6 mV
+Stack drop, 16 uA per stack                    1.3 mV
+Standard-cell drop                             1.9 mV, 0.28% (estimate)
+RAM feed, 4.3 mA over about 50 stacks          under 1 mV (estimate)
+=============================================  =========================================
+
+The standard-cell power is the full-load figure of the idle-power check on
+the final layout, at TT with the activity of the workload run. Before layout
+it had been estimated at about 45 mW from the flop count. The rail current
+takes that power spread over the 30,680 um2 left for cells, doubled for the
+data path, and a VDD rail serves two rows. The via resistances are those of
+the platform's RC settings, and the stack is counted with single cuts,
+although the stacks have two cut columns where the layers allow. The standard-cell power and the grid figures are replaced by the power
+and drop reported by the sign-off run. The grid of the 07:15 layout run, which
+had the ring but not yet the M8 straps, passed the power grid check on both
+nets. The drop has not been analysed yet.
+
+8.7 Clock tree
+--------------
+
+Clock insertion must lie between 280 and 350 ps at SS with skew at most 80 ps,
+for both clocks and for the SRAM clock pins, so that all eight instances in
+the row balance. The farthest sinks are the north macros' clock pins, which
+sit at the top of their views. From the clock pins at the center of the south
+edge this is about 290 um of wire (64 um across and 229 um up to the outer
+weight RAMs' clock pins). An RVT root gate, a repeated trunk and a last
+buffer give 320 to 400 ps at SS already over 250 um (estimate), so the trees
+are built from SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a
+``BUFx16f`` root), with the clock gates of section 7.5 near the root, and the
+clock wires are estimated on M5 rather than at the kit's default resistance.
+If that were not enough, the north macros would be flipped MX to bring their
+clock pins south, which shortens the path to the weight RAMs by 83 um.
+
+The window has a lower bound as well. After each tree is built, SLVT buffers
+are added between the clock pin and its tree until the mean arrival at SS
+reaches 295 ps, which centres the arrivals in the window. The results of the
+07:15 layout run, extracted after routing, are given in the following table.
+
+===============================================  ================================
+Figure                                           Value
+===============================================  ================================
+Root buffers added                               5 on ``clk``, 12 on ``axi_clk``
+Mean arrival at SS                               305 ps ``clk``, 308 ps ``axi_clk``
+Mean arrival at FF                               195 ps ``clk``, 197 ps ``axi_clk``
+Arrivals at SS with the 5% derates               276 to 339 ps
+Skew at SS, without and with the derates         about 33 ps, 63 ps
+===============================================  ================================
+
+The two clocks arrive together at both corners, so the paths between them
+hold. The insertion window is read at SS without the derates, which are a
+margin of the timing analysis, not a delay of the tree. With them, the
+earliest sink lies 4 ps under the window.
+
+8.8 Hold repair on SRAM inputs
+------------------------------
+
+The SRAM views require 50 ps of hold at every input (typical view), and
+their inputs are driven from registers close to their pins. With the
+regfiles' write masks tied high, the remaining SRAM inputs are counted in the
+following table.
+
+===========================  ==========================================  =========
+Macros                       Inputs other than clocks                    Total
+===========================  ==========================================  =========
+7 regfiles                   2 enables, 14 address, 64 data              560
+3 weight RAMs                2 enables, 8 address, 128 data              414
+All SRAM inputs                                                          974
+===========================  ==========================================  =========
+
+At one to five HB delay cells per input, hold repair adds 1,000 to 4,900
+cells (estimate), at most 290 um2, which the channels keep room for. The HB
+cells, whose names the flow's list of weak cells would otherwise bar, are
+allowed for hold repair. The hold-repair count is recorded after clock tree
+synthesis.
+
+9 Timing budgets
+================
+
+9.1 Constraints
+---------------
+
+Timing holds at SS 0.63 V 100 C with 5% OCV, and hold also at FF. The SRAMs
+have a typical view only and take a 10% derate. The constraints are given in
+the following table.
+
+=====================================  ===========================================
+Item                                   Value
+=====================================  ===========================================
+Uncertainty                            30 ps setup, 8 ps hold
+Stream ports                           350 ps outside each register, against
+                                       ``clk`` (abutted neighbour)
+AXI ports                              1.1 ns against ``axi_clk`` (distant fabric)
+Test and reset pins in ``func``        half the period of their clock
+Every port in ``shift``                2.0 ns
+Input drivers                          ``BUFx2_ASAP7_75t_R``
+Clock pin drivers                      ``BUFx4_ASAP7_75t_R``
+Output loads                           3 fF stream, 10 fF AXI, 5 fF test
+=====================================  ===========================================
+
+Port budgets count from the mean clock arrival at the registers. The
+constraints are in ps and fF. No false or multicycle path lies inside a clock
+without a proof or a testbench assertion.
+
+9.2 Port budgets
+----------------
+
+The budgets left inside the macro follow from the period and uncertainty, as
+given in the following table.
+
+=======================  =========  ==========  ============  ==================
+Ports                    Period     Outside     Inside        Path inside
+=======================  =========  ==========  ============  ==================
+Stream inputs            1,000 ps   350 ps      620 ps        Pin to west
+                                                              register
+Stream outputs           1,000 ps   350 ps      620 ps        East register to
+                                                              pin
+AXI inputs and outputs   2,000 ps   1,100 ps    870 ps        Between pin and
+                                                              channel register
+=======================  =========  ==========  ============  ==================
+
+The stream registers sit at the edges, so their paths use a small part of the
+620 ps. Across an abutment the east register of one instance drives the west
+register of the next through two short pin paths, and the pass-through of the
+row is timed from the Liberty models. The models must time two abutted
+instances' pass-through paths within 5 ps of flat timing, and in the Liberty
+model check of 07:32 they differed from it by at most 2.2 ps at SS, TT and
+FF. They are written one
+corner per session, from constraints without the clock pins' driving cell,
+because the model writer otherwise adds that cell's delay to every arc.
+
+9.3 Paths at risk
+-----------------
+
+The paths planned as at risk are the SRAM reads into the rotators and back
+across the middle band, the check-node fold and the weight and damping
+products. Each has a register at the SRAM pins and at the rotator outputs.
+Their budgets were estimated before layout in the following table, at SS,
+with the SRAM access of 218 ps (typical view) derated to 240 ps and a buffered
+wire taken at about 0.7 ps per um.
+
+=========================================  ========  ========================  ============
+Path                                       Distance  Logic                     Estimate
+=========================================  ========  ========================  ============
+SRAM read to its pin register              short     access 240 ps             about 300 ps
+Posterior pin register to rotator stage 1  70 um     3 mux levels              about 200 ps
+Rotator stage 2 to lane                    70 um     2 mux levels              about 150 ps
+Message pin register to lane               90 um     none                      about 130 ps
+Check-node fold                            local     8-bit subtract, 7-bit     about 400 ps
+                                                     compares
+Weight product and rounding                local     4 x 7 multiply            about 350 ps
+Write rotator to SRAM write register       70 um     2 mux levels              about 150 ps
+=========================================  ========  ========================  ============
+
+The fold is a recurrence of one cycle, so it cannot be pipelined. The layout
+runs found the worst paths elsewhere. The first synthesis run missed by 176 ps
+on the graph table write through the division of the shift by 3, which was
+fixed by taking the entry into the ``clk`` domain first, and the paths that
+the early placement runs showed in the post-stage counts were removed by
+registers. The paths of the 07:15 layout run within 50 ps, placed at SS with
+ideal clocks, are given in the following table.
+
+===========  ==================================================  ===================================
+Slack        Path                                                Remedy
+===========  ==================================================  ===================================
++3.0 ps      Lane stage 3 to the posterior output, the add       Split the add from the saturation
+             ``Q + R_new`` and ``sat8`` in one cycle             if the slack is needed
++36.6 ps     Post-stage decision buffer to the observable        None needed
+             parities
+===========  ==================================================  ===================================
+
+The timing of the same run after each layout stage is given in the following
+table, as worst slack in ps.
+
+============================  ============  ============  ============  ============
+Stage                         ``func`` SS   ``func`` FF   ``shift`` SS  ``shift`` FF
+                              setup         hold          setup         hold
+============================  ============  ============  ============  ============
+Clock tree, estimated wires   +56.9         +10.1
+Routed, extracted             +88.2         +10.0         +2,082.8      +10.0
+After the ECO repair          +88.2         +10.0         +2,082.8      +10.0
+============================  ============  ============  ============  ============
+
+Detailed routing of that run left no violation, and no slew, capacitance or
+fanout limit is broken. Paths that start or end at an SRAM rest on its
+typical-only view with the 10% derate, so their slacks are estimates. Long paths found at placement are fixed in the RTL
+while that is cheap.
+
+10 Verification and hand-off
+============================
+
+The specification and a bit-exact reference model come before the RTL. The
+self-checking testbench is written from the specification and reaches the
+design only through its ports. Its sustained workload run prints
+``FIGURE window_cycles N``, the largest count over the run from a window's
+last syndrome beat at the west pins to its correction beat at the east pins,
+and marks a full-load and an idle interval for power. The bench runs are
+given in the following table.
+
+====================  ==============================================================
+Run                   Cases
+====================  ==============================================================
+``random``            Windows of 1 to 8 errors, spaced, back to back and disabled
+                      mid-window, with the memories read back
+``workload``          Eight patches' windows interleaved with other instances'
+                      corrections, loaded and idle periods, the latency figure
+``early_stop``        Early stop, windows back to back behind early-stopped ones
+``degree16``          The table with a layer of degree 16
+``saturation``        The saturation table, with random syndromes
+``stall``             The stall table, whose layers meet pending writes of the
+                      layer before
+``axi_map``           Registers, every SLVERR case, loads and read-back of every
+                      memory
+``reload``            A reload of the priors between two decodes
+``core_reset``        ``rst_n`` alone in mid-traffic, two pulses within one
+                      window, first-cycle accesses, test mode
+``axi_reset``         ``axi_rst_n`` alone in mid-traffic, first-cycle accesses
+``stream_errors``     Incomplete, duplicated and overrunning windows, a full queue
+====================  ==============================================================
+
+Each run is selected by ``+test=NAME``, and every correction beat and memory
+read-back that a run makes is compared with the reference model. The sign-off covers the
+one level ``masirah_bpd``. The project's own scripts cover scan shift through
+every chain, a four-state reset simulation, insertion delay and skew,
+utilization, the SLVT share of at most 25% of cells, idle power, matched
+stream pins, and the Liberty models at SS, TT and FF against flat timing. The
+hand-off is GDS, LEF, the three Liberty models, the netlist, SPEF,
+constraints and the pin table.
