@@ -149,6 +149,8 @@ module bpd_axi_slave (
   logic [15:0] windows;
   logic [39:0] last_correction;
   logic        queued;
+  logic        register_enable;
+  logic        register_clock;
 
   assign index = access_address[5:2];
   assign register_space = (access_address[15:6] == 10'b0) & (index <= 4'd9);
@@ -181,19 +183,24 @@ module bpd_axi_slave (
 
   assign queued = result_valid & !error_queue_full;
 
+  // Register writes and replies come only while an access is open (request
+  // and acknowledge differ) or at a mem_done, which can follow axi_rst_n
+  assign register_enable = (request ^ acknowledge) | mem_done | queued | !core_reset_n;
+
+  // Open during reset, so that the synchronous reset reaches every flop
+  bpd_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_enable),
+    .test_enable (test_enable),
+    .gated_clk   (register_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
       mem_pending <= 1'b0;
       mem_request <= 1'b0;
-      cfg_enable <= 1'b0;
-      cfg_early_stop <= 1'b0;
-      cfg_patch <= 3'b0;
-      cfg_damping <= 18'b0;
-      cfg_state_factor <= 18'b0;
       errors <= 4'b0;
-      windows <= 16'b0;
-      last_correction <= 40'b0;
     end else begin
       if (!axi_reset_n) begin
         acknowledge <= 1'b0;
@@ -203,6 +210,22 @@ module bpd_axi_slave (
       mem_request <= start & forward;
       mem_pending <= (mem_pending & !mem_done) | (start & forward);
 
+      // A flag raised in the cycle of its clearing write stays set
+      errors <= (errors & ~(access_data[3:0] & {4{register_write & (index == 4'd6)}}))
+              | {error_queue_full, error_overrun, error_duplicate, error_incomplete};
+    end
+  end
+
+  always_ff @(posedge register_clock) begin
+    if (!core_reset_n) begin
+      cfg_enable <= 1'b0;
+      cfg_early_stop <= 1'b0;
+      cfg_patch <= 3'b0;
+      cfg_damping <= 18'b0;
+      cfg_state_factor <= 18'b0;
+      windows <= 16'b0;
+      last_correction <= 40'b0;
+    end else begin
       // Register writes
       if (register_write & (index == 4'd1)) begin
         cfg_enable <= access_data[0];
@@ -217,10 +240,6 @@ module bpd_axi_slave (
       if (register_write & (index == 4'd5)) begin
         cfg_state_factor <= access_data[17:0];
       end
-
-      // A flag raised in the cycle of its clearing write stays set
-      errors <= (errors & ~(access_data[3:0] & {4{register_write & (index == 4'd6)}}))
-              | {error_queue_full, error_overrun, error_duplicate, error_incomplete};
 
       // Queued correction beats
       if (queued) begin
@@ -247,7 +266,7 @@ module bpd_axi_slave (
   end
 
   // Response to the AXI side
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clock) begin
     if (finish) begin
       reply_error <= !legal;
       reply_data <= mem_pending ? mem_rdata : (register_value & {32{legal & register_space & !access_write}});

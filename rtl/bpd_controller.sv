@@ -7,6 +7,7 @@ module bpd_controller
 (
   input  logic         clk,
   input  logic         core_reset_n,
+  input  logic         test_enable,
   input  logic         cfg_enable,
   input  logic         cfg_early_stop,
   input  logic [2:0]   cfg_patch,
@@ -171,6 +172,39 @@ module bpd_controller
   logic [3:0]   store_read_pointer;
 
   // ==========================================================================
+  // Controller clocks
+  // ==========================================================================
+
+  logic         control_enable;
+  logic         control_clock;
+  logic         table_write;
+  logic         table_clock;
+  logic         start_condition;
+
+  // At rest (idle phase, next phase idle) every register on the controller
+  // clock holds: the sequencers were cleared and the pipelines drained
+  // before the idle phase, and data stages are read only under their valid
+  // bits, which are 0. In the idle phase the next phase leaves idle exactly
+  // on a memory request, an initialization request or a window start.
+  assign control_enable = (phase != PHASE_IDLE) | memory_pending | init_request | start_condition | !core_reset_n;
+
+  // Open during reset, so that the synchronous reset reaches every flop
+  bpd_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
+  // Graph table, open on entry writes and reset
+  bpd_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_write | !core_reset_n),
+    .test_enable (test_enable),
+    .gated_clk   (table_clock)
+  );
+
+  // ==========================================================================
   // Layer pass, candidate read one ahead of the decision
   // ==========================================================================
 
@@ -208,7 +242,7 @@ module bpd_controller
   // a column twice in a layer does that, and it must still finish.
   assign layer_issue = (phase == PHASE_LAYER) & candidate_valid & !(word_flag(64'(scoreboard), candidate_word) & !word_flag(64'(slice_words), candidate_word)) & !(candidate_last & (output_remaining > 6'd1)) & !abandon;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       sequence_entry <= 6'd0;
       sequence_slice <= 2'd0;
@@ -275,7 +309,7 @@ module bpd_controller
   assign output_message = 7'(output_entry) * 7'd3 + 7'(output_slice);
   assign output_weight_address = (output_iteration[0] ? 8'd120 : 8'd0) + 8'(output_message);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       output_remaining <= 6'd0;
       output_entry <= 6'd0;
@@ -302,7 +336,7 @@ module bpd_controller
   logic [3:0]   pulse_store [1:5];
   logic [2:0]   pulse_damping [1:6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       for (int stage = 1; stage <= 11; stage++) begin
         pulse_valid[stage] <= 1'b0;
@@ -463,7 +497,7 @@ module bpd_controller
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       post_column <= 5'd0;
       column_base <= 6'd0;
@@ -512,7 +546,7 @@ module bpd_controller
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       for (int stage = 1; stage <= 5; stage++) begin
         check_valid[stage] <= 1'b0;
@@ -569,7 +603,7 @@ module bpd_controller
   logic [1:0]   read_buffer [1:5];
   logic [1:0]   read_entry [1:5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       for (int stage = 1; stage <= 5; stage++) begin
         read_layer[stage] <= 1'b0;
@@ -662,7 +696,7 @@ module bpd_controller
 
   assign init_issue = (phase == PHASE_INIT) & (init_word != 6'd48);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       init_word <= 6'd0;
       for (int stage = 1; stage <= 3; stage++) begin
@@ -694,6 +728,7 @@ module bpd_controller
   assign weight_access = mem_address[15:14] == 2'b01;
   assign highest_part = posterior_access ? (mem_address[4:2] == 3'd7) : (mem_address[3:2] == 2'd3);
   assign graph_value = lookup(table_entry, graph_index);
+  assign table_write = (phase == PHASE_MEMORY) & (memory_step == 3'd1) & graph_access & mem_write;
 
   // Table entries keep the shift as s div 3 and s mod 3; s < 96 is checked
   // by the slave, and s * 43 / 128 equals s div 3 below 128
@@ -705,7 +740,6 @@ module bpd_controller
   // ==========================================================================
 
   logic         all_landed;
-  logic         start_condition;
   logic         check_pending;
   logic [3:0]   check_wait;
   logic [3:0]   finish_count;
@@ -765,40 +799,20 @@ module bpd_controller
 
   assign prime = (phase != PHASE_LAYER) & (next_phase == PHASE_LAYER);
 
+  // Free clock: these see a memory request, an enable edge or a new window
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       phase <= PHASE_IDLE;
-      window_active <= 1'b0;
-      iteration <= 3'd0;
-      kind <= KIND_FIRST;
-      reported_iterations <= 3'd0;
-      window_patch <= 3'd0;
-      window_sequence <= 2'd0;
       enable_previous <= 1'b0;
       init_request <= 1'b0;
       initialized <= 1'b0;
       memory_pending <= 1'b0;
-      check_pending <= 1'b0;
-      check_wait <= 4'd0;
-      finish_count <= 4'd0;
-      window_start <= 1'b0;
-      window_done <= 1'b0;
-      result_valid <= 1'b0;
-      result_data <= 40'd0;
-      post_state_factor <= 3'd0;
-      post_clear <= 1'b0;
-      post_count_valid <= 1'b0;
-      post_count_layer <= 3'd0;
       datapath_enable <= 1'b0;
     end else begin
       phase <= next_phase;
       enable_previous <= cfg_enable;
       memory_pending <= (memory_pending & !mem_done) | mem_request;
       datapath_enable <= next_phase != PHASE_IDLE;
-      window_start <= 1'b0;
-      window_done <= 1'b0;
-      result_valid <= 1'b0;
-      post_clear <= 1'b0;
 
       // Initialization requests
       if ((phase == PHASE_IDLE) & (next_phase == PHASE_INIT)) begin
@@ -810,12 +824,41 @@ module bpd_controller
       if ((phase == PHASE_INIT) & (next_phase == PHASE_IDLE)) begin
         initialized <= 1'b1;
       end
+      if ((phase == PHASE_IDLE) & (next_phase == PHASE_LAYER)) begin
+        initialized <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clock) begin
+    if (!core_reset_n) begin
+      window_active <= 1'b0;
+      iteration <= 3'd0;
+      kind <= KIND_FIRST;
+      reported_iterations <= 3'd0;
+      window_patch <= 3'd0;
+      window_sequence <= 2'd0;
+      check_pending <= 1'b0;
+      check_wait <= 4'd0;
+      finish_count <= 4'd0;
+      window_start <= 1'b0;
+      window_done <= 1'b0;
+      result_valid <= 1'b0;
+      result_data <= 40'd0;
+      post_state_factor <= 3'd0;
+      post_clear <= 1'b0;
+      post_count_valid <= 1'b0;
+      post_count_layer <= 3'd0;
+    end else begin
+      window_start <= 1'b0;
+      window_done <= 1'b0;
+      result_valid <= 1'b0;
+      post_clear <= 1'b0;
 
       // Window start
       if ((phase == PHASE_IDLE) & (next_phase == PHASE_LAYER)) begin
         window_start <= 1'b1;
         window_active <= 1'b1;
-        initialized <= 1'b0;
         iteration <= 3'd0;
         window_patch <= cfg_patch;
         window_sequence <= decode_sequence;
@@ -874,7 +917,7 @@ module bpd_controller
   // Scoreboard, pointers and write countdown
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       scoreboard <= 48'd0;
       slice_words <= 48'd0;
@@ -933,7 +976,7 @@ module bpd_controller
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       posterior_read_enable <= 1'b0;
       posterior_read_address <= 7'd0;
@@ -957,9 +1000,6 @@ module bpd_controller
       graph_entry <= 15'd0;
       post_load_prior <= 1'b0;
       post_load_memory <= 1'b0;
-      for (int entry = 0; entry < 40; entry++) begin
-        table_entry[entry] <= '0;
-      end
     end else begin
       // Posterior reads: layer, post pass or memory port
       posterior_read_enable <= layer_issue | post_issue | ((phase == PHASE_MEMORY) & (memory_step == 3'd0) & posterior_access & !mem_write);
@@ -1041,11 +1081,6 @@ module bpd_controller
       if ((phase == PHASE_MEMORY) & (memory_step == 3'd1) & graph_access) begin
         mem_done <= 1'b1;
         mem_rdata <= {16'd0, graph_value.last, graph_value.layer, 1'b0, 7'(graph_value.third) * 7'd3 + 7'(graph_value.rest), graph_value.column};
-        for (int entry = 0; entry < 40; entry++) begin
-          if (mem_write & (graph_index == 6'(entry))) begin
-            table_entry[entry] <= {graph_entry[14], graph_entry[13:11], graph_entry[3:0], shift_third, 2'(shift_value - 7'(shift_third) * 7'd3)};
-          end
-        end
       end
       if ((phase == PHASE_MEMORY) & (memory_step == 3'd1) & !graph_access & mem_write) begin
         mem_done <= 1'b1;
@@ -1053,6 +1088,21 @@ module bpd_controller
       if ((phase == PHASE_MEMORY) & (memory_step == 3'd3) & !graph_access & !mem_write) begin
         mem_done <= 1'b1;
         mem_rdata <= read_part;
+      end
+    end
+  end
+
+  // Written only here, so the table clock runs only for writes and reset
+  always_ff @(posedge table_clock) begin
+    if (!core_reset_n) begin
+      for (int entry = 0; entry < 40; entry++) begin
+        table_entry[entry] <= '0;
+      end
+    end else if (table_write) begin
+      for (int entry = 0; entry < 40; entry++) begin
+        if (graph_index == 6'(entry)) begin
+          table_entry[entry] <= {graph_entry[14], graph_entry[13:11], graph_entry[3:0], shift_third, 2'(shift_value - 7'(shift_third) * 7'd3)};
+        end
       end
     end
   end
@@ -1077,7 +1127,7 @@ module bpd_controller
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       message_zero <= 1'b0;
       fold_valid <= 1'b0;

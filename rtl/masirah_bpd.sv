@@ -256,6 +256,7 @@ module masirah_bpd (
   bpd_controller u_controller (
     .clk                     (clk),
     .core_reset_n            (core_reset_n),
+    .test_enable             (scan_en),
     .cfg_enable              (cfg_enable),
     .cfg_early_stop          (cfg_early_stop),
     .cfg_patch               (cfg_patch),
