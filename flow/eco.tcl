@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 load_stage $::env(FLOW_INPUT)
 set_routing_layers -signal $settings(route_layers) -clock $settings(clock_layers)
 
-remove_fillers
 unset_dont_use $settings(hold_buffers)
 set rules $platform/rcx_patterns.rules
 
@@ -32,7 +31,6 @@ if {[info procs repair_on_routes] ne ""} {
 
 set_dont_use $settings(dont_use)
 check_placement -verbose
-filler_placement $settings(fill_cells)
 global_connect
 
 save_stage 5_2_eco

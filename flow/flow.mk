@@ -37,10 +37,12 @@ $(FLOW_BUILD)/%.inputs: flow-force
 	@sha256sum $(filter-out flow-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Runs one stage script: stage, input, constraints
+# Runs one stage script: stage, input, constraints and, where given, the
+# corners in place of both
 define run_stage
 	cd $(FLOW_BUILD) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(LAYOUT_THREADS) \
+	$(if $(4),FLOW_CORNERS="$(4)") \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(2) FLOW_SDC=$(3) \
 	$(LAYOUT_RUN) $(FLOW_DIR)/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || \
 	{ tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
@@ -121,6 +123,82 @@ $(FLOW_BUILD)/5_2_eco.inputs: $(FLOW_BUILD)/5_1_route.odb $(FUNC_SDC) $(SETUP) \
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_2_eco.inputs
 	$(call run_stage,eco,$(FLOW_BUILD)/5_1_route.odb,$(FUNC_SDC))
 
+# Hold again with the fast corner alone, whose port budgets follow its own tree
+$(FLOW_BUILD)/5_3_hold.inputs: $(FLOW_BUILD)/5_2_eco.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl
+$(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_hold.inputs
+	$(call run_stage,hold,$(FLOW_BUILD)/5_2_eco.odb,$(FUNC_SDC),ff)
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/6_1_fill.inputs: $(FLOW_BUILD)/5_3_hold.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/settings/route.tcl
+$(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/6_1_fill.inputs
+	$(call run_stage,fill,$(FLOW_BUILD)/5_3_hold.odb,$(FUNC_SDC))
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/6_1_fill.odb $(FUNC_SDC) $(SETUP) $(FLOW_DIR)/final.tcl
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/final.inputs
+	$(call run_stage,final,$(FLOW_BUILD)/6_1_fill.odb,$(FUNC_SDC))
+
+# The kit's cells of every flavour in use; the memories have no layout and
+# stay black boxes
+GDS_FLAVOURS := R L SL
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS    := $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_BOXES    := fakeregfile_128x64 fakeram_256x128
+
+$(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/final.def $(FLOW_DIR)/gds.py
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.inputs
+	cd $(FLOW_BUILD) && \
+	GDS_TOP=masirah_bpd GDS_DEF=$(FLOW_BUILD)/final.def GDS_OUTPUT=$@ \
+	GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	GDS_BLACK_BOXES="$(GDS_BOXES)" \
+	$(GDS_RUN) $(FLOW_DIR)/gds.py > $(FLOW_LOGS)/gds.log 2>&1 || { rm -f $@; tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@grep "^gds:" $(FLOW_LOGS)/gds.log
+
+# The same merge without the technology LEF, whose vias the DEF's wiring
+# uses, must fail
+gds-bad: $(FLOW_BUILD)/final.def $(FLOW_DIR)/gds.py
+	@mkdir -p $(FLOW_BUILD)/bad
+	@if cd $(FLOW_BUILD) && \
+	    GDS_TOP=masirah_bpd GDS_DEF=$(FLOW_BUILD)/final.def GDS_OUTPUT=$(FLOW_BUILD)/bad/final.gds \
+	    GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(filter-out %_tech_1x_201209.lef,$(GDS_LEFS))" \
+	    GDS_CELLS="$(GDS_CELLS)" GDS_BLACK_BOXES="$(GDS_BOXES)" \
+	    $(GDS_RUN) $(FLOW_DIR)/gds.py > $(FLOW_LOGS)/gds_bad.log 2>&1; then \
+	    echo "gds.py passed a layout without its vias"; exit 1; \
+	fi
+	@grep "^gds: FAIL" $(FLOW_LOGS)/gds_bad.log
+	@echo "gds.py failed on the missing vias, as it must"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/masirah_bpd,.lef .v .pg.v .spef) $(HANDOFF_DIR)/pins.csv
+
+# Abstract, netlists and pin table, then SPEF at the slow corner, from the
+# final database once its DEF is written
+$(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_DIR)/handoff.tcl $(SETUP)
+	@mkdir -p $(HANDOFF_DIR)
+	cd $(FLOW_BUILD) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_CORNERS=ss \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(FLOW_BUILD)/final.odb FLOW_SDC=$(FUNC_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(LAYOUT_RUN) $(FLOW_DIR)/handoff.tcl > $(FLOW_LOGS)/handoff.log 2>&1 || \
+	{ rm -f $(HANDOFF_VIEWS); tail -20 $(FLOW_LOGS)/handoff.log; exit 1; }
+
+$(HANDOFF_DIR)/masirah_bpd.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -161,6 +239,10 @@ $(FLOW_REPORTS)/eco_%_ss.rpt: $(FLOW_BUILD)/5_2_eco.odb $(PROJECT_DIR)/constrain
 	$(call run_report,5_2_eco,$*,ss,1,1)
 $(FLOW_REPORTS)/eco_%_ff.rpt: $(FLOW_BUILD)/5_2_eco.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
 	$(call run_report,5_2_eco,$*,ff,1,1)
+$(FLOW_REPORTS)/final_%_ss.rpt: $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
+	$(call run_report,final,$*,ss,1,1)
+$(FLOW_REPORTS)/final_%_ff.rpt: $(FLOW_BUILD)/final.odb $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc $(REPORT_INPUTS)
+	$(call run_report,final,$*,ff,1,1)
 
 $(FLOW_BUILD)/3_3_place.png: $(FLOW_BUILD)/3_3_place.odb $(FLOW_DIR)/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_BUILD)/3_3_place.def PICTURE_FILE=$@ \
@@ -225,8 +307,8 @@ check-floorplan-bad: $(FLOW_BUILD)/3_3_place.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place clock_tree route eco flow-ci flow-ci-bad check-floorplan check-floorplan-bad \
-    tool-versions
+.PHONY: synth floorplan place clock_tree route eco final gds gds-bad handoff flow-ci flow-ci-bad \
+    check-floorplan check-floorplan-bad tool-versions
 
 synth: $(NETLIST)
 
@@ -244,9 +326,23 @@ route: $(FLOW_BUILD)/5_1_route.odb \
 eco: $(FLOW_BUILD)/5_2_eco.odb \
     $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_REPORTS)/eco_$(mode)_$(corner).rpt))
 
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def \
+    $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_REPORTS)/final_$(mode)_$(corner).rpt))
+
+gds: $(FLOW_BUILD)/final.gds
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/masirah_bpd.gds \
+    $(HANDOFF_DIR)/masirah_bpd.func.sdc $(HANDOFF_DIR)/masirah_bpd.shift.sdc
+
 flow-ci: $(FLOW_REPORTS)/ci_check_func.rpt $(FLOW_REPORTS)/ci_check_shift.rpt
 
 check-floorplan: $(FLOW_REPORTS)/check_floorplan.rpt
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+include $(TOOLS_DIR)/equiv.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  Global and detailed routing, repair on routes, fill
+# route.tcl  Global routes, repair on them, detailed routes
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -26,7 +26,7 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Detailed routes and fill
+# Detailed routes
 # ----------------------------------------------------------------------------
 
 detailed_route \
@@ -34,8 +34,5 @@ detailed_route \
     -top_routing_layer $settings(route_top) \
     -droute_end_iter $settings(route_effort) \
     -output_drc $::env(FLOW_BUILD)/reports/route_drc.rpt
-
-filler_placement $settings(fill_cells)
-global_connect
 
 save_stage 5_1_route

@@ -148,7 +148,8 @@ proc port_net {name} {
 # Stitching
 # ----------------------------------------------------------------------------
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [port_net test_mode]
 set stitched {}
 set index 0
 foreach chain $chains {
@@ -164,7 +165,9 @@ foreach chain $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # The output loses its tie and takes a buffer behind the last flop
+    # The output loses its tie and takes an AND gate behind the last flop.
+    # test_mode gates it, so that scan_out stays 0 in functional mode as the
+    # interface specifies, although the last flops of a chain are not reset.
     set output [port_net "scan_out\[$index\]"]
     set driver [net_driver $output]
     if {$driver ne ""} {
@@ -185,12 +188,13 @@ foreach chain $chains {
             }
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     lassign [location [lindex $insts end]] x y
-    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $output
+    $gate setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $output
 
     lappend stitched $insts
     puts [format "scan_stitch: chain %d, %d flops, %s" $index [llength $insts] \

@@ -31,8 +31,9 @@ write_verilog -remove_cells $physical_cells $::env(SCAN_NETLIST)
 # Chain tracing
 # ----------------------------------------------------------------------------
 
-# Scan inputs and scan outputs reached from a net through buffers and
-# inverters, each with the number of inverters passed
+# Scan inputs and scan outputs reached from a net through buffers,
+# inverters and the AND gates that test_mode opens at the scan outputs, each
+# with the number of inverters passed
 proc scan_targets {net inversions} {
     set targets {}
     foreach bterm [$net getBTerms] {
@@ -49,7 +50,7 @@ proc scan_targets {net inversions} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master_name] && $pin eq "SI"} {
             lappend targets [list flop $inst $inversions]
-        } elseif {[regexp {^(BUF|HB|INV)} $master_name match kind] && $pin eq "A"} {
+        } elseif {[regexp {^(BUF|HB|INV|AND2)} $master_name match kind] && $pin eq "A"} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} {
                 continue
