@@ -320,7 +320,8 @@ proc clock_root {net} {
     return ""
 }
 
-# Next scan element from a net: an SI pin, or the scan output port, through buffers
+# Next scan element from a net: an SI pin, or the scan output port, through
+# buffers and the AND gate that test_mode opens at each scan output
 proc scan_next {net depth} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -334,6 +335,11 @@ proc scan_next {net depth} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst]
         } elseif {$depth < 4 && [regexp {^(BUF|HB)} $master_name] && [$iterm isInputSignal]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[scan_next $output [expr {$depth + 1}]]
+            }
+        } elseif {$depth < 4 && [string match AND2* $master_name] && [[$iterm getMTerm] getName] eq "A"} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[scan_next $output [expr {$depth + 1}]]
