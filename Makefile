@@ -11,7 +11,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/masirah_bpd.toml
 SIGNOFF_JOBS   := 4
 
-.PHONY: all cases bench model-check ci ci-signoff ci-early signoff clean
+.PHONY: all cases bench model-check ci ci-signoff ci-early signoff views clean
 
 all: place
 
@@ -48,8 +48,23 @@ ci: cases model-check ci-signoff flow-ci flow-ci-bad place check-floorplan check
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: final gds
+# The hand-off views that are committed under views/, rebuilt from the final
+# layout; sign-off holds the committed ones equal to these ([[rebuilt]])
+VIEWS_BUILT := build/handoff/masirah_bpd.lef build/handoff/pins.csv \
+    $(foreach corner,ss tt ff,build/handoff/masirah_bpd_$(corner).lib)
+
+views: handoff handoff-models
+	mkdir -p views
+	cp $(VIEWS_BUILT) views/
+
+# Every result from a clean checkout: the layout, the hand-off views, the
+# whole sign-off run and the project's own checks, each of them after the
+# other so that a failure of one still leaves the others' reports
+OWN_CHECKS := check-floorplan reset-x scan-shift checks-pd
+
+signoff: final gds handoff handoff-models
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) $(OWN_CHECKS)
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/cases build/checks

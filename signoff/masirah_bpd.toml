@@ -50,6 +50,15 @@ modes  = ["func"]
 reason = "outside reset pins, released through two-flop synchronizers"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), as the interface specification's AXI section gives, so bit 0 of each response is 0"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -67,3 +76,19 @@ reason = "scan flops are swapped and stitched into eight chains after the floorp
 workload = "test=workload"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/masirah_bpd.lef"
+built     = "build/handoff/masirah_bpd.lef"
+
+[[rebuilt]]
+committed = "views/masirah_bpd_*.lib"
+built     = "build/handoff/masirah_bpd_*.lib"
+
+[[rebuilt]]
+committed = "views/pins.csv"
+built     = "build/handoff/pins.csv"
