@@ -605,25 +605,31 @@ Gate                  Branch                          Open while
 ``u_datapath_gate``   Lanes, rotators, post-stage,    A window is in flight, an AXI table or memory
                       SRAM clocks, SRAM registers     access or initialization is pending, or a
                                                       synchronized reset is asserted
+``u_control_gate``    Controller: schedule,           The controller is out of its idle phase, a
+                      scoreboard, window and          memory access or initialization is pending, a
+                      iteration control               window starts, or ``clk``'s reset is asserted
+``u_table_gate``      Graph table (about 600 flops)   An entry is written, or reset is asserted
+``u_register_gate``   AXI slave registers in the      An access is open, a memory access ends, a
+                      ``clk`` domain                  result is queued, or reset is asserted
 ``u_buffer_gate_0``,  One syndrome buffer each        The buffer captures a beat or is cleared
 ``u_buffer_gate_1``
 ``u_staging_gate``    AXI staging register            A staging write is accepted
 ====================  ==============================  ================================================
 
-The datapath gate stays open during loads and resets so that writes land and
-synchronous resets reach every flop behind it, and it is closed between
-windows. The controller, the stream registers and queue, the registers of the
-AXI slave and the reset synchronizers stay on the free clock, about 2,200 of
-the 19,878 flops of the 07:15 layout run (11%). Idle standard-cell power,
-with the row still passing other patches' beats, was expected at 10 to 14% of
-full load. The idle-power check of 08:28 on the final layout, at TT with the
-activity of the workload run, measured 5.35 mW idle against 30.38 mW at full
-load, 17.6%, over the limit of 15%. Of the idle power, 3.05 mW is in
-registers and 1.30 mW in the clock tree. The 600 flops of the graph table,
-which change only during loads, are to move behind the datapath gate, which
-saves about 0.8 mW (estimate) and brings the share to about 15%, so the
-controller's other flops that hold still between windows need the same
-treatment.
+Every gate is open while its domain's synchronized reset is asserted, so
+that the synchronous reset reaches every flop behind it, and ``test_mode``
+opens all of them. The datapath gate stays open during loads so that writes
+land, and is closed between windows. Only the stream registers and queue and
+the reset synchronizers stay on the free clock of ``clk``.
+
+Idle standard-cell power, with the row still passing other patches' beats,
+must stay at or under 15% of full load. The idle-power check on the first
+routed layout (run 04 in ``runs/``), at TT with the activity of the workload
+run, measured 17.6% with only the datapath, buffer and staging gates, and
+3.05 mW of the 5.35 mW idle power lay in registers that held still on the
+free clock. The controller, graph-table and register gates stop 1,831 more
+flops between windows, and the same check on the final layout of 09:13
+measured 2.323 mW idle against 28.639 mW at full load, 8.1%.
 
 7.6 Scan
 --------
@@ -1049,7 +1055,9 @@ Run                   Cases
 ``workload``          Eight patches' windows interleaved with other instances'
                       corrections, loaded and idle periods, the latency figure
 ``early_stop``        Early stop, windows back to back behind early-stopped ones
-``degree16``          The table with a layer of degree 16
+``degree16``          The table with a layer of degree 16, then a window on a
+                      table whose first layer holds a single circulant, with
+                      the posteriors read back
 ``saturation``        The saturation table, with random syndromes
 ``stall``             The stall table, whose layers meet pending writes of the
                       layer before

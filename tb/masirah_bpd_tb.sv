@@ -1543,6 +1543,94 @@ module masirah_bpd_tb;
   // Test: degree16, saturation and stall
   // ==========================================================================
 
+  // The first layer keeps its first circulant, and each of its other circulants joins the first later layer that
+  // lacks its column, so every LAYER value still names exactly one layer
+  function automatic void split_first_layer();
+    logic [15:0] table_before [40];
+    logic [2:0]  layer_value [40];
+    int          layer_of [40];
+    int          target [40];
+    int          degree [40];
+    int          layers;
+    int          next;
+    bit          taken;
+
+    table_before = graph;
+    layers = 0;
+    for (int layer = 0; layer < 40; layer++) begin
+      degree[layer] = 0;
+      layer_value[layer] = 3'd0;
+    end
+    for (int entry = 0; entry < 40; entry++) begin
+      layer_of[entry] = layers;
+      target[entry] = layers;
+      degree[layers] = degree[layers] + 1;
+      layer_value[layers] = table_before[entry][14:12];
+      if (table_before[entry][15] || entry == 39) begin
+        layers = layers + 1;
+      end
+    end
+
+    // New layer of each moved circulant
+    for (int entry = 1; entry < 40 && layer_of[entry] == 0; entry++) begin
+      target[entry] = -1;
+      for (int layer = 1; layer < layers && target[entry] < 0; layer++) begin
+        taken = degree[layer] >= 16;
+        for (int other = 0; other < 40; other++) begin
+          if (target[other] == layer && table_before[other][3:0] == table_before[entry][3:0]) begin
+            taken = 1'b1;
+          end
+        end
+        if (!taken) begin
+          target[entry] = layer;
+          degree[0] = degree[0] - 1;
+          degree[layer] = degree[layer] + 1;
+        end
+      end
+      if (target[entry] < 0) begin
+        fail($sformatf("graph entry %0d has no later layer without its column", entry));
+        target[entry] = 0;
+      end
+    end
+
+    // Table in layer order, LAST on the final entry of each layer
+    next = 0;
+    for (int layer = 0; layer < layers; layer++) begin
+      for (int entry = 0; entry < 40; entry++) begin
+        if (target[entry] == layer) begin
+          graph[next] = {1'b0, layer_value[layer], table_before[entry][11:0]};
+          next = next + 1;
+        end
+      end
+      graph[next - 1][15] = 1'b1;
+    end
+    $display("cycle %0d: first layer split, layer degrees %0d %0d %0d %0d %0d %0d", cycle, degree[0], degree[1],
+             degree[2], degree[3], degree[4], degree[5]);
+  endfunction
+
+  // A first layer of one circulant: its three slices end on the first three reads of each iteration, so their outputs
+  // must already take the weights and damping of the iteration that has just begun
+  task automatic single_circulant_window(inout int count);
+    int          window;
+    logic [39:0] beat;
+
+    disable_decoder();
+    wait_status(STATUS_BUSY, 32'h0, 2000, "busy before the table change");
+    split_first_layer();
+    load_graph();
+    enable_decoder(1'b0);
+    wait_initialized();
+    beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b0, window);
+    wait_beats_sent();
+    wait_started();
+    disable_decoder();
+    wait_corrections(WINDOW_PERIOD, "window with a first layer of one circulant");
+    count = count + 1;
+    wait_status(STATUS_BUSY, 32'h0, 2000, "busy after disable");
+    expect_memories_after(beat);
+    expect_counters(count, beat, "after the window with a first layer of one circulant");
+  endtask
+
   task automatic test_case_windows(string case_name, int most_errors, bit read_memories, int plan_latency);
     int          window;
     logic [39:0] beat;
@@ -1587,6 +1675,9 @@ module masirah_bpd_tb;
       expect_memories_after(beat);
     end
     expect_counters(count, beat, {"after the ", case_name, " windows"});
+    if (case_name == "degree16") begin
+      single_circulant_window(count);
+    end
 
     // The saturation windows must reach the limits of R_w and P
     if (case_name == "saturation" && (weighted_saturations == 0 || posterior_saturations[0] == 0
