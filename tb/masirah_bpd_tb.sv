@@ -98,6 +98,7 @@ module masirah_bpd_tb;
 
   logic        scan_en;
   logic        test_mode;
+  logic        test_mode_sampled;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
@@ -169,6 +170,7 @@ module masirah_bpd_tb;
     axi_rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
+    test_mode_sampled = 1'b0;
     scan_in = 8'h00;
     west_syn_valid = 1'b0;
     west_syn_tag = 8'h00;
@@ -537,10 +539,14 @@ module masirah_bpd_tb;
       end
     end
 
-    // Scan outputs rest in functional mode
-    if (correction_check_on && test_mode === 1'b0 && scan_out !== 8'h00) begin
+    // Scan outputs rest in functional mode. test_mode is driven on the same
+    // falling edge that samples here, and a simulator may show the new input
+    // beside the output of the old one, so the check waits for test_mode to
+    // have been 0 at the sample before as well
+    if (correction_check_on && test_mode === 1'b0 && test_mode_sampled === 1'b0 && scan_out !== 8'h00) begin
       fail($sformatf("scan_out is %h in functional mode", scan_out));
     end
+    test_mode_sampled = test_mode;
 
     // Correction pass-through and local beats
     if (cycle >= 3 && correction_check_on) begin
