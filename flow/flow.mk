@@ -129,14 +129,21 @@ $(FLOW_BUILD)/5_3_hold.inputs: $(FLOW_BUILD)/5_2_eco.odb $(FUNC_SDC) $(SETUP) \
 $(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_hold.inputs
 	$(call run_stage,hold,$(FLOW_BUILD)/5_2_eco.odb,$(FUNC_SDC),ff)
 
+# Slew and capacitance of the nets behind the ports under case analysis
+$(FLOW_BUILD)/5_4_limits.inputs: $(FLOW_BUILD)/5_3_hold.odb $(FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/limits.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl \
+    $(FLOW_DIR)/settings/place.tcl
+$(FLOW_BUILD)/5_4_limits.odb: $(FLOW_BUILD)/5_4_limits.inputs
+	$(call run_stage,limits,$(FLOW_BUILD)/5_3_hold.odb,$(FUNC_SDC))
+
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/6_1_fill.inputs: $(FLOW_BUILD)/5_3_hold.odb $(FUNC_SDC) $(SETUP) \
+$(FLOW_BUILD)/6_1_fill.inputs: $(FLOW_BUILD)/5_4_limits.odb $(FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/settings/route.tcl
 $(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/6_1_fill.inputs
-	$(call run_stage,fill,$(FLOW_BUILD)/5_3_hold.odb,$(FUNC_SDC))
+	$(call run_stage,fill,$(FLOW_BUILD)/5_4_limits.odb,$(FUNC_SDC))
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/6_1_fill.odb $(FUNC_SDC) $(SETUP) $(FLOW_DIR)/final.tcl
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/final.inputs
