@@ -58,13 +58,13 @@ views: handoff handoff-models
 	cp $(VIEWS_BUILT) views/
 
 # Every result from a clean checkout: the layout, the hand-off views, the
-# whole sign-off run and the project's own checks, each of them after the
-# other so that a failure of one still leaves the others' reports
+# whole sign-off run and the project's own checks, the scan shift on the
+# final netlist
 OWN_CHECKS := check-floorplan reset-x scan-shift checks-pd
 
 signoff: final gds handoff handoff-models
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) $(OWN_CHECKS) SCAN_DATABASE=$(FLOW_BUILD)/final.odb
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/cases build/checks
