@@ -17,8 +17,8 @@ two cycles later. AXI4-Lite, clocks, resets and scan use the south edge, and
 the north edge has no pins.
 
 The core is a rectangle 1.4 times as tall as it is wide, and the outline
-adds a margin of 2.16 um on every side, which gives 166.64 x 231.39 um in the
-07:15 layout run. The outline of the hand-off LEF is the one that counts.
+adds a margin of 2.16 um on every side, which gives 166.644 x 231.390 um
+(run 07). The outline of the hand-off LEF is the one that counts.
 Behaviour at the ports and registers is given in the *masirah_bpd Interface
 Specification*, and the design in the *masirah_bpd Design Specification*.
 
@@ -79,18 +79,18 @@ neighbour. The measured figures are given in the following table.
 =============================================  =====================  ======================
 Figure                                         Value                  Source
 =============================================  =====================  ======================
-Mean insertion of ``clk``, SS and FF           305 ps, 195 ps         07:15 layout run
-Mean insertion of ``axi_clk``, SS and FF       308 ps, 197 ps         07:15 layout run
-Skew at SS, without and with 5% derates        about 33 ps, 63 ps     07:15 layout run
-Arrivals at SS with the derates                276 to 339 ps          07:15 layout run
-Hold slack across an abutment at FF, flat      100.2 ps, 101.7 ps     Liberty model check,
-timing and Liberty models                                             07:32
+Mean insertion of ``clk``, SS and FF           296.5 ps, 193.6 ps     Run 07, sign-off
+Mean insertion of ``axi_clk``, SS and FF       305.6 ps, 195.0 ps     Run 07, sign-off
+Leaves of ``clk`` at SS, nominal               285.8 to 308.2 ps      Run 07, own check
+Leaves of ``clk`` at SS with 5% derates        264.6 to 330.9 ps      Run 07, own check
+Hold slack across an abutment at FF, flat      89.3 ps, 89.2 ps       Run 07, Liberty model
+timing and Liberty models                                             check
 =============================================  =====================  ======================
 
 The insertion is raised to its window by buffers between each clock pin and
 its tree, so the chip sees the same insertion on both clocks of every
-instance. The hold slack across an abutment is 153 ps at TT and 246 ps at SS
-in the same check, so at FF ``clk`` may reach an instance up to about 100 ps
+instance. The hold slack across an abutment is 135 ps at TT and 214 ps at SS
+in the same check, so at FF ``clk`` may reach an instance up to about 89 ps
 later than its west neighbour before the pass-through fails hold.
 
 4 Resets
@@ -124,8 +124,8 @@ Port               Use
 Chains are shifted at 200 MHz, with both clock pins at 5.0 ns and every scan
 port timed to 2.0 ns. Each chain holds the flops of one clock, so the chip can
 join the same chain of several instances without lockup latches, as long as
-the clocks of the row are balanced as in section 3. In the 07:15 layout run
-chains 0 to 5 held 2,827 flops each, chain 6 held 2,823 and chain 7 held 89.
+the clocks of the row are balanced as in section 3. In run 07 chains 0 to 5
+held 2,827 flops each, chain 6 held 2,823 and chain 7 held 89.
 The chain lengths of the hand-off are given in the pin table.
 
 6 Power

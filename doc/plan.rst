@@ -637,9 +637,9 @@ measured 2.323 mW idle against 28.639 mW at full load, 8.1%.
 The macro has eight scan chains, with ports ``scan_in[7:0]`` and
 ``scan_out[7:0]``, shifted at 200 MHz. Each chain holds flops of one clock
 only, so no lockup latch is needed. Chains 0 to 6 hold the ``clk`` flops and
-chain 7 the ``axi_clk`` flops. In the 07:15 layout run chains 0 to 5 held
-2,827 flops each, chain 6 held 2,823 and chain 7 held 89, so all 19,874 flops
-of that run are chained. The flops are swapped for scan flops after the
+chain 7 the ``axi_clk`` flops. In run 07 chains 0 to 5 held 2,827 flops
+each, chain 6 held 2,823 and chain 7 held 89, so all 19,874 flops are
+chained. The flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after a first global
 placement. The kit's scan flop has an inverted
 output only, so a pattern inverts at every stage of a chain, and the scan
@@ -682,9 +682,8 @@ edge store), the post-stage and the controller. About 13,000 of the cells are
 AO32 multiplexers that hold the value of a register with an enable, most of
 them in the edge stores, which clock gates inferred in synthesis would
 remove. The outline was derived from that synthesis and stays frozen at it,
-and the lane count stays at 32. The synthesis of the 07:15 layout run gave
-75,741 cells, 19,878 flops and 11,400.7 um2 (12,975.1 um2 with scan flops),
-within 0.3% of it, with 96.5% RVT, 2.4% LVT and 1.1% SLVT cells. The outline
+and the lane count stays at 32. The synthesis of run 07 gave 76,518 cells,
+19,878 flops and 11,397.6 um2, within 0.2% of it. The outline
 itself is 1.39 times as tall as it is wide, since the margin is the same on
 all sides.
 
@@ -696,7 +695,7 @@ All pins of both macro types are on their west edge, on M4, so R0 places the
 pins west and MY places them east. Every macro's pin edge faces open core
 area. The floorplan script places the macros by rule from the core edges, and
 the resulting lower-left corners in outline coordinates are given in the
-following table (07:15 layout run).
+following table (run 07).
 
 =====================  =================  ===========  ================  ===================
 Macro                  Instance           Orientation  Lower left (um)   Pins face
@@ -772,7 +771,7 @@ band. Tap cells are placed every 25 um, within the 30 um that the kit allows.
 --------
 
 Pins are placed on routing tracks, with the pitches and edge lengths given in
-the following table (07:15 layout run).
+the following table (run 07).
 
 ======================  =====  ======  ==========  ===========  =====================
 Pins                    Count  Layer   Pitch       Span         Edge used
@@ -862,9 +861,10 @@ takes that power spread over the 30,680 um2 left for cells, doubled for the
 data path, and a VDD rail serves two rows. The via resistances are those of
 the platform's RC settings, and the stack is counted with single cuts,
 although the stacks have two cut columns where the layers allow. The standard-cell power and the grid figures are replaced by the power
-and drop reported by the sign-off run. The grid of the 07:15 layout run, which
-had the ring but not yet the M8 straps, passed the power grid check on both
-nets. The drop has not been analysed yet.
+and drop reported by the sign-off run. In run 07 the grid passed sign-off's
+grid check on both nets, and the static drop was 0.94% on VSS and 0.63% on
+VDD against the limit of 2%, an estimate, since the SRAM macros count only
+with the power that the specification gives them.
 
 8.7 Clock tree
 --------------
@@ -884,23 +884,29 @@ clock pins south, which shortens the path to the weight RAMs by 83 um.
 
 The window has a lower bound as well. After each tree is built, SLVT buffers
 are added between the clock pin and its tree until the mean arrival at SS
-reaches 295 ps, which centres the arrivals in the window. The results of the
-07:15 layout run, extracted after routing, are given in the following table.
+reaches 295 ps, which centres the arrivals in the window. The results of
+run 07 (``runs/``), extracted after routing, are given in the following
+table.
 
-===============================================  ================================
+===============================================  ==========================================
 Figure                                           Value
-===============================================  ================================
-Root buffers added                               5 on ``clk``, 12 on ``axi_clk``
-Mean arrival at SS                               305 ps ``clk``, 308 ps ``axi_clk``
-Mean arrival at FF                               195 ps ``clk``, 197 ps ``axi_clk``
-Arrivals at SS with the 5% derates               276 to 339 ps
-Skew at SS, without and with the derates         about 33 ps, 63 ps
-===============================================  ================================
+===============================================  ==========================================
+Root buffers added                               4 on ``clk``, 12 on ``axi_clk``
+Leaves of ``clk`` at SS (flops, SRAM clock pins)  285.8 to 308.2 ps, skew 22.5 ps
+Leaves of ``axi_clk`` at SS                      304.6 to 306.4 ps, skew 1.9 ps
+SRAM clock pins alone at SS                      290.6 to 297.9 ps
+Leaves of ``clk`` at TT and FF                   203.8 to 257.5 ps, 171.6 to 218.9 ps with
+                                                 the derates
+Leaves of ``clk`` at SS with the 5% derates      264.6 to 330.9 ps
+===============================================  ==========================================
 
-The two clocks arrive together at both corners, so the paths between them
-hold. The insertion window is read at SS without the derates, which are a
-margin of the timing analysis, not a delay of the tree. With them, the
-earliest sink lies 4 ps under the window.
+The project's clock-tree check (``make check-clock-tree``) judges every leaf
+on its nominal arrival at SS, the mean of its early and late arrival. The
+insertion window is a property of the tree, and the derates are a margin of
+the timing analysis, so they are reported and not judged. With them, the
+earliest leaf lies 15 ps under the window. The seven clock gates are not
+leaves and are reported apart (139 to 253 ps at SS). The two clocks arrive
+together at every corner, so the paths between them hold.
 
 8.8 Hold repair on SRAM inputs
 ------------------------------

@@ -1,0 +1,57 @@
+.. ==========================================================================
+.. README.rst  Run table of the decoder macro
+.. ==========================================================================
+
+===========
+Run table
+===========
+
+Each run that decided something has a record in this folder. Setup slack
+(WNS, TNS) is read in mode ``func`` at SS with 5% OCV and the
+specification's uncertainty; hold is the worst of both modes at FF after the
+clock trees, and against ideal clocks at SS before them. Overflow is that of
+the last global route, DRC the count of the router and, where it ran, the
+sign-off deck. The rows of a signed-off final layout give sign-off's own
+slack. The runs are given in the following table.
+
+========  ===================  ========  ========  ==========  ==========  ===========  ================
+Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC          Cell area um2
+========  ===================  ========  ========  ==========  ==========  ===========  ================
+01        Synthesis            n/a       n/a       n/a         n/a         n/a          11,459.3
+02a       Placement            -8.3      -17.1     -24.6 SS    4 tracks    n/a          53.7% utilized
+02b       Placement            +41.6     0         -27.0 SS    4 tracks    n/a          53.7% utilized
+03 07:44  Final, routed        +108      0         met         n/r         0 router     n/r
+03 08:32  Final, routed        +46       0         +10.2       n/r         0 router,    n/r
+                                                                           0 deck
+06 place  Placement            -15.1     -27.6     -22.6 SS    n/a         n/a          13,416.8
+06 tree   Clock trees          +36.0     0         +10.0       n/a         n/a          13,679.8
+06 route  Routed               +51.8     0         +8.8        3 tracks    0 router     n/r
+06 final  Final, signed off    +62.0     0         +10.0       3 tracks    0 router,    13,756.4
+          (FAIL)                                                           0 deck
+07 place  Placement            -14.4     -20.5     -0.9 SS     n/a         n/a          13,449.8
+07 tree   Clock trees          +36.4     0         +10.1       n/a         n/a          13,704.3
+07 route  Routed               +43.4     0         +9.3        3 tracks    0 router     13,738.8
+07 final  Final, signed off    +48.9     0         +10.8       3 tracks    0 router,    13,774.1
+          (PASS)                                                           0 deck
+========  ===================  ========  ========  ==========  ==========  ===========  ================
+
+n/a: not applicable at that stage; n/r: not recorded. Layout runs made on
+the first RTL between runs 02 and 03 are named in the design specification
+by their start time (such as the 07:15 layout run); their figures were not
+recorded here.
+
+=========================  ============================================================
+Record                     Decided
+=========================  ============================================================
+``01_first_synthesis``     The outline, from the first cell count and area
+``02_first_placement``     Three RTL paths reworked; the north band rebalanced
+``03_first_route``         The flow to GDS works; via stacks on the macro supplies
+``04_idle_power``          Clock gates for the controller, graph table and registers
+``05_own_checks``          The project's own layout checks, first results
+``06_first_signoff``       The first whole sign-off run: four checks failed
+``07_signoff``             The whole sign-off run after the repairs: passed
+=========================  ============================================================
+
+``final_layout.png`` is the picture of the final layout of run 07, made by
+``make runs/final_layout.png``. ``signoff.csv`` holds the figures that run 07
+recorded (``signoff run --record``), to which later runs are held.
