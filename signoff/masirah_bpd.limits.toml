@@ -74,3 +74,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_window_cycles"
 max = 1600
+
+# Outline: 52% starting utilization and a core 1.4 times as tall as wide,
+# from the first synthesis (die 166.644 x 231.390 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 38500
+max = 38600
