@@ -48,9 +48,9 @@ if {$::env(CHECK_EXTRACT)} {
 # reference of a timing check, so flip-flops, clock gates and both clock
 # pins of each register file are found, and tree buffers are not. Clock
 # gates are nodes of the tree near its root, so they are reported but not
-# judged: the window and the skew hold at the leaves, the flip-flops and the
-# SRAM clock pins, on the nominal arrival (the mean of early and late, so the
-# 5% derates of timing analysis are not counted as skew)
+# judged. The window and the skew hold at the leaves, the flip-flops and the
+# SRAM clock pins, with the 5% derates of timing analysis: the earliest leaf
+# on its early arrival, the latest on its late one, and the skew between them
 proc sink_kind {pin} {
     set vertex [lindex [$pin vertices] 0]
     set edges [$vertex out_edge_iterator]
@@ -120,7 +120,7 @@ puts $out "stage        $stage"
 puts $out "parasitics   $parasitics"
 puts $out "corners      $corners (judged at $judged)"
 puts $out "bounds       insertion $lowest to $highest ps, skew at most $widest ps"
-puts $out "arrivals     early and late with the constraints' derates; nominal is their mean, judged at the leaves"
+puts $out "arrivals     early and late with the constraints' derates, judged at the leaves; nominal is their mean"
 
 # Arrivals of every sink, once a corner
 set arrivals {}
@@ -175,20 +175,20 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
         # Judged corner, leaves only
         set leaves [lsearch -all -inline -not -index 2 $items gate]
         set leaf_nominal [lmap item $leaves {expr {([lindex $item 0] + [lindex $item 1]) / 2.0}}]
-        set first [tcl::mathfunc::min {*}$leaf_nominal]
-        set last [tcl::mathfunc::max {*}$leaf_nominal]
+        set middle_first [tcl::mathfunc::min {*}$leaf_nominal]
+        set middle_last [tcl::mathfunc::max {*}$leaf_nominal]
+        lassign [span $leaves] first last
         set skew [expr {$last - $first}]
-        set figure [format "leaves insertion %.1f to %.1f ps, skew %.1f ps (nominal; with derates %.1f to %.1f)" \
-            $first $last $skew {*}[span $leaves]]
+        set figure [format "leaves insertion %.1f to %.1f ps, skew %.1f ps with derates (nominal %.1f to %.1f, skew %.1f)" \
+            $first $last $skew $middle_first $middle_last [expr {$middle_last - $middle_first}]]
         set outside {}
         foreach item $leaves {
-            set middle [expr {([lindex $item 0] + [lindex $item 1]) / 2.0}]
-            if {$middle < $lowest || $middle > $highest} {
+            if {[lindex $item 0] < $lowest || [lindex $item 1] > $highest} {
                 lappend outside $item
             }
         }
         if {[llength $outside]} {
-            puts $out "    [llength $outside] sinks outside $lowest to $highest ps, the earliest and the latest:"
+            puts $out "    [llength $outside] sinks outside $lowest to $highest ps with derates, the earliest and the latest:"
             set early_end [lrange [lsort -real -index 0 $outside] 0 4]
             set late_end [lrange [lsort -real -index 1 $outside] end-4 end]
             foreach item [lsort -unique [concat $early_end $late_end]] {
