@@ -6,7 +6,7 @@
 set hook(repair_design)        {-case_ports}
 
 # The tree builder spends skew on timing unless a limit in ps holds it
-set hook(clock_tree_synthesis) {-max_skew 50}
+set hook(clock_tree_synthesis) {-max_skew 12}
 
 # The tool's repair_timing times on estimates alone, so routed designs are
 # repaired on extracted wires by its own command, which reroutes what it changes
