@@ -30,7 +30,8 @@ set_propagated_clock [all_clocks]
 # 1 ps at SS, so the root buffers are counted on estimates
 estimate_parasitics -placement
 
-# Buffers between a clock pin and its tree until the mean arrival reaches the target
+# Buffers between a clock pin and its tree until the mean arrival is
+# nearest the target, since one buffer moves it by some 15 ps
 proc raise_latency {clock} {
     global settings
     set block [ord::get_db_block]
@@ -39,11 +40,17 @@ proc raise_latency {clock} {
     set units [$block getDefUnits]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
     set y [expr {[[$block getCoreArea] yMin] / double($units) + 1.0}]
+    set target $settings(latency_target)
     set added 0
-    while {[set mean [mean_clock_arrival $clock $settings(latency_corner)]] < $settings(latency_target)} {
+    set step 0.0
+    set mean [mean_clock_arrival $clock $settings(latency_corner)]
+    while {$mean + $step / 2.0 < $target} {
         insert_buffer -net [[$bterm getNet] getName] -buffer_cell $settings(delay_buffer) \
             -buffer_name ${clock}_delay -net_name ${clock}_delay -location [list $x $y]
         estimate_parasitics -placement
+        set before $mean
+        set mean [mean_clock_arrival $clock $settings(latency_corner)]
+        set step [expr {$mean - $before}]
         incr added
         if {$added > 64} {
             error "clock_tree: $clock stays at [format %.1f $mean] ps"
