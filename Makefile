@@ -34,15 +34,46 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# Cores of the 15-core CI machine. The checks of the RTL and the bench need no
+# layout and run beside the flow. For its first seven minutes the sign-off run
+# builds its simulations on two or three cores, while the flow takes 8 and the
+# early run times its six modes and corners at once; its mutant runs then use
+# all 12 jobs
+CI_SIGNOFF_JOBS ?= 12
+CI_EARLY_JOBS   ?= 6
+CI_MAKE_JOBS    ?= 4
+
+# Longest first, so that the sign-off run and synthesis start at once
+CI_PARTS := ci-signoff ci-early flow-ci equiv check-floorplan check-floorplan-bad flow-ci-bad \
+    cases model-check
+CI_TIMES := build/ci_times.txt
+
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci -j $(SIGNOFF_JOBS)
+	    --out build/signoff/ci -j $(CI_SIGNOFF_JOBS)
 
 ci-early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_place.def \
-	    --out build/signoff/early -j $(SIGNOFF_JOBS)
+	    --out build/signoff/early -j $(CI_EARLY_JOBS)
 
-ci: cases model-check ci-signoff flow-ci flow-ci-bad place check-floorplan check-floorplan-bad equiv ci-early
+# One make runs every part, so the stages they share are built once. With -k
+# the other parts go on after a failure, which still fails ci, and the output
+# of each target is printed in one piece when it ends
+ci:
+	@mkdir -p build; rm -f $(CI_TIMES); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_MAKE_JOBS) --output-sync=target CI_START=$$start \
+	    $(addprefix ci-timed-,$(CI_PARTS)); status=$$?; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	for part in $(CI_PARTS); do \
+	    grep -h "^ci: $$part done" $(CI_TIMES) 2>/dev/null || echo "ci: $$part FAILED"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL after $$((elapsed / 60)) min $$((elapsed % 60)) s"; exit 1; fi; \
+	echo "ci: PASS in $$((elapsed / 60)) min $$((elapsed % 60)) s"
+
+.PHONY: $(addprefix ci-timed-,$(CI_PARTS))
+$(addprefix ci-timed-,$(CI_PARTS)): ci-timed-%: %
+	@elapsed=$$(( $$(date +%s) - $(or $(CI_START),$$(date +%s)) )); \
+	echo "ci: $* done $$((elapsed / 60)) min $$((elapsed % 60)) s after the start" | tee -a $(CI_TIMES)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -59,7 +59,8 @@ record unmatched_names [llength $unmatched] [join $unmatched ", "]
 # Endpoints
 # ----------------------------------------------------------------------------
 
-set setup_file $::env(FLOW_BUILD)/ci_check_setup.txt
+# Beside the report, because the modes and the bad input are checked side by side
+set setup_file [file rootname $::env(CHECK_REPORT)]_setup.txt
 check_setup -verbose > $setup_file
 set text [read [set channel [open $setup_file]]]
 close $channel
