@@ -9,9 +9,10 @@ include flow/flow.mk
 -include scripts/checks_pd.mk
 
 SIGNOFF_CONFIG := signoff/masirah_bpd.toml
-SIGNOFF_JOBS   := 4
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_FLAGS  ?= --record
 
-.PHONY: all cases bench model-check ci ci-signoff ci-early signoff views clean
+.PHONY: all cases bench model-check ci ci-signoff ci-early signoff release views clean
 
 all: place
 
@@ -82,20 +83,27 @@ $(addprefix ci-timed-,$(CI_PARTS)): ci-timed-%: %
 # The hand-off views that are committed under views/, rebuilt from the final
 # layout; sign-off holds the committed ones equal to these ([[rebuilt]])
 VIEWS_BUILT := build/handoff/masirah_bpd.lef build/handoff/pins.csv \
-    $(foreach corner,ss tt ff,build/handoff/masirah_bpd_$(corner).lib)
+    $(foreach corner,ss tt ff,build/handoff/masirah_bpd_$(corner).lib) \
+    $(foreach mode,func shift,build/handoff/masirah_bpd.$(mode).sdc)
 
 views: handoff handoff-models
 	mkdir -p views
 	cp $(VIEWS_BUILT) views/
 
-# Every result from a clean checkout: the layout, the hand-off views, the
-# whole sign-off run and the project's own checks, the scan shift on the
-# final netlist
+# Every result from a clean checkout: the layout and its picture, the
+# hand-off views, the whole sign-off run with its figures recorded, and the
+# project's own checks with the scan shift on the final netlist. The own
+# checks run even where sign-off fails, and either failure fails the target
 OWN_CHECKS := check-floorplan reset-x scan-shift checks-pd
 
-signoff: final gds handoff handoff-models
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) $(OWN_CHECKS) SCAN_DATABASE=$(FLOW_BUILD)/final.odb
+signoff: final gds handoff handoff-models runs/final_layout.png
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) report-paths SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
+	exit $$status
+
+# The release bars on the signed-off layout, held to the recorded figures
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 clean:
 	rm -rf build/flow build/signoff build/tb build/cases build/checks

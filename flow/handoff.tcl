@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl  Abstract, netlists, pin table and SPEF of the block
+# handoff.tcl  Abstract, netlists and pin shapes of the block
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -42,10 +42,14 @@ write_verilog -remove_cells $physical $output.v
 write_verilog -include_pwr_gnd $output.pg.v
 
 # ----------------------------------------------------------------------------
-# Pin table
+# Pin shapes
 # ----------------------------------------------------------------------------
 
+# Each shape from the outline's lower-left corner, in um. The pin table adds
+# the budgets and chains to them
 set die [$block getDieArea]
+set x0 [$die xMin]
+set y0 [$die yMin]
 
 # The die edge that a pin shape touches; supply straps cross the die and are
 # reached from above
@@ -73,28 +77,20 @@ set rows {}
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
             lappend rows [list [$bterm getName] [string tolower [$bterm getIoType]] \
-                [[$box getTechLayer] getName] [pin_edge $box $die] $x $y]
+                [pin_edge $box $die] [[$box getTechLayer] getName] \
+                [expr {double([$box xMin] - $x0) / $units}] [expr {double([$box yMin] - $y0) / $units}] \
+                [expr {double([$box xMax] - $x0) / $units}] [expr {double([$box yMax] - $y0) / $units}]]
         }
     }
 }
 
-set table [open $::env(HANDOFF_DIR)/pins.csv w]
-puts $table "pin,direction,layer,edge,x_um,y_um"
+set table [open $::env(HANDOFF_SHAPES) w]
+puts $table "pin,direction,edge,layer,x_min_um,y_min_um,x_max_um,y_max_um"
+puts $table [format "outline,,,,0.000,0.000,%.3f,%.3f" \
+    [expr {double([$die xMax] - $x0) / $units}] [expr {double([$die yMax] - $y0) / $units}]]
 foreach row [lsort -index 0 -dictionary $rows] {
-    lassign $row name direction layer edge x y
-    puts $table [format "%s,%s,%s,%s,%.3f,%.3f" $name $direction $layer $edge $x $y]
+    puts $table [format "%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f" {*}$row]
 }
 close $table
 puts "handoff: [llength $rows] pin shapes of [llength [$block getBTerms]] ports"
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# Extraction drops the router's patches, so nothing is written to the
-# database after it
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output.spef

@@ -207,12 +207,21 @@ PD_MODELS := $(PD_BUILD)/models/$(PD_FINAL)
 PD_PAIR   := $(PD_BUILD)/pair/$(PD_FINAL)
 PD_CORNERS := ss tt ff
 
+# The hand-off constraints of the functional mode without their driving
+# cells, and the hand-off wires, which sign-off also times
+PD_MODEL_SDC  := $(PD_MODELS)/masirah_bpd.func.sdc
+PD_MODEL_SPEF := $(PD_HANDOFF)/masirah_bpd.spef
+
+$(PD_MODEL_SDC): $(PD_HANDOFF)/masirah_bpd.func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
 # Each view in a session with its one corner loaded
-$(PD_MODELS)/masirah_bpd_%.lib: $(PD_DATABASE) $(PD_EXPORT)/masirah_bpd.spef $(PD_DIR)/write_models.tcl \
+$(PD_MODELS)/masirah_bpd_%.lib: $(PD_DATABASE) $(PD_MODEL_SPEF) $(PD_MODEL_SDC) $(PD_DIR)/write_models.tcl \
     $(PD_SESSION)
 	@mkdir -p $(@D)
-	@$(call pd_session,write_models,$*,CHECK_INPUT=$< EXPORT_SPEF=$(PD_EXPORT)/masirah_bpd.spef MODEL_LIB=$@) \
-	    > $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); rm -f $@; exit 1; }
+	@$(call pd_session,write_models,$*,CHECK_INPUT=$< EXPORT_SPEF=$(PD_MODEL_SPEF) FLOW_SDC=$(PD_MODEL_SDC) \
+	    MODEL_LIB=$@) > $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); rm -f $@; exit 1; }
 
 # The abstract is the flow's hand-off view, so the check links what the
 # chip team gets
@@ -221,14 +230,15 @@ PD_LEF := $(PD_HANDOFF)/masirah_bpd.lef
 PD_PAIR_COMMON = PAIR_NETLIST=$(PD_EXPORT)/masirah_pair.v PAIR_SDC=$(PD_DIR)/masirah_pair.sdc
 
 # Stream nets across the abutment, each joined into one network
-$(PD_EXPORT)/masirah_pair.spef: $(PD_EXPORT)/masirah_bpd.spef $(PD_DIR)/join_spef.tcl
+$(PD_PAIR)/masirah_pair.spef: $(PD_MODEL_SPEF) $(PD_DIR)/join_spef.tcl
+	@mkdir -p $(@D)
 	tclsh $(PD_DIR)/join_spef.tcl $< $@ > $(@:.spef=_spef.log) 2>&1 || { cat $(@:.spef=_spef.log); rm -f $@; exit 1; }
 
-$(PD_PAIR)/flat_%.txt: $(PD_EXPORT)/masirah_bpd.v $(PD_EXPORT)/masirah_bpd.spef $(PD_EXPORT)/masirah_pair.v \
-    $(PD_EXPORT)/masirah_pair.spef $(PD_DIR)/time_pair.tcl $(PD_DIR)/masirah_pair.sdc $(PD_SESSION)
+$(PD_PAIR)/flat_%.txt: $(PD_EXPORT)/masirah_bpd.v $(PD_MODEL_SPEF) $(PD_EXPORT)/masirah_pair.v \
+    $(PD_PAIR)/masirah_pair.spef $(PD_DIR)/time_pair.tcl $(PD_DIR)/masirah_pair.sdc $(PD_SESSION)
 	@mkdir -p $(@D)
 	@$(call pd_session,time_pair,$*,$(PD_PAIR_COMMON) PAIR_VIEW=flat PAIR_BLOCK=$(PD_EXPORT)/masirah_bpd.v \
-	    PAIR_SPEF=$(PD_EXPORT)/masirah_bpd.spef PAIR_JOINT=$(PD_EXPORT)/masirah_pair.spef PAIR_RESULTS=$@) \
+	    PAIR_SPEF=$(PD_MODEL_SPEF) PAIR_JOINT=$(PD_PAIR)/masirah_pair.spef PAIR_RESULTS=$@) \
 	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
 
 $(PD_PAIR)/liberty_%.txt: $(PD_MODELS)/masirah_bpd_%.lib $(PD_LEF) $(PD_EXPORT)/masirah_pair.v \
@@ -238,16 +248,18 @@ $(PD_PAIR)/liberty_%.txt: $(PD_MODELS)/masirah_bpd_%.lib $(PD_LEF) $(PD_EXPORT)/
 	    PAIR_LEF=$(PD_LEF) PAIR_RESULTS=$@) \
 	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
 
-$(PD_PAIR)/%.result: $(PD_PAIR)/flat_%.txt $(PD_PAIR)/liberty_%.txt $(PD_DIR)/compare_pair.tcl
+$(PD_PAIR)/%.result: $(PD_PAIR)/flat_%.txt $(PD_PAIR)/liberty_%.txt $(PD_MODELS)/masirah_bpd_%.lib \
+    $(PD_DIR)/compare_pair.tcl
 	@tclsh $(PD_DIR)/compare_pair.tcl $* $< $(PD_PAIR)/liberty_$*.txt $(@:.result=.rpt) \
-	    $(MODEL_DIFFERENCE_MAX_PS) > $(@:.result=.log) 2>&1; \
+	    $(MODEL_DIFFERENCE_MAX_PS) $(PD_MODELS)/masirah_bpd_$*.lib > $(@:.result=.log) 2>&1; \
 	$(call pd_judge,$(@:.result=.log))
 
 # The fast model timed against the slow flat netlist must fail
-check-models-bad: $(PD_PAIR)/flat_ss.txt $(PD_PAIR)/liberty_ff.txt $(PD_DIR)/compare_pair.tcl
+check-models-bad: $(PD_PAIR)/flat_ss.txt $(PD_PAIR)/liberty_ff.txt $(PD_MODELS)/masirah_bpd_ff.lib \
+    $(PD_DIR)/compare_pair.tcl
 	@mkdir -p $(PD_BUILD)/bad
 	@tclsh $(PD_DIR)/compare_pair.tcl ss $< $(PD_PAIR)/liberty_ff.txt $(PD_BUILD)/bad/models.rpt \
-	    $(MODEL_DIFFERENCE_MAX_PS) > $(PD_BUILD)/bad/models.log 2>&1; \
+	    $(MODEL_DIFFERENCE_MAX_PS) $(PD_MODELS)/masirah_bpd_ff.lib > $(PD_BUILD)/bad/models.log 2>&1; \
 	$(call pd_must_fail,$(PD_BUILD)/bad/models.log,the fast model at the slow corner)
 
 # Hand-off views beside the flow's abstract
@@ -261,6 +273,77 @@ $(PD_HANDOFF)/masirah_bpd_%.lib: $(PD_MODELS)/masirah_bpd_%.lib
     $(PD_PAIR)/flat_$(corner).txt $(PD_PAIR)/liberty_$(corner).txt)
 
 # ----------------------------------------------------------------------------
+# Pin table against the LEF and the GDS
+# ----------------------------------------------------------------------------
+
+# KLayout's Python module reads the GDS; the platform's technology file
+# gives the pin and label datatypes
+PD_PINS_INPUTS = CHECK_LEF=$(PD_LEF) CHECK_GDS=$(PD_HANDOFF)/masirah_bpd.gds \
+    CHECK_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt CHECK_TOP=masirah_bpd
+
+$(PD_BUILD)/pins/$(PD_FINAL).result: $(PD_HANDOFF)/pins.csv $(PD_LEF) $(PD_HANDOFF)/masirah_bpd.gds \
+    $(PD_DIR)/check_pins.py
+	@mkdir -p $(@D)
+	@$(PD_PINS_INPUTS) CHECK_PINS=$< $(GDS_RUN) $(PD_DIR)/check_pins.py > $(@:.result=.log) 2>&1; \
+	$(call pd_judge,$(@:.result=.log))
+
+# A copy of the table with one stream pin moved up by 0.144 um must fail
+check-pins-bad: $(PD_HANDOFF)/pins.csv $(PD_LEF) $(PD_HANDOFF)/masirah_bpd.gds $(PD_DIR)/check_pins.py
+	@mkdir -p $(PD_BUILD)/bad
+	@awk -F, -v OFS=, '$$1 == "east_syn_data[5]" { $$6 = sprintf("%.3f", $$6 + 0.144) } { print }' $< \
+	    > $(PD_BUILD)/bad/pins.csv
+	@$(PD_PINS_INPUTS) CHECK_PINS=$(PD_BUILD)/bad/pins.csv $(GDS_RUN) $(PD_DIR)/check_pins.py \
+	    > $(PD_BUILD)/bad/pins.log 2>&1; \
+	$(call pd_must_fail,$(PD_BUILD)/bad/pins.log,a stream pin moved by 0.144 um)
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints timed alone
+# ----------------------------------------------------------------------------
+
+# A fresh timer with the kit's Liberty, the hand-off netlist, SPEF and SDC
+# and nothing else, at the slow and the fast corner of each mode, against
+# the figures of a sign-off run
+PD_TIMER_RUN            = sta -no_splash -exit
+HANDOFF_SIGNOFF_REPORT ?= $(PROJECT_DIR)/build/signoff/masirah_bpd/report.json
+HANDOFF_SLACK_MAX_PS   := 2
+PD_SDC_RESULTS         := $(foreach mode,func shift,$(foreach corner,ss ff,\
+    $(PD_BUILD)/handoff_sdc/$(mode)_$(corner).result))
+
+# Mode and corner of a result's stem, such as func_ss
+pd_mode   = $(word 1,$(subst _, ,$(1)))
+pd_corner = $(word 2,$(subst _, ,$(1)))
+
+define pd_timer
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) \
+	CHECK_NETLIST=$(PD_HANDOFF)/masirah_bpd.v CHECK_SPEF=$(PD_HANDOFF)/masirah_bpd.spef \
+	CHECK_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_REPORT) CHECK_LIMIT_PS=$(HANDOFF_SLACK_MAX_PS) \
+	CHECK_SEQ_DIR=$(HANDOFF_SEQ_DIR) \
+	$(PD_TIMER_RUN) $(PD_DIR)/check_sdc_alone.tcl
+endef
+
+$(PD_BUILD)/handoff_sdc/%.result: $(PD_HANDOFF)/masirah_bpd.v $(PD_HANDOFF)/masirah_bpd.spef \
+    $(PD_HANDOFF)/masirah_bpd.func.sdc $(PD_HANDOFF)/masirah_bpd.shift.sdc $(HANDOFF_SIGNOFF_REPORT) \
+    $(HANDOFF_SEQ_COPIES) $(PD_DIR)/check_sdc_alone.tcl
+	@mkdir -p $(@D)
+	@cd $(@D) && $(call pd_timer,$(call pd_mode,$*),$(call pd_corner,$*),$(PD_HANDOFF)/masirah_bpd.$(call pd_mode,$*).sdc) \
+	    > $(@:.result=.log) 2>&1; \
+	$(call pd_judge,$(@:.result=.log))
+
+# The functional constraints with one stream input's budget raised from 350
+# to 1350 ps must fail at the slow corner
+check-handoff-sdc-bad: $(PD_HANDOFF)/masirah_bpd.v $(PD_HANDOFF)/masirah_bpd.spef \
+    $(PD_HANDOFF)/masirah_bpd.func.sdc $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_SEQ_COPIES) $(PD_DIR)/check_sdc_alone.tcl
+	@mkdir -p $(PD_BUILD)/bad
+	@sed -e '/-max .*get_ports {west_syn_data\[0\]}/s/^set_input_delay 350\.000 /set_input_delay 1350.000 /' \
+	    $(PD_HANDOFF)/masirah_bpd.func.sdc > $(PD_BUILD)/bad/masirah_bpd.func.sdc
+	@if cmp -s $(PD_HANDOFF)/masirah_bpd.func.sdc $(PD_BUILD)/bad/masirah_bpd.func.sdc; then \
+	    echo "no budget of west_syn_data[0] was changed"; exit 1; \
+	fi
+	@cd $(PD_BUILD)/bad && $(call pd_timer,func,ss,$(PD_BUILD)/bad/masirah_bpd.func.sdc) \
+	    > $(PD_BUILD)/bad/handoff_sdc.log 2>&1; \
+	$(call pd_must_fail,$(PD_BUILD)/bad/handoff_sdc.log,a stream input budget of 1350 ps)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -268,10 +351,12 @@ PD_CLOCK_RESULTS := $(foreach stage,$(PD_TREE_STAGES),$(PD_BUILD)/clock_tree/$(s
 PD_VT_RESULT     := $(PD_BUILD)/vt_share/$(PD_FINAL).result
 PD_POWER_RESULT  := $(PD_BUILD)/idle_power/$(PD_FINAL).result
 PD_MODEL_RESULTS := $(foreach corner,$(PD_CORNERS),$(PD_PAIR)/$(corner).result)
+PD_PINS_RESULT   := $(PD_BUILD)/pins/$(PD_FINAL).result
 PD_HANDOFF_VIEWS := $(foreach corner,$(PD_CORNERS),$(PD_HANDOFF)/masirah_bpd_$(corner).lib) $(PD_LEF)
 
 .PHONY: check-clock-tree check-clock-tree-bad check-vt-share check-vt-share-bad check-idle-power \
-    check-idle-power-bad check-models check-models-bad handoff-models checks-pd checks-pd-bad
+    check-idle-power-bad check-models check-models-bad handoff-models checks-pd checks-pd-bad \
+    check-pins check-pins-bad check-handoff-sdc check-handoff-sdc-bad
 
 check-clock-tree: $(PD_CLOCK_RESULTS)
 	@cat $^
@@ -285,8 +370,36 @@ check-idle-power: $(PD_POWER_RESULT)
 check-models: $(PD_MODEL_RESULTS)
 	@cat $^
 
+check-pins: $(PD_PINS_RESULT)
+	@cat $^
+
+check-handoff-sdc: $(PD_SDC_RESULTS)
+	@cat $^
+
 handoff-models: $(PD_HANDOFF_VIEWS)
 
-checks-pd: check-clock-tree check-vt-share check-idle-power check-models
+checks-pd: check-clock-tree check-vt-share check-idle-power check-models check-pins check-handoff-sdc
 
-checks-pd-bad: check-clock-tree-bad check-vt-share-bad check-idle-power-bad check-models-bad
+checks-pd-bad: check-clock-tree-bad check-vt-share-bad check-idle-power-bad check-models-bad check-pins-bad \
+    check-handoff-sdc-bad
+
+# ----------------------------------------------------------------------------
+# Worst paths by class
+# ----------------------------------------------------------------------------
+
+# Ten worst setup paths at SS and hold paths at FF of each mode, one corner a
+# session, for the run record
+PD_PATH_REPORTS := $(foreach mode,func shift,$(PD_BUILD)/paths/setup_ss_$(mode).rpt $(PD_BUILD)/paths/hold_ff_$(mode).rpt)
+
+$(PD_BUILD)/paths/%.rpt: $(PD_DATABASE) $(PD_DIR)/report_paths.tcl $(PD_SESSION)
+	@mkdir -p $(@D)
+	@set -- $(subst _, ,$*); \
+	cd $(PD_BUILD) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(PD_THREADS) \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC=$(PROJECT_DIR)/constraints/masirah_bpd.$$3.sdc FLOW_CORNERS=$$2 \
+	REPORT_INPUT=$(PD_DATABASE) REPORT_OUTPUT=$@ REPORT_KIND=$$1 REPORT_COUNT=10 \
+	$(LAYOUT_RUN) $(PD_DIR)/report_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+.PHONY: report-paths
+report-paths: $(PD_PATH_REPORTS)
+	@cat $^

@@ -80,6 +80,7 @@ proc half {port instance net offset joint} {
     global nets names
     lassign [dict get $nets $port] code lines
     set connections {}
+    set pins {}
     set capacitors {}
     set resistors {}
     set total 0.0
@@ -96,6 +97,7 @@ proc half {port instance net offset joint} {
         switch -- $mode {
             *CONN {
                 if {[lindex $words 0] eq "*I"} {
+                    lappend pins [lindex $words 1]
                     lset words 1 [pin_name [lindex $words 1] $instance]
                     lappend connections [join $words]
                 } elseif {[lindex $words 0] ne "*P"} {
@@ -103,7 +105,14 @@ proc half {port instance net offset joint} {
                 }
             }
             *CAP {
-                set node [node_name [lindex $words 1] $code $port $instance $net $offset $joint]
+                # A coupling names two nets' nodes, in either order, and is
+                # grounded at this net's own
+                set node [lindex $words 1]
+                if {[llength $words] == 4 && $node ne $port && [string first $code: $node] != 0
+                        && $node ni $pins} {
+                    set node [lindex $words 2]
+                }
+                set node [node_name $node $code $port $instance $net $offset $joint]
                 set value [lindex $words end]
                 lappend capacitors [list $node $value]
                 set total [expr {$total + $value}]

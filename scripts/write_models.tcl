@@ -16,9 +16,17 @@ if {[llength $corner] != 1} {
     exit 1
 }
 
-# The clock pins keep no driving cell, which write_timing_model would
-# count into every arc
-set ::timing_model_views 1
+# A driving cell on the clock pins goes into every arc of the model, and a
+# top sets its own drivers, so the constraints set no driving cell at all
+set file [open $::env(FLOW_SDC)]
+set constraints [read $file]
+close $file
+if {[regexp -line {^\s*set_driving_cell\s.*$} $constraints line]} {
+    puts "write_models: $::env(FLOW_SDC) sets a driving cell: $line"
+    exit 1
+}
+puts "write_models: $corner alone, constraints $::env(FLOW_SDC) without set_driving_cell"
+
 set ::clock_tree_built 1
 load_stage $input
 

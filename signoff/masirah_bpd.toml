@@ -92,3 +92,11 @@ built     = "build/handoff/masirah_bpd_*.lib"
 [[rebuilt]]
 committed = "views/pins.csv"
 built     = "build/handoff/pins.csv"
+
+[[rebuilt]]
+committed = "views/masirah_bpd.func.sdc"
+built     = "build/handoff/masirah_bpd.func.sdc"
+
+[[rebuilt]]
+committed = "views/masirah_bpd.shift.sdc"
+built     = "build/handoff/masirah_bpd.shift.sdc"
