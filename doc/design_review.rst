@@ -16,7 +16,9 @@ Findings 1 to 11 were made before design work. Findings 12 to 15 were found
 later by reading the specification and were handled the same way.
 
 The findings are listed in the following table. Bench runs are named by their
-``+test`` argument, and the layout checks are recorded in runs/.
+``+test`` argument, and every one of them passed in run 07 on the RTL and on
+the synthesized and final netlists. Layout checks are named by the run whose
+record in ``runs/`` gives their outcome.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,7 @@ The findings are listed in the following table. Bench runs are named by their
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Test or run, and outcome
    * - 1
      - Early stop on, window converged after iteration 2. Its recheck ends
        during iteration 3, after part of P was rewritten, and the closing
@@ -35,7 +37,8 @@ The findings are listed in the following table. Bench runs are named by their
      - Serious
      - The layer pass is abandoned, and a closing pass reads S and the masks
        only, with no state update. The model follows the same rule.
-     - ``+test=early_stop``
+     - ``+test=early_stop``, with the state memory read back after an early
+       stop, passed
    * - 2
      - Loads after reset with the decoder disabled. The datapath clock gate
        was closed, so no SRAM write landed, and reset flops behind the gate
@@ -43,7 +46,8 @@ The findings are listed in the following table. Bench runs are named by their
      - Serious
      - The gate is also open while a memory access or initialization is
        pending and while a synchronized reset is asserted.
-     - ``+test=axi_map``, four-state reset simulation
+     - ``+test=axi_map``, passed. Four-state reset simulation, no control
+       output unknown after reset (run 07)
    * - 3
      - A reset of one domain after an odd number of accesses. The cleared
        toggle differed from the other, so the staged access was repeated.
@@ -51,58 +55,67 @@ The findings are listed in the following table. Bench runs are named by their
      - Both toggles clear while either reset is asserted, the ready outputs
        stay low until both are released, and an access cut off by ``rst_n``
        answers SLVERR.
-     - ``+test=core_reset``, ``+test=axi_reset``
+     - ``+test=core_reset`` and ``+test=axi_reset``, each after an odd and an
+       even number of accesses, passed
    * - 4
      - A legal table with layers of 16, 5, 5, 5, 5 and 4 circulants. An edge
        store of about 14 entries lost the first edges of a degree-16 check.
      - Serious
      - 16 entries per lane, and the last read of a slice waits until the
        previous slice's outputs are done, which keeps the store within them.
-     - ``+test=degree16``
+     - ``+test=degree16``, passed
    * - 5
      - One instance held in reset for 20 cycles. The beats of other patches
        crossing it were lost.
      - Serious
      - The pass-through registers are not reset, only capture and insertion.
-     - ``+test=core_reset``
+     - ``+test=core_reset``, passed, with ``rst_n`` pulses of 6 to 12 cycles
+       while other patches' beats cross. A pulse of 20 cycles is not run.
    * - 6
      - 8,640 data path flops and their logic in the 8,350 um2 between the
        posterior columns reached 75 to 80% before placement growth.
      - Serious
      - The control units take a strip along the south edge, and the data
        path extends over the rest of the core.
-     - Density and congestion maps of the first placement
+     - Run 02, placed at 53.7% utilization with the worst routing spot
+       (106%) in the control strip. Run 07 routed with no violation.
    * - 7
      - About 250 um of wire from the clock pins to the north macros' clock
        pins gave 320 to 400 ps of insertion at SS with RVT clock cells.
      - Serious
      - SLVT clock buffers and gates, trunks on M5 to M7, and an MX flip of
        the north macros if needed.
-     - Insertion and skew script after clock tree synthesis
+     - Clock-tree check (``make check-clock-tree``), passed on nominal
+       arrivals in runs 05 and 07, with the north macros not flipped (run
+       07). With the 5% derates the earliest ``clk`` leaf lies under 280 ps,
+       which the README lists as open.
    * - 8
      - The weight was read with the edge but used about d + 1 cycles later,
        and the edge store did not hold it.
      - Minor
      - The weight address is issued with the lane outputs.
-     - ``+test=random``
+     - ``+test=random``, passed
    * - 9
      - Iteration 6 pointed at a fourth weight RAM.
      - Minor
      - Iterations are numbered 0 to 5 throughout.
-     - ``+test=random``
+     - ``+test=random``, passed
    * - 10
      - About 1,400 SRAM inputs needing up to 65 ps more hold at FF, so 1,400
        to 7,100 buffers that the floorplan did not count.
      - Minor
      - Regfile write masks tied high (974 inputs left), HB delay cells
        allowed, room kept in the channels.
-     - Hold-repair count after clock tree synthesis
+     - Run 07, 1,146 hold buffers (543 after clock tree synthesis, 603 in
+       the routing and ECO stages), within the 1,000 to 4,900 planned, and
+       hold met at FF
    * - 11
      - The Liberty models carried the clock pin's driving cell in every arc,
        about 25 ps against the 5 ps agreement with flat timing.
      - Minor
      - One corner per session, from constraints without that cell.
-     - Liberty model check on two abutted instances
+     - Liberty model check on two abutted instances (``make check-models``),
+       within 1.11 ps of flat timing in run 05 and 0.88 ps in run 07, passed
    * - 12
      - The priors reloaded between runs. Initialization was tied to the
        previous window's closing pass, so the first window started from the
@@ -110,27 +123,28 @@ The findings are listed in the following table. Bench runs are named by their
      - Serious
      - Initialization also runs after every enable, and a window waits for
        it.
-     - ``+test=reload``
+     - ``+test=reload``, passed
    * - 13
      - An early stop with layer writes still in flight. Initialization
        started at once, and the late writes overwrote initialized posteriors.
      - Serious
      - Initialization starts only when the scoreboard is empty.
-     - ``+test=early_stop``
+     - ``+test=early_stop``, windows back to back behind early stops, passed
    * - 14
      - Weight 15 and m = 127. The text saturated the weight product but the
        formula did not, so R_w reached 238.
      - Serious
      - ``R_w = sign * sat6(rnd(w * m / 8))`` in the specification, the model
        and the RTL.
-     - ``+test=saturation``
+     - ``+test=saturation``, which fails unless ``R_w`` saturates, passed
    * - 15
      - The enable cleared during a window and weights loaded at once. The
        loads collided with the decode.
      - Serious
      - The window finishes and no other starts, STATUS.BUSY shows it, and
        table and memory accesses answer SLVERR until the decoder is idle.
-     - ``+test=reload``, ``+test=axi_map``
+     - ``+test=axi_map``, accesses refused while disabled and busy, and
+       ``+test=reload``, passed
 
 2 Changes reviewed after the first build
 ========================================
@@ -147,7 +161,7 @@ following table.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Test or run, and outcome
    * - 16
      - The post-stage runs as a pass of its own after each layer pass, in
        place of read slots taken from the layer pass. The window budget was
@@ -157,11 +171,14 @@ following table.
      - None
      - No fault was found. The budget stays under 1,600 cycles, and early
        stop needs no abandoned reads inside a post pass.
-     - ``+test=workload``, ``+test=stall``, ``+test=early_stop``
+     - ``+test=workload`` (1,373 cycles at most), ``+test=stall`` and
+       ``+test=early_stop``, passed
    * - 17
      - Functional mode after reset on the scan-stitched netlist. The last
        flops of four chains are data flops without a reset, so ``scan_out``
        was unknown although the interface gives it as 0.
      - Minor
      - An AND gate with ``test_mode`` drives each scan output.
-     - Four-state reset simulation, scan shift simulation
+     - Four-state reset simulation and scan shift simulation, passed in
+       run 07. Sign-off's ``+test=core_reset`` on the final netlist checks
+       ``scan_out`` and passed in run 07, after the bench fix of run 06.

@@ -6,30 +6,58 @@
 masirah_bpd Integration Notes
 ================================
 
-1 Macro
-=======
+1 Outline
+=========
 
 masirah_bpd is a hardened ASAP7 macro that decodes the syndrome windows of
-one logical-qubit patch. Eight instances are abutted in one row, in the same
-orientation, and each one is given its patch number over AXI. Both streams
-enter each instance on the west edge and leave it on the east edge exactly
-two cycles later. AXI4-Lite, clocks, resets and scan use the south edge, and
-the north edge has no pins.
+one logical-qubit patch. The qubit controller abuts eight instances in one
+row and gives each its patch number over AXI. Behaviour at the ports and
+registers is given in the *masirah_bpd Interface Specification*, and the
+design in the *masirah_bpd Design Specification*.
 
 The core is a rectangle 1.4 times as tall as it is wide, and the outline
-adds a margin of 2.16 um on every side, which gives 166.644 x 231.390 um
-(run 07). The outline of the hand-off LEF is the one that counts.
-Behaviour at the ports and registers is given in the *masirah_bpd Interface
-Specification*, and the design in the *masirah_bpd Design Specification*.
+adds a margin of 2.16 um on every side for the supply ring. The instances
+are placed side by side at a pitch of one outline width, all in R0. The
+sizes of run 07 are given in the following table. The outline of the
+hand-off LEF is the one that counts.
 
-2 Abutment
-==========
+=====================  ==========================================
+Item                   Value
+=====================  ==========================================
+Outline                166.644 x 231.390 um, 38,560 um2
+Core                   162.324 x 227.070 um
+Row pitch              166.644 um
+Row of eight           8 x 166.644 = 1,333.152 um
+Orientation            R0, no instance mirrored
+=====================  ==========================================
 
-The instances are placed at a pitch equal to the outline width, all in R0.
-Every east pin then meets the west pin of the same name in the next instance,
-since pin ``east_X[b]`` and pin ``west_X[b]`` have the same offset and layer.
-Stream pins are on M4 and M6, in the south part of both side edges. A flipped
-instance would break this match, so no instance is mirrored.
+2 Pins and abutment
+===================
+
+Both streams enter each instance on the west edge and leave it on the east
+edge two cycles later. AXI4-Lite, clocks, resets and scan use the south
+edge, and the north edge has no signal pins. The pin groups of run 07 are
+given in the following table, counted per edge, with offsets from the
+outline's lower-left corner.
+
+==========================================  =====  =====  ==========  ==================================
+Pins                                        Count  Layer  Edge        Position
+==========================================  =====  =====  ==========  ==================================
+``west_syn_*`` and ``east_syn_*``           81     M4     West, east  y 24.7 to 55.5 um, 0.384 um pitch
+``west_cor_*`` and ``east_cor_*``           41     M6     West, east  y 29.8 to 50.3 um, 0.512 um pitch
+AXI and test inputs                         83     M5     South
+AXI and test outputs, clocks and resets     53     M7     South       ``clk`` at x 82.2 um
+==========================================  =====  =====  ==========  ==================================
+
+Pin ``west_X[b]`` and pin ``east_X[b]`` have the same offset, size and
+layer, so at the row pitch each east pin meets the west pin of the same name
+in the next instance. The floorplan check of run 07 found all 122 stream
+pairs matched. A mirrored instance would break the match. The pin table
+(``views/pins.csv``) lists every pin shape with its edge, layer, offset and
+size, the clock and budget of each port in both modes, and the scan chain
+lengths, in the columns given in *Hand-off views* (section 4).
+``make check-pins`` holds the table to the LEF and the GDS, and each
+``west_X`` pin to its ``east_X`` partner.
 
 The ends of the row are connected as given in the following table.
 
@@ -50,66 +78,194 @@ Interface Specification*, section 3.5).
 The supply grid of the macro uses M8 and M9 above the cell rails. Its
 horizontal M8 straps, 0.144 um wide with the nets alternating every 5.4 um,
 and the M8 sides of a ring in the outline margin run out to both side edges
-at identical offsets, so they join across each abutment into lines along the
-whole row. These lines are thin and only join neighbours, so the chip feeds
-every instance through its own supply pins, the vertical M9 straps, which run
-every 10.8 um for each net.
-Signals use M1 to M7, and the chip routes no signal over the macro.
+at the same offsets, so they join across each abutment into lines along the
+row. These lines are thin and only join neighbours, so the chip feeds each
+instance through its supply pins, the vertical M9 straps, which run every
+10.8 um for each net (section 7). Signals use M1 to M7, and the chip routes
+no signal over the macro.
 
-3 Clocking
-==========
+3 Clocks
+========
 
 Both clocks enter at the center of the south edge. ``clk`` is 1.0 GHz, half
 the DAC clock. ``axi_clk`` is 500 MHz, made from ``clk`` by a divider outside
-the macro, and every rising edge of ``axi_clk`` must coincide with a rising
+the macro, and each rising edge of ``axi_clk`` must coincide with a rising
 edge of ``clk`` at the pins. The macro times the paths between the two clocks
 as synchronous, one ``clk`` period long, and has no synchronizer between them,
-so the two pins must be balanced like two sinks of one tree.
+so the chip must balance the two pins like two sinks of one tree.
 
-The clock insertion inside the macro is built to lie between 280 and 350 ps
-at SS, read without the derates of the timing analysis, with at most 80 ps of
-skew, for both clocks. The eight instances are identical, so
-their insertions are equal at any corner, and the row balances when ``clk``
-arrives at the eight ``clk`` pins together, and ``axi_clk`` likewise. The
-stream pass-through between two instances is a register-to-register path
-across the abutment. Its hold slack, read from the Liberty models at FF,
-bounds how much later ``clk`` may arrive at an instance than at its west
-neighbour. The measured figures are given in the following table.
+Buffers between each clock pin and its tree raise the insertion into the
+specification's window of 280 to 350 ps at SS, with at most 80 ps of skew.
+The window is judged on nominal arrivals, the mean of the early and late
+arrival of the timing analysis. The insertion of run 07, extracted after
+routing, is given in the following table. The leaves are the flops and the
+SRAM clock pins (clock-tree check, ``make check-clock-tree``). The mean
+arrival at the registers, and the largest distance of a port register from
+that mean, are those of the sign-off run.
 
-=============================================  =====================  ======================
-Figure                                         Value                  Source
-=============================================  =====================  ======================
-Mean insertion of ``clk``, SS and FF           296.5 ps, 193.6 ps     Run 07, sign-off
-Mean insertion of ``axi_clk``, SS and FF       305.6 ps, 195.0 ps     Run 07, sign-off
-Leaves of ``clk`` at SS, nominal               285.8 to 308.2 ps      Run 07, own check
-Leaves of ``clk`` at SS with 5% derates        264.6 to 330.9 ps      Run 07, own check
-Hold slack across an abutment at FF, flat      89.3 ps, 89.2 ps       Run 07, Liberty model
-timing and Liberty models                                             check
-=============================================  =====================  ======================
+===========  ======  ================  =================  ========  ==============
+Clock        Corner  Leaves, nominal   Leaves, with the   Mean      Port register
+                     (ps)              5% derates (ps)    (ps)      from mean (ps)
+===========  ======  ================  =================  ========  ==============
+``clk``      SS      285.8 to 308.2    264.6 to 330.9     296.5     14.1
+``clk``      TT      219.4 to 240.3    203.8 to 257.5     229.2     13.4
+``clk``      FF      184.2 to 204.5    171.6 to 218.9     193.6     13.1
+``axi_clk``  SS      304.6 to 306.4    286.1 to 325.3     305.6     1.0
+``axi_clk``  TT      233.2 to 235.2    219.4 to 249.3     234.3     1.1
+``axi_clk``  FF      193.8 to 195.8    182.6 to 207.3     195.0     1.2
+===========  ======  ================  =================  ========  ==============
 
-The insertion is raised to its window by buffers between each clock pin and
-its tree, so the chip sees the same insertion on both clocks of every
-instance. The hold slack across an abutment is 135 ps at TT and 214 ps at SS
-in the same check, so at FF ``clk`` may reach an instance up to about 89 ps
-later than its west neighbour before the pass-through fails hold.
+The eight instances are identical, so their insertions are equal at each
+corner, and the row balances when ``clk`` reaches the eight ``clk`` pins at
+the same time, and ``axi_clk`` the eight ``axi_clk`` pins. Each instance
+counts its port budgets (350 ps for the streams, 1.1 ns for AXI) from its own
+mean clock arrival, and its port registers lie within the last column of the
+table from that mean. Two abutted neighbours therefore clock their stream
+registers at the same mean arrival, each within that distance of it, and the
+cycle across the abutment is shared between the east pin path of one
+instance and the west pin path of the next. Both paths are short, because the stream registers sit
+at the edges. A difference between the arrivals at two neighbours' ``clk``
+pins adds to the path across the abutment, and section 4 gives how much of
+it the path can take.
 
-4 Resets
+4 Hold across an abutment
+=========================
+
+The stream pass-through between two instances is a register-to-register path
+across the abutment. The model check of run 07 (``make check-models``)
+timed two abutted instances, with one clock source on both clock pins, flat
+and with the Liberty models, with 5% OCV and the specification's
+uncertainty. The worst slacks across the abutment are given in the following
+table.
+
+======  ========================  ========================
+Corner  Setup, flat and model     Hold, flat and model
+        (ps)                      (ps)
+======  ========================  ========================
+SS      529.5, 528.7              213.2, 212.7
+TT      681.6, 681.3              134.8, 134.6
+FF      761.3, 760.8              86.7, 86.8
+======  ========================  ========================
+
+Hold at FF is the binding case. ``clk`` may reach an instance later than its
+west neighbour by at most the FF hold slack of the table before the
+pass-through fails hold, and earlier by at most the SS setup slack. The
+chip's clock tree must keep the skew between neighbouring ``clk`` pins within
+these bounds, less its own margins.
+
+5 Resets
 ========
 
 ``rst_n`` and ``axi_rst_n`` are active low. Each may be asserted
 asynchronously, and each is released inside the macro through a two-flop
-synchronizer on its own clock, so the chip need not synchronize them. A reset
-of one domain alone has the effect given in the *masirah_bpd Interface
-Specification* (section 6). The stream pass-through is never reset, so the
-row keeps passing beats while any instance is in reset. After power-up the
-pass-through registers hold unknown values until ``clk`` has made two rising
-edges, so the east outputs of the row are valid after two cycles per
-instance. In ``test_mode`` the reset pins act directly on the flops.
+synchronizer on its own clock, so the chip need not synchronize them. What a
+reset of one domain alone does at the ports is summarized in the following
+table. The *masirah_bpd Interface Specification* (section 6) gives the
+complete rules.
 
-5 Scan
-======
+=============  ==========================================  ==================================================
+Reset alone    Stream ports                                AXI ports
+=============  ==========================================  ==================================================
+``rst_n``      Beats keep passing from west to east. No    An access in flight answers SLVERR. AWREADY,
+               syndrome beat is captured, and queued       WREADY and ARREADY stay low until both resets are
+               correction beats are dropped.               released. Registers read their reset values.
+``axi_rst_n``  Unchanged, and decoding goes on.            An access in flight gets no response and may or
+                                                           may not have taken effect. The ready outputs stay
+                                                           low until both resets are released. Registers and
+                                                           memories are unchanged.
+=============  ==========================================  ==================================================
 
-The macro has eight scan chains. The ports are given in the following table.
+An access made in the first cycle after a reset ends is carried out
+normally. After power-up the pass-through registers hold unknown values
+until ``clk`` has made two rising edges, so the east outputs of the row are
+valid after two cycles per instance. With ``test_mode`` at 1 and ``scan_en``
+at 0 the reset pins act directly on the flops.
+
+6 Power
+=======
+
+The macro has one supply, VDD, at 0.7 V at TT and 0.63 V at SS, and one
+ground, VSS. The SRAMs are the kit's fakeram macros, whose typical-only
+Liberty views carry power figures that are not those of a real memory, so
+every figure that includes them is an estimate.
+
+6.1 Full load and idle
+----------------------
+
+Full load and idle are compared on one basis, the idle-power check of run 07
+(``make check-idle-power``). It analyses the final netlist at TT, with
+parasitics extracted from the routed layout and the activity of the
+testbench's sustained workload run on that netlist. The full-load interval
+(33,566 to 43,566 ns) holds windows decoded back to back, and the idle
+interval (43,766 to 47,766 ns) lies between windows, with the row passing
+other patches' beats. The results are given in the following table.
+
+==============================  ============  ============
+Part                            Full load     Idle
+                                (mW)          (mW)
+==============================  ============  ============
+Standard cells                  28.768        2.427
+SRAM macros, Liberty views      33.912        1.289
+==============================  ============  ============
+
+Idle standard-cell power is 8.4% of full load, within the specification's
+15%. The idle power of the SRAM macros is the leakage of their views.
+
+6.2 Supply budget
+-----------------
+
+The chip should size the supply of each instance for the 85.35 mW of
+sign-off's power analysis of run 07, at TT over the same full-load interval.
+Sign-off counts each SRAM macro with the power of its Liberty view and adds
+the specification's 2.0 mW for each ``fakeregfile_128x64`` and 3.0 mW for
+each ``fakeram_256x128``. The parts are given in the following table.
+
+=====================================  ============  ================================================
+Part                                   Power (mW)    Basis
+=====================================  ============  ================================================
+Standard cells                         28.44         Kit's Liberty, sequential, combinational and
+                                                     clock parts
+SRAM macros, Liberty views             33.91         Typical-only fakeram views, workload activity
+SRAM macros, specification's figures   23.00         7 x 2.0 + 3 x 3.0 mW
+Total                                  85.35         56.91 mW of it in the SRAM macros
+=====================================  ============  ================================================
+
+The macros should be budgeted at the 56.91 mW of sign-off, not at the 23 mW
+of the specification alone. The specification gives its figures only for
+the IR drop analysis. The Liberty views alone already put more than that into
+the macros, and neither figure rests on a real memory. The larger figure is
+the conservative one for sizing the supply, and it is the power at which the
+drop of section 7 was computed.
+Sign-off analyses full load only, so the idle figures are those of
+section 6.1.
+
+7 IR drop
+=========
+
+The specification limits the static drop to 2% of the supply on each rail.
+In the chip the drop of its grid up to the macro's M9 pins and the drop
+inside the macro add, so the 2% is shared between the two levels. The
+macro's share is the drop that sign-off measured in run 07, by a static
+analysis at the power of section 6.2 with ideal sources on the macro's M9
+pin shapes (96 on VDD, 93 on VSS). The chip's grid keeps the rest. The
+shares at 0.7 V (TT) are given in the following table.
+
+======  =============  ===================  ===========================
+Rail    Limit          Macro, run 07        Chip's grid to the M9 pins
+======  =============  ===================  ===========================
+VDD     2% (14 mV)     0.63% (4.39 mV)      1.37% (9.61 mV)
+VSS     2% (14 mV)     0.94% (6.59 mV)      1.06% (7.41 mV)
+======  =============  ===================  ===========================
+
+The macro's share rests on the estimated SRAM power of section 6.2. The
+analysis took every M9 pin shape as a source, so the chip's grid must
+connect to all of them for the macro's share to hold.
+
+8 Scan chains
+=============
+
+The macro has eight scan chains. Their ports are given in the following
+table.
 
 =================  =====================================================
 Port               Use
@@ -121,78 +277,72 @@ Port               Use
 ``scan_out[7:0]``  Chain outputs, 0 in functional mode
 =================  =====================================================
 
-Chains are shifted at 200 MHz, with both clock pins at 5.0 ns and every scan
+The chain lengths of run 07 are given in the following table. The pin table
+of the hand-off gives those of the delivered layout.
+
+=========  ============  ==================
+Chain      Clock         Flops
+=========  ============  ==================
+0 to 5     ``clk``       2,827 each
+6          ``clk``       2,823
+7          ``axi_clk``   89
+=========  ============  ==================
+
+Chains are shifted at 200 MHz, with both clock pins at 5.0 ns and each scan
 port timed to 2.0 ns. Each chain holds the flops of one clock, so the chip can
 join the same chain of several instances without lockup latches, as long as
-the clocks of the row are balanced as in section 3. In run 07 chains 0 to 5
-held 2,827 flops each, chain 6 held 2,823 and chain 7 held 89.
-The chain lengths of the hand-off are given in the pin table.
+the clocks of the row are balanced as in section 3. The kit's scan flop has
+an inverted output only, so a pattern is inverted at each stage.
 
-6 Power
-=======
-
-The macro has one supply, VDD, at 0.7 V typical and 0.63 V at the slow
-corner, and one ground, VSS. The SRAM macros are the kit's fakeram views,
-which carry no real power data, so each is counted at the specification's
-2.0 mW (``fakeregfile_128x64``) or 3.0 mW (``fakeram_256x128``). Figures that
-include them are estimates.
-
-The static drop inside the macro is at most 2% of the supply on each rail,
-measured from the M9 pins. The chip's grid up to those pins adds its own drop,
-so the chip's budget for that part is its limit less the macro's figure below.
-The macro's own drop is designed to stay under 1% (estimate).
-
-The power figures come from the sign-off power analysis at TT, with
-parasitics extracted from the routed layout and the activity of the
-testbench's sustained workload run on the final netlist. The full-load
-figures cover windows decoded back to back, and the idle figures an interval
-between windows with the row passing other patches' beats. They are given in
-the following table.
-
-=========================================  ===================  ======================
-Figure                                     Value                Source
-=========================================  ===================  ======================
-Total power, full load                     to be measured       sign-off power
-Standard-cell power, full load             30.38 mW             idle-power check, 08:28
-Macro power                                23 mW (estimate)     7 x 2.0 + 3 x 3.0 mW
-Standard-cell leakage at TT                0.06 mW              idle-power check, 08:28
-Standard-cell power, idle                  5.35 mW              idle-power check, 08:28
-Idle standard-cell power, share of full    17.6%, limit 15%     idle-power check, 08:28
-load
-Static IR drop, VDD and VSS                to be measured,      sign-off IR
-                                           limit 2%
-=========================================  ===================  ======================
-
-7 Hand-off views
+9 Hand-off views
 ================
 
-The views handed to the chip team are given in the following table. The
-Makefile builds all of them from a clean checkout.
+The views handed to the chip team are built from the final layout into
+``build/handoff`` by ``make handoff handoff-models``, and ``make signoff``
+builds them from a clean checkout. ``make views`` copies the LEF, the
+Liberty models, the SDC and the pin table into ``views/``, where they are
+committed. The views, with the target and script that build each, are given
+in the following table.
 
-================  =================================================================
-View              Contents
-================  =================================================================
-GDS               Layout of the macro, with the fakeram macros as their kit views
-LEF               Outline, pins with layers and offsets, obstructions on M1 to M8,
-                  M9 supply pins
-Liberty           Timing models at SS 0.63 V 100 C, TT and FF, one corner each,
-                  written without the clock pins' driving cell
-Netlist           Routed Verilog netlist with scan chains
-SPEF              Parasitics of the routed layout
-SDC               Constraints of the ``func`` and ``shift`` modes
-Pin table         Every pin with its edge, layer and offset, and the scan chain
-                  lengths
-================  =================================================================
+================  ===================================================  ==========================================
+View              Contents                                             Built by
+================  ===================================================  ==========================================
+GDS               Layout of the macro, with the fakeram macros as      ``make handoff``, merged by
+                  empty cells                                          ``flow/gds.py``
+LEF               Outline, pins with layers and offsets, obstructions  ``make handoff``, ``flow/handoff.tcl``
+                  on M1 to M8, M9 supply pins
+Liberty           Timing models at SS 0.63 V 100 C, TT and FF, one     ``make handoff-models``,
+                  corner each, written from constraints without        ``scripts/write_models.tcl``
+                  driving cells
+Netlist           Routed Verilog netlist with scan chains, with and    ``make handoff``, ``flow/handoff.tcl``
+                  without supply pins
+SPEF              Parasitics of the routed layout, one extraction for  ``make handoff``,
+                  SS, TT and FF, since the kit has one set of rules    ``flow/handoff_spef.tcl``
+SDC               Constraints of the ``func`` and ``shift`` modes in   ``make handoff``,
+                  plain SDC, with each port budget counted from a      ``flow/handoff_sdc.tcl``
+                  named register's clock pin
+Pin table         Every pin shape with its edge, layer, offset and     ``make handoff``,
+                  size, the clock and budget of each port in both      ``flow/pin_table.tcl``
+                  modes, and the scan chain lengths
+================  ===================================================  ==========================================
 
 The Liberty models time two abutted instances' pass-through paths within 5 ps
-of flat timing, which the model check on two abutted instances records.
+of flat timing, which the model check on two abutted instances records. The
+hand-off netlist, SPEF and SDC timed alone in OpenSTA give the sign-off
+run's worst setup and hold slack within 2 ps. In shift mode OpenSTA needs
+the kit's flip-flop files without the condition ``(ENA) + (!ENA * SE)`` on
+the clock gates' clock arcs, or it passes no rising edge through a gate
+whose test enable is held at 1. The views, their checks and the figures of
+run 07 are given in *Hand-off views*.
 
-8 Known limits
-==============
+10 Known limits
+===============
 
 * The SRAMs are the kit's fakeram macros, with abstract layouts and a typical
-  timing view only. Their timing is derated by 10% at every corner, and the
-  figures that rest on them are estimates.
+  view only. Their timing is derated by 10% at every corner, and the timing,
+  power and IR drop figures that rest on them are estimates.
+* The insertion window is met on nominal arrivals. With the 5% derates the
+  earliest ``clk`` leaves at SS arrive under 280 ps (section 3).
 * Only the ``func`` and ``shift`` modes are constrained and signed off.
   Capture timing and test patterns are not part of the hand-off.
 * The decode latency is at most 1,600 cycles only while windows arrive no

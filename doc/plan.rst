@@ -48,12 +48,13 @@ Scan shift                      5.0 ns on both clock pins
 Lanes (parameter ``LANES``)     32
 Slices per circulant            96 / ``LANES`` = 3
 Iterations                      6, numbered 0 to 5
-Window budget                   1,600 cycles, 1,373 in the workload bench run
+Window budget                   1,600 cycles, 1,373 in the workload bench
+                                run (run 07)
 Message, posterior, prior       6, 8 and 4 bits
 Corners                         SS 0.63 V 100 C for setup and hold, FF for
                                 hold, TT for power
-Standard cells                  76,656 cells, 11,459 um2 (first synthesis
-                                run), planned at 49,000
+Standard cells                  76,656 cells, 11,459 um2, from the first
+                                synthesis (run 01)
 SRAM macros                     7 ``fakeregfile_128x64``, 3 ``fakeram_256x128``
 ==============================  ================================================
 
@@ -61,9 +62,13 @@ SRAM macros                     7 ``fakeregfile_128x64``, 3 ``fakeram_256x128``
 32 lanes only 24 and 32 qualify. At 24 lanes a circulant takes four slices, so
 the messages need 160 words against the 128 of a message macro, and the
 weights and priors need 1,024 words against the 768 of the three weight RAMs.
-The memory set therefore fixes 32 lanes. The first synthesis run gave 76,656
-cells against the 49,000 planned, so the outline was derived from it (section
-8.1) and the lane count stayed at 32.
+The memory set therefore fixes 32 lanes. The requirements give about 49,000
+cells as an estimate and let trial synthesis set the lane count, so the
+planned size is the count of the first synthesis at 32 lanes, 76,656 cells
+(run 01), and the outline was derived from it (section 8.1). The locked
+limits set the planned size at 98,000 cells, twice the estimate, and
+sign-off's size check allows 1.5 times that setting. The design meets it
+with 76,518 cells after synthesis in run 07.
 
 2 Arithmetic
 ============
@@ -183,7 +188,7 @@ Interface Specification* (section 3.4).
 ---------
 
 The RTL holds one module per file. The units are listed in the following
-table, with their flop counts from the synthesis of the 07:15 layout run.
+table, with their flop counts in the synthesized netlist of run 07.
 
 =========================  ===============================================  ===========================  ======
 Unit                       Function                                         Main storage                 Flops
@@ -198,12 +203,12 @@ Unit                       Function                                         Main
                            stages, one for reads and one for writes                                      each
 ``bpd_post_stage``         State update, decisions, recheck, observables,   576-bit recheck              2,553
                            counts, posterior write register                 accumulator, 9 e-words
-``bpd_controller``         Graph table, schedule, addresses, scoreboard,    40 x 15-bit table, 48-bit    1,714
+``bpd_controller``         Graph table, schedule, addresses, scoreboard,    40 x 15-bit table, 48-bit    1,709
                            pipeline controls, window control                scoreboard
 ``bpd_axi_slave``          AXI4-Lite slave, registers, staging register     Channel state, 224-bit       450
                                                                             staging register
-Wrappers                   ``bpd_regfile_128x64``, ``bpd_ram_256x128``,     Read data registers at the
-                           ``bpd_clock_gate``, ``bpd_reset_sync``           SRAM pins
+Wrappers                   ``bpd_regfile_128x64``, ``bpd_ram_256x128``,     Read data registers at the   836
+                           ``bpd_clock_gate``, ``bpd_reset_sync``           SRAM pins, synchronizers
 =========================  ===============================================  ===========================  ======
 
 3.2 Memories
@@ -537,12 +542,13 @@ Window latency                                                               1,3
 ===========================================================================  ========
 
 The table with a layer of degree 16 takes 1,419 cycles (72 cycles of degree
-stalls) and the saturation table 1,371. A window that stops early after
-iteration 0 takes about 290 cycles, and after iteration 1 about 520. The
-margin against 1,600 cycles is therefore 181 cycles on the degree-16 table and
-228 on the base table. Window cycles scale inversely with the lane count. The
-``+test=workload`` bench run on the RTL printed ``FIGURE window_cycles 1373``,
-the largest latency over its windows, which share the correction stream with
+stalls) and the saturation table 1,371. The ``degree16``, ``saturation`` and
+``stall`` bench runs hold the first window of their table to these latencies
+and to that of section 4.5, and passed in run 07. The margin against 1,600
+cycles is therefore 181 cycles on the degree-16 table and 228 on the base
+table. Window cycles scale inversely with the lane count. In run 07 the
+``+test=workload`` bench run printed ``FIGURE window_cycles 1373``, the
+largest latency over its windows, which share the correction stream with
 other instances' beats. The figures above are those of a window that starts
 on an idle, initialized decoder with no passing correction beats.
 
@@ -623,13 +629,13 @@ land, and is closed between windows. Only the stream registers and queue and
 the reset synchronizers stay on the free clock of ``clk``.
 
 Idle standard-cell power, with the row still passing other patches' beats,
-must stay at or under 15% of full load. The idle-power check on the first
-routed layout (run 04 in ``runs/``), at TT with the activity of the workload
-run, measured 17.6% with only the datapath, buffer and staging gates, and
-3.05 mW of the 5.35 mW idle power lay in registers that held still on the
-free clock. The controller, graph-table and register gates stop 1,831 more
-flops between windows, and the same check on the final layout of 09:13
-measured 2.323 mW idle against 28.639 mW at full load, 8.1%.
+must stay at or under 15% of full load. The idle-power check of run 04, on a
+routed layout of run 03 at TT with the activity of the workload run, measured
+17.6% with only the datapath, buffer and staging gates, and 3.05 mW of the
+5.35 mW idle power lay in registers that held still on the free clock. The
+controller, graph-table and register gates stop 1,831 more flops between
+windows, and the same check on the layout of run 07 measured 2.427 mW idle
+against 28.768 mW at full load, 8.4%.
 
 7.6 Scan
 --------
@@ -659,7 +665,7 @@ the first synthesis, so that standard cells and macros fill 52% of the core,
 with every flop counted at the area of its scan flop. The outline adds a
 margin of 2.16 um (eight rows) on every side, which holds the supply ring of
 section 8.6. The sizes are derived in the following table, from the macro
-sizes of the kit's LEF views and the first synthesis run.
+sizes of the kit's LEF views and the first synthesis (run 01).
 
 ==========================================  ===========================================
 Item                                        Value
@@ -667,7 +673,7 @@ Item                                        Value
 ``fakeregfile_128x64``                      8.36 x 33.6 um = 280.9 um2
 ``fakeram_256x128``                         16.72 x 84.0 um = 1,404.5 um2
 Macros, 7 + 3                               1,966.3 + 4,213.4 = 6,179.7 um2
-Standard cells (first synthesis run)        76,656 cells, 19,558 flops, 11,459.3 um2
+Standard cells (run 01)                     76,656 cells, 19,558 flops, 11,459.3 um2
 Standard cells with scan flops              13,010.3 um2
 Core at 52%                                 (13,010.3 + 6,179.7) / 0.52 = 36,904 um2
 Core width, ``sqrt(36,904 / 1.4)``          162.32 um, 3,006 sites of 0.054 um
@@ -676,16 +682,16 @@ Outline                                     166.64 x 231.39 um
 Area left for standard cells                30,680 um2, 42% filled
 ==========================================  ===========================================
 
-The first synthesis gave 1.56 times the 49,000 cells and 2.3 times the data
-path flops that were planned, mostly in the lanes (224 flops of each form the
-edge store), the post-stage and the controller. About 13,000 of the cells are
-AO32 multiplexers that hold the value of a register with an enable, most of
-them in the edge stores, which clock gates inferred in synthesis would
-remove. The outline was derived from that synthesis and stays frozen at it,
-and the lane count stays at 32. The synthesis of run 07 gave 76,518 cells,
-19,878 flops and 11,397.6 um2, within 0.2% of it. The outline
-itself is 1.39 times as tall as it is wide, since the margin is the same on
-all sides.
+The first synthesis gave 1.56 times the requirements' estimate of 49,000
+cells and 2.3 times the registers first estimated (about 8,600), mostly in
+the lanes (224 flops of each form the edge store), the post-stage and the
+controller. About 13,000 of the cells are AO32 multiplexers that hold the
+value of a register with an enable, most of them in the edge stores, which
+clock gates inferred in synthesis would remove. Its count is the planned size
+(section 1), and the outline was derived from it and stays frozen at it. The
+synthesis of run 07 gave 76,518 cells and 19,878 flops, within 0.2% of it,
+and passed sign-off's size check. The outline itself is 1.39 times as tall
+as it is wide, since the margin is the same on all sides.
 
 8.2 Macro placement
 -------------------
@@ -751,21 +757,22 @@ buffers of section 8.8.
 -------------------------
 
 The read and write rotators sit at the center of the middle band, and the 32
-lanes fill the rest of it. The data path flops alone (15,400 in the 07:15
-layout run, 5,610 um2 as ``SDFHx1`` scan flops of 0.3645 um2) take over half
-of the 9,785 um2 of the middle band, so the data path also extends into the
-gap of the north band and down into the south band. The post-stage works
+lanes fill the rest of it. The flops of the lanes, rotators and post-stage
+alone (15,389 in the synthesis of run 07, 5,609 um2 as ``SDFHx1`` scan flops
+of 0.3645 um2) take over half of the 9,785 um2 of the middle band, so the
+data path also extends into the gap of the north band and down into the south
+band. The post-stage works
 element by element and is placed beside the posterior columns.
 
 The controller, the syndrome buffers, the AXI slave and the reset
 synchronizers are fenced in a control strip along the south edge, between the
 two stream fences, at least 15 um tall and taller if their cells would fill it
-beyond 70%. In the 07:15 layout run it held 3,284 flops (958 um2), and the
-tightest spot of the placed design, at 107% of the routing capacity, lay next
-to it, with 18% of the M2 to M7 capacity used over the die and no overflow. The
-stream registers are fenced in regions 8 um wide at the west and east edges,
-beside their pins, and the pass-through runs between them along the south
-band. Tap cells are placed every 25 um, within the 30 um that the kit allows.
+beyond 70%. In run 07 the strip held 3,337 cells of 973 um2 in its 2,212 um2,
+and the tightest spot of the placed design, at 107% of what detailed routing
+can fill, lay next to it, with 19.1% of the M2 to M7 capacity used over the
+die and no overflow left after global routing. The stream registers are
+fenced in regions 8 um wide at the west and east edges, beside their pins,
+and the pass-through runs between them along the south band. Tap cells are placed every 25 um, within the 30 um that the kit allows.
 
 8.5 Pins
 --------
@@ -836,14 +843,15 @@ message regfiles 1 and 2.
 The static drop is held to 2% of the supply on each rail, measured from the M9
 pins. The chip's own grid up to those pins adds its drop to the macro's, so
 the macro grid is designed for at most half of that, 1% or 7 mV at 0.7 V
-(TT), and the other half is left to the chip. The drop is estimated in the
-following table.
+(TT), and the other half is left to the chip. The shares that follow from
+the measured drop are given in the *masirah_bpd Integration Notes*
+(section 7). The drop is estimated in the following table.
 
 =============================================  =========================================
 Item                                           Value
 =============================================  =========================================
 Macro power (specification's figures)          7 x 2.0 + 3 x 3.0 = 23 mW
-Standard-cell power at full load, TT            30.4 mW (idle-power check, 08:28)
+Standard-cell power at full load, TT           30.4 mW (idle-power check, run 04)
 Current per rail at 0.7 V                      about 76 mA
 Rail current, data path at twice the average   1.5 uA per um of VDD rail (estimate)
 M1 and M2 rails in parallel                    about 28 ohm per um (estimate)
@@ -854,17 +862,18 @@ Standard-cell drop                             1.9 mV, 0.28% (estimate)
 RAM feed, 4.3 mA over about 50 stacks          under 1 mV (estimate)
 =============================================  =========================================
 
-The standard-cell power is the full-load figure of the idle-power check on
-the final layout, at TT with the activity of the workload run. Before layout
-it had been estimated at about 45 mW from the flop count. The rail current
+The standard-cell power is the full-load figure of the idle-power check of
+run 04, on a routed layout of run 03, at TT with the activity of the workload
+run. Before layout it had been estimated at about 45 mW from the flop count. The rail current
 takes that power spread over the 30,680 um2 left for cells, doubled for the
 data path, and a VDD rail serves two rows. The via resistances are those of
 the platform's RC settings, and the stack is counted with single cuts,
 although the stacks have two cut columns where the layers allow. The standard-cell power and the grid figures are replaced by the power
 and drop reported by the sign-off run. In run 07 the grid passed sign-off's
 grid check on both nets, and the static drop was 0.94% on VSS and 0.63% on
-VDD against the limit of 2%, an estimate, since the SRAM macros count only
-with the power that the specification gives them.
+VDD against the limit of 2%. This is an estimate, since the SRAM macros count
+with the power of their typical-only views plus the specification's figures,
+56.91 mW of the 85.35 mW at TT.
 
 8.7 Clock tree
 --------------
@@ -882,31 +891,36 @@ clock wires are estimated on M5 rather than at the kit's default resistance.
 If that were not enough, the north macros would be flipped MX to bring their
 clock pins south, which shortens the path to the weight RAMs by 83 um.
 
-The window has a lower bound as well. After each tree is built, SLVT buffers
-are added between the clock pin and its tree until the mean arrival at SS
-reaches 295 ps, which centres the arrivals in the window. The results of
-run 07 (``runs/``), extracted after routing, are given in the following
-table.
+The window has a lower bound as well, and it holds with the 5% derates of
+the timing analysis. The earliest leaf on its early arrival must come no
+sooner than 280 ps, and the latest on its late arrival no later than 350 ps.
+Each leaf's early and late arrivals lie about 7% before and after its
+nominal one, so the nominal arrivals must lie between about 302 and 326 ps.
+The tree builder's skew is therefore bounded at 12 ps, and after each tree
+is built, SLVT buffers are added between the clock pin and its tree until the
+mean arrival at SS is nearest 316 ps. The results, extracted after routing,
+are given in the following table (run 08, trial A).
 
-===============================================  ==========================================
-Figure                                           Value
-===============================================  ==========================================
-Root buffers added                               4 on ``clk``, 12 on ``axi_clk``
-Leaves of ``clk`` at SS (flops, SRAM clock pins)  285.8 to 308.2 ps, skew 22.5 ps
-Leaves of ``axi_clk`` at SS                      304.6 to 306.4 ps, skew 1.9 ps
-SRAM clock pins alone at SS                      290.6 to 297.9 ps
-Leaves of ``clk`` at TT and FF                   203.8 to 257.5 ps, 171.6 to 218.9 ps with
-                                                 the derates
-Leaves of ``clk`` at SS with the 5% derates      264.6 to 330.9 ps
-===============================================  ==========================================
+================================================  ==========================================
+Figure                                            Value
+================================================  ==========================================
+Root buffers added                                5 on ``clk``, 12 on ``axi_clk``
+Leaves of ``clk`` at SS, nominal                  303.3 to 323.5 ps, skew 20.2 ps
+Leaves of ``clk`` at SS with the derates          281.4 to 346.7 ps, skew 65.3 ps
+Leaves of ``axi_clk`` at SS, nominal              309.4 to 311.6 ps, skew 2.2 ps
+Leaves of ``axi_clk`` at SS with the derates      290.9 to 330.6 ps, skew 39.7 ps
+SRAM clock pins alone at SS, nominal              304.6 to 312.7 ps
+Leaves of ``clk`` at TT and FF, nominal           231.3 to 250.0 ps, 192.7 to 211.1 ps
+================================================  ==========================================
 
-The project's clock-tree check (``make check-clock-tree``) judges every leaf
-on its nominal arrival at SS, the mean of its early and late arrival. The
-insertion window is a property of the tree, and the derates are a margin of
-the timing analysis, so they are reported and not judged. With them, the
-earliest leaf lies 15 ps under the window. The seven clock gates are not
-leaves and are reported apart (139 to 253 ps at SS). The two clocks arrive
-together at every corner, so the paths between them hold.
+The project's clock-tree check (``make check-clock-tree``) judges both
+clocks' leaves, the flip-flops and the SRAM clock pins, in this way. The
+seven clock gates are not leaves and are reported apart (151.9 to 269.0 ps
+at SS). The two clocks arrive together at every corner, so the paths between
+them hold. The window leaves 1.4 ps at its early end and 3.3 ps at its late
+end. The data path's branch arrives about 8 ps earlier after routing than
+the tree builder estimated, and the controller's registers at the west end
+of the control strip arrive last (run 08).
 
 8.8 Hold repair on SRAM inputs
 ------------------------------
@@ -927,8 +941,8 @@ All SRAM inputs                                                          974
 At one to five HB delay cells per input, hold repair adds 1,000 to 4,900
 cells (estimate), at most 290 um2, which the channels keep room for. The HB
 cells, whose names the flow's list of weak cells would otherwise bar, are
-allowed for hold repair. The hold-repair count is recorded after clock tree
-synthesis.
+allowed for hold repair. In run 07 the flow added 543 hold buffers after
+clock tree synthesis and 603 more in the routing and ECO stages.
 
 9 Timing budgets
 ================
@@ -980,10 +994,10 @@ The stream registers sit at the edges, so their paths use a small part of the
 register of the next through two short pin paths, and the pass-through of the
 row is timed from the Liberty models. The models must time two abutted
 instances' pass-through paths within 5 ps of flat timing, and in the Liberty
-model check of 07:32 they differed from it by at most 2.2 ps at SS, TT and
-FF. They are written one
-corner per session, from constraints without the clock pins' driving cell,
-because the model writer otherwise adds that cell's delay to every arc.
+model check of run 07 they differed from it by at most 0.82, 0.69 and
+0.88 ps at SS, TT and FF. They are written one corner per session, from
+constraints without the clock pins' driving cell, because the model writer
+otherwise adds that cell's delay to every arc.
 
 9.3 Paths at risk
 -----------------
@@ -1009,20 +1023,24 @@ Write rotator to SRAM write register       70 um     2 mux levels              a
 =========================================  ========  ========================  ============
 
 The fold is a recurrence of one cycle, so it cannot be pipelined. The layout
-runs found the worst paths elsewhere. The first synthesis run missed by 176 ps
+runs found the worst paths elsewhere. The first synthesis showed a long path
 on the graph table write through the division of the shift by 3, which was
 fixed by taking the entry into the ``clk`` domain first, and the paths that
-the early placement runs showed in the post-stage counts were removed by
-registers. The paths of the 07:15 layout run within 50 ps, placed at SS with
-ideal clocks, are given in the following table.
+the first placements (run 02) showed in the post-stage counts were removed by
+registers. The worst path of each kind within 50 ps at the placement of
+run 07, at SS with ideal clocks, is given in the following table.
 
 ===========  ==================================================  ===================================
 Slack        Path                                                Remedy
 ===========  ==================================================  ===================================
-+3.0 ps      Lane stage 3 to the posterior output, the add       Split the add from the saturation
-             ``Q + R_new`` and ``sat8`` in one cycle             if the slack is needed
-+36.6 ps     Post-stage decision buffer to the observable        None needed
-             parities
+-14.4 ps     Lane stage 1, the ``m`` select and the weight       Met after the clock tree, at
+             product ``w * m`` (lane 19, and three more lanes    +36.4 ps
+             at 0 ps or less)
++26.4 ps     Controller graph-table index to the AXI read data   None needed
++35.4 ps     Lane stage 3 to the posterior output, the add       None needed, the worst path at
+             ``Q + R_new`` and ``sat8`` in one cycle             sign-off (+48.9 ps)
++39.8 ps     Controller mask buffer to the post-stage            None needed
+             observable flips
 ===========  ==================================================  ===================================
 
 The timing of the same run after each layout stage is given in the following
@@ -1032,9 +1050,10 @@ table, as worst slack in ps.
 Stage                         ``func`` SS   ``func`` FF   ``shift`` SS  ``shift`` FF
                               setup         hold          setup         hold
 ============================  ============  ============  ============  ============
-Clock tree, estimated wires   +56.9         +10.1
-Routed, extracted             +88.2         +10.0         +2,082.8      +10.0
-After the ECO repair          +88.2         +10.0         +2,082.8      +10.0
+Clock tree, estimated wires   +36.4         +10.1         +2,280.5      +10.1
+Routed, extracted             +43.4         +9.3          +2,220.7      +9.3
+After the ECO repair          +43.4         +10.3         +2,220.0      +10.3
+Sign-off, final layout        +48.9         +10.8         +2,230.3      +10.8
 ============================  ============  ============  ============  ============
 
 Detailed routing of that run left no violation, and no slew, capacitance or
@@ -1047,7 +1066,11 @@ while that is cheap.
 
 The specification and a bit-exact reference model come before the RTL. The
 self-checking testbench is written from the specification and reaches the
-design only through its ports. Its sustained workload run prints
+design through its ports, with one exception. A probe bound to the kit's
+clock-gate cell counts the edges of the datapath gate's output, and the
+workload run requires none in its idle interval (section 7.5). On the
+netlists, which the simulator takes flat, the probe finds no cell and that
+check is left out. The workload run prints
 ``FIGURE window_cycles N``, the largest count over the run from a window's
 last syndrome beat at the west pins to its correction beat at the east pins,
 and marks a full-load and an idle interval for power. The bench runs are

@@ -25,20 +25,22 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
                                                                            0 deck
 06 place  Placement            -15.1     -27.6     -22.6 SS    n/a         n/a          13,416.8
 06 tree   Clock trees          +36.0     0         +10.0       n/a         n/a          13,679.8
-06 route  Routed               +51.8     0         +8.8        3 tracks    0 router     n/r
-06 final  Final, signed off    +62.0     0         +10.0       3 tracks    0 router,    13,756.4
+06 route  Routed               +51.8     0         +8.8        0           0 router     n/r
+06 final  Final, signed off    +62.0     0         +10.0       0           0 router,    13,756.4
           (FAIL)                                                           0 deck
 07 place  Placement            -14.4     -20.5     -0.9 SS     n/a         n/a          13,449.8
 07 tree   Clock trees          +36.4     0         +10.1       n/a         n/a          13,704.3
-07 route  Routed               +43.4     0         +9.3        3 tracks    0 router     13,738.8
-07 final  Final, signed off    +48.9     0         +10.8       3 tracks    0 router,    13,774.1
+07 route  Routed               +43.4     0         +9.3        0           0 router     13,738.8
+07 final  Final, signed off    +48.9     0         +10.8       0           0 router,    13,774.1
           (PASS)                                                           0 deck
+08 A      Final, trial         +39.6     0         +10.0       0           0 router     n/r
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
-n/a: not applicable at that stage; n/r: not recorded. Layout runs made on
-the first RTL between runs 02 and 03 are named in the design specification
-by their start time (such as the 07:15 layout run); their figures were not
-recorded here.
+n/a: not applicable at that stage; n/r: not recorded. The overflow of a
+routed run is that of the last round of global routing. This table first
+gave 3 tracks for runs 06 and 07, which was the overflow after the first
+extra round (run 08). Layout runs made on the first RTL between runs 02 and
+03 have no record here, and no document cites their figures.
 
 =========================  ============================================================
 Record                     Decided
@@ -50,6 +52,7 @@ Record                     Decided
 ``05_own_checks``          The project's own layout checks, first results
 ``06_first_signoff``       The first whole sign-off run: four checks failed
 ``07_signoff``             The whole sign-off run after the repairs: passed
+``08_clock_window``        The insertion window with the derates; the route's overflow
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 07, made by
