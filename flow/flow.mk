@@ -92,7 +92,8 @@ $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/3_1_global_place.inputs
 
 $(FLOW_BUILD)/3_2_scan_stitch.inputs: $(FLOW_BUILD)/3_1_global_place.odb $(FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/settings/scan.tcl
-$(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_2_scan_stitch.inputs
+# The stitch also writes the chain list, which the pin table reads
+$(FLOW_BUILD)/3_2_scan_stitch.odb $(FLOW_BUILD)/scan_chains.txt &: $(FLOW_BUILD)/3_2_scan_stitch.inputs
 	$(call run_stage,scan_stitch,$(FLOW_BUILD)/3_1_global_place.odb,$(FUNC_SDC))
 
 $(FLOW_BUILD)/3_3_place.inputs: $(FLOW_BUILD)/3_2_scan_stitch.odb $(FUNC_SDC) $(SETUP) \
