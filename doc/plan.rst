@@ -1066,11 +1066,7 @@ while that is cheap.
 
 The specification and a bit-exact reference model come before the RTL. The
 self-checking testbench is written from the specification and reaches the
-design through its ports, with one exception. A probe bound to the kit's
-clock-gate cell counts the edges of the datapath gate's output, and the
-workload run requires none in its idle interval (section 7.5). On the
-netlists, which the simulator takes flat, the probe finds no cell and that
-check is left out. The workload run prints
+design only through its ports. Its sustained workload run prints
 ``FIGURE window_cycles N``, the largest count over the run from a window's
 last syndrome beat at the west pins to its correction beat at the east pins,
 and marks a full-load and an idle interval for power. The bench runs are

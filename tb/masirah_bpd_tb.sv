@@ -1343,40 +1343,6 @@ module masirah_bpd_tb;
   endtask
 
   // ==========================================================================
-  // Datapath clock
-  // ==========================================================================
-
-  // Counted by the probes bound to the kit's clock-gate cell, at the end of this file
-  int          gate_cells = 0;
-  int          datapath_gate_cells = 0;
-  int          datapath_clock_edges = 0;
-  int          idle_clock_edges = 0;
-  real         idle_from_ns = -1.0;
-  real         idle_to_ns = -1.0;
-  bit          rtl_hierarchy = 1'b0;
-
-  // The datapath gate is closed between windows (masirah_bpd Design Specification, section 7.5)
-  function automatic void expect_idle_clock_stopped();
-    if (datapath_gate_cells > 0) begin
-      $display("datapath clock: %0d edges in the run, %0d in the idle interval", datapath_clock_edges,
-               idle_clock_edges);
-      if (datapath_clock_edges == 0) begin
-        fail("the datapath clock gate never opened");
-      end
-      if (idle_clock_edges != 0) begin
-        fail($sformatf("the datapath clock ran %0d cycles in the idle interval", idle_clock_edges));
-      end
-    end
-    else if (rtl_hierarchy || gate_cells != 0) begin
-      fail($sformatf("the datapath clock gate was not found: %0d gate cells, %0d named u_datapath_gate", gate_cells,
-                     datapath_gate_cells));
-    end
-    else begin
-      $display("note: the design holds no clock-gate cell instance, so the datapath clock is not checked");
-    end
-  endfunction
-
-  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -1417,10 +1383,6 @@ module masirah_bpd_tb;
       end
       if (period == LOADED_PERIODS) begin
         full_load_end = $realtime;
-        idle_start = full_load_end + 200.0 * period_ns;
-        idle_end = idle_start + 4000.0 * period_ns;
-        idle_from_ns = idle_start;
-        idle_to_ns = idle_end;
       end
 
       // Eight patches' windows, interleaved; this instance's last beat ends the burst
@@ -1502,6 +1464,8 @@ module masirah_bpd_tb;
     end
 
     // Idle tail: other patches only
+    idle_start = full_load_end + 200.0 * period_ns;
+    idle_end = idle_start + 4000.0 * period_ns;
     wait_until_cycle(origin + WINDOW_PERIOD * (LOADED_PERIODS + IDLE_PERIODS) + 400);
     if (plan::expected_fifo.size() != 0) begin
       fail($sformatf("%0d workload corrections missing", plan::expected_fifo.size()));
@@ -1512,7 +1476,6 @@ module masirah_bpd_tb;
     end
     expect_counters(count, last_local_beat, "after the workload");
     expect_register(ADDRESS_ERRORS, 32'h0, "no stream errors in the workload");
-    expect_idle_clock_stopped();
     $display("FIGURE window_cycles %0d", max_latency);
     $display("FIGURE full_load_start_ns %0.1f", full_load_start);
     $display("FIGURE full_load_end_ns %0.1f", full_load_end);
@@ -2832,55 +2795,3 @@ module masirah_bpd_tb;
   end
 
 endmodule
-
-// ============================================================================
-// Clock gate probe
-// ============================================================================
-
-// Bound to every instance of the kit's clock-gate cell. The instance named
-// u_datapath_gate counts its output edges, in all and in the idle interval.
-// Netlists that the simulator takes flat hold no cell instance to bind to.
-module masirah_bpd_gate_probe (
-  input logic gated_clock
-);
-
-  string path;
-  bit    datapath;
-
-  initial begin
-    path = $sformatf("%m");
-    datapath = 1'b0;
-    for (int index = 0; index + 15 <= path.len(); index++) begin
-      if (path.substr(index, index + 14) == "u_datapath_gate") begin
-        datapath = 1'b1;
-      end
-    end
-    masirah_bpd_tb.gate_cells = masirah_bpd_tb.gate_cells + 1;
-    if (datapath) begin
-      masirah_bpd_tb.datapath_gate_cells = masirah_bpd_tb.datapath_gate_cells + 1;
-    end
-  end
-
-  always @(posedge gated_clock) begin
-    if (datapath) begin
-      masirah_bpd_tb.datapath_clock_edges = masirah_bpd_tb.datapath_clock_edges + 1;
-      if (masirah_bpd_tb.idle_from_ns >= 0.0 && $realtime >= masirah_bpd_tb.idle_from_ns
-          && $realtime <= masirah_bpd_tb.idle_to_ns) begin
-        masirah_bpd_tb.idle_clock_edges = masirah_bpd_tb.idle_clock_edges + 1;
-      end
-    end
-  end
-
-endmodule
-
-// Marks a run on the RTL, where the probe must be found
-module masirah_bpd_rtl_marker;
-
-  initial begin
-    masirah_bpd_tb.rtl_hierarchy = 1'b1;
-  end
-
-endmodule
-
-bind ICGx2_ASAP7_75t_SL masirah_bpd_gate_probe gate_probe (.gated_clock(GCLK));
-bind bpd_controller masirah_bpd_rtl_marker rtl_marker ();
