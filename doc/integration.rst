@@ -18,7 +18,7 @@ design in the *masirah_bpd Design Specification*.
 The core is a rectangle 1.4 times as tall as it is wide, and the outline
 adds a margin of 2.16 um on every side for the supply ring. The instances
 are placed side by side at a pitch of one outline width, all in R0. The
-sizes of run 07 are given in the following table. The outline of the
+sizes of run 09 are given in the following table. The outline of the
 hand-off LEF is the one that counts.
 
 =====================  ==========================================
@@ -36,7 +36,7 @@ Orientation            R0, no instance mirrored
 
 Both streams enter each instance on the west edge and leave it on the east
 edge two cycles later. AXI4-Lite, clocks, resets and scan use the south
-edge, and the north edge has no signal pins. The pin groups of run 07 are
+edge, and the north edge has no signal pins. The pin groups of run 09 are
 given in the following table, counted per edge, with offsets from the
 outline's lower-left corner.
 
@@ -51,7 +51,7 @@ AXI and test outputs, clocks and resets     53     M7     South       ``clk`` at
 
 Pin ``west_X[b]`` and pin ``east_X[b]`` have the same offset, size and
 layer, so at the row pitch each east pin meets the west pin of the same name
-in the next instance. The floorplan check of run 07 found all 122 stream
+in the next instance. The floorplan check of run 09 found all 122 stream
 pairs matched. A mirrored instance would break the match. The pin table
 (``views/pins.csv``) lists every pin shape with its edge, layer, offset and
 size, the clock and budget of each port in both modes, and the scan chain
@@ -95,10 +95,12 @@ as synchronous, one ``clk`` period long, and has no synchronizer between them,
 so the chip must balance the two pins like two sinks of one tree.
 
 Buffers between each clock pin and its tree raise the insertion into the
-specification's window of 280 to 350 ps at SS, with at most 80 ps of skew.
-The window is judged on nominal arrivals, the mean of the early and late
-arrival of the timing analysis. The insertion of run 07, extracted after
-routing, is given in the following table. The leaves are the flops and the
+specification's window of 280 to 350 ps at SS, with at most 80 ps of skew,
+with the 5% derates of the timing analysis counted. The earliest leaf must
+arrive no sooner than 280 ps on its early arrival and the latest no later
+than 350 ps on its late arrival. The nominal arrival is the mean of the two.
+The insertion of run 09, extracted after routing, is given in the following
+table. The leaves are the flops and the
 SRAM clock pins (clock-tree check, ``make check-clock-tree``). The mean
 arrival at the registers, and the largest distance of a port register from
 that mean, are those of the sign-off run.
@@ -107,12 +109,12 @@ that mean, are those of the sign-off run.
 Clock        Corner  Leaves, nominal   Leaves, with the   Mean      Port register
                      (ps)              5% derates (ps)    (ps)      from mean (ps)
 ===========  ======  ================  =================  ========  ==============
-``clk``      SS      285.8 to 308.2    264.6 to 330.9     296.5     14.1
-``clk``      TT      219.4 to 240.3    203.8 to 257.5     229.2     13.4
-``clk``      FF      184.2 to 204.5    171.6 to 218.9     193.6     13.1
-``axi_clk``  SS      304.6 to 306.4    286.1 to 325.3     305.6     1.0
-``axi_clk``  TT      233.2 to 235.2    219.4 to 249.3     234.3     1.1
-``axi_clk``  FF      193.8 to 195.8    182.6 to 207.3     195.0     1.2
+``clk``      SS      303.3 to 323.5    281.4 to 346.7     312.4     9.7
+``clk``      TT      231.3 to 250.0    215.0 to 267.5     240.6     7.0
+``clk``      FF      192.7 to 211.1    179.6 to 225.7     202.6     5.1
+``axi_clk``  SS      309.4 to 311.6    290.9 to 330.6     309.7     1.2
+``axi_clk``  TT      236.9 to 238.8    223.1 to 253.0     237.5     1.2
+``axi_clk``  FF      196.9 to 198.6    185.6 to 210.2     197.7     1.2
 ===========  ======  ================  =================  ========  ==============
 
 The eight instances are identical, so their insertions are equal at each
@@ -132,7 +134,7 @@ it the path can take.
 =========================
 
 The stream pass-through between two instances is a register-to-register path
-across the abutment. The model check of run 07 (``make check-models``)
+across the abutment. The model check of run 09 (``make check-models``)
 timed two abutted instances, with one clock source on both clock pins, flat
 and with the Liberty models, with 5% OCV and the specification's
 uncertainty. The worst slacks across the abutment are given in the following
@@ -142,9 +144,9 @@ table.
 Corner  Setup, flat and model     Hold, flat and model
         (ps)                      (ps)
 ======  ========================  ========================
-SS      529.5, 528.7              213.2, 212.7
-TT      681.6, 681.3              134.8, 134.6
-FF      761.3, 760.8              86.7, 86.8
+SS      528.5, 527.7              216.4, 216.0
+TT      678.4, 678.2              134.8, 134.8
+FF      762.3, 761.9              87.9, 87.8
 ======  ========================  ========================
 
 Hold at FF is the binding case. ``clk`` may reach an instance later than its
@@ -192,7 +194,7 @@ every figure that includes them is an estimate.
 6.1 Full load and idle
 ----------------------
 
-Full load and idle are compared on one basis, the idle-power check of run 07
+Full load and idle are compared on one basis, the idle-power check of run 09
 (``make check-idle-power``). It analyses the final netlist at TT, with
 parasitics extracted from the routed layout and the activity of the
 testbench's sustained workload run on that netlist. The full-load interval
@@ -204,18 +206,18 @@ other patches' beats. The results are given in the following table.
 Part                            Full load     Idle
                                 (mW)          (mW)
 ==============================  ============  ============
-Standard cells                  28.768        2.427
+Standard cells                  29.698        2.593
 SRAM macros, Liberty views      33.912        1.289
 ==============================  ============  ============
 
-Idle standard-cell power is 8.4% of full load, within the specification's
+Idle standard-cell power is 8.7% of full load, within the specification's
 15%. The idle power of the SRAM macros is the leakage of their views.
 
 6.2 Supply budget
 -----------------
 
-The chip should size the supply of each instance for the 85.35 mW of
-sign-off's power analysis of run 07, at TT over the same full-load interval.
+The chip should size the supply of each instance for the 86.29 mW of
+sign-off's power analysis of run 09, at TT over the same full-load interval.
 Sign-off counts each SRAM macro with the power of its Liberty view and adds
 the specification's 2.0 mW for each ``fakeregfile_128x64`` and 3.0 mW for
 each ``fakeram_256x128``. The parts are given in the following table.
@@ -223,11 +225,11 @@ each ``fakeram_256x128``. The parts are given in the following table.
 =====================================  ============  ================================================
 Part                                   Power (mW)    Basis
 =====================================  ============  ================================================
-Standard cells                         28.44         Kit's Liberty, sequential, combinational and
+Standard cells                         29.38         Kit's Liberty, sequential, combinational and
                                                      clock parts
 SRAM macros, Liberty views             33.91         Typical-only fakeram views, workload activity
 SRAM macros, specification's figures   23.00         7 x 2.0 + 3 x 3.0 mW
-Total                                  85.35         56.91 mW of it in the SRAM macros
+Total                                  86.29         56.91 mW of it in the SRAM macros
 =====================================  ============  ================================================
 
 The macros should be budgeted at the 56.91 mW of sign-off, not at the 23 mW
@@ -245,15 +247,15 @@ section 6.1.
 The specification limits the static drop to 2% of the supply on each rail.
 In the chip the drop of its grid up to the macro's M9 pins and the drop
 inside the macro add, so the 2% is shared between the two levels. The
-macro's share is the drop that sign-off measured in run 07, by a static
+macro's share is the drop that sign-off measured in run 09, by a static
 analysis at the power of section 6.2 with ideal sources on the macro's M9
 pin shapes (96 on VDD, 93 on VSS). The chip's grid keeps the rest. The
 shares at 0.7 V (TT) are given in the following table.
 
 ======  =============  ===================  ===========================
-Rail    Limit          Macro, run 07        Chip's grid to the M9 pins
+Rail    Limit          Macro, run 09        Chip's grid to the M9 pins
 ======  =============  ===================  ===========================
-VDD     2% (14 mV)     0.63% (4.39 mV)      1.37% (9.61 mV)
+VDD     2% (14 mV)     0.72% (5.05 mV)      1.28% (8.95 mV)
 VSS     2% (14 mV)     0.94% (6.59 mV)      1.06% (7.41 mV)
 ======  =============  ===================  ===========================
 
@@ -277,7 +279,7 @@ Port               Use
 ``scan_out[7:0]``  Chain outputs, 0 in functional mode
 =================  =====================================================
 
-The chain lengths of run 07 are given in the following table. The pin table
+The chain lengths of run 09 are given in the following table. The pin table
 of the hand-off gives those of the delivered layout.
 
 =========  ============  ==================
@@ -333,7 +335,7 @@ run's worst setup and hold slack within 2 ps. In shift mode OpenSTA needs
 the kit's flip-flop files without the condition ``(ENA) + (!ENA * SE)`` on
 the clock gates' clock arcs, or it passes no rising edge through a gate
 whose test enable is held at 1. The views, their checks and the figures of
-run 07 are given in *Hand-off views*.
+run 09 are given in *Hand-off views*.
 
 10 Known limits
 ===============

@@ -899,7 +899,8 @@ nominal one, so the nominal arrivals must lie between about 302 and 326 ps.
 The tree builder's skew is therefore bounded at 12 ps, and after each tree
 is built, SLVT buffers are added between the clock pin and its tree until the
 mean arrival at SS is nearest 316 ps. The results, extracted after routing,
-are given in the following table (run 08, trial A).
+are given in the following table (run 09, whose layout is that of trial A
+of run 08).
 
 ================================================  ==========================================
 Figure                                            Value

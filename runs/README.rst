@@ -34,6 +34,11 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
 07 final  Final, signed off    +48.9     0         +10.8       0           0 router,    13,774.1
           (PASS)                                                           0 deck
 08 A      Final, trial         +39.6     0         +10.0       0           0 router     n/r
+09 place  Placement            -14.4     -20.5     -0.9 SS     n/a         n/a          13,449.8
+09 tree   Clock trees          +29.6     0         +10.0       n/a         n/a          13,736.3
+09 route  Routed               +39.6     0         +7.8        0           0 router     13,781.9
+09 final  Final, signed off    +48.9     0         +9.6        0           0 router,    13,821.8
+          (PASS)                                                           0 deck
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The overflow of a
@@ -53,8 +58,10 @@ Record                     Decided
 ``06_first_signoff``       The first whole sign-off run: four checks failed
 ``07_signoff``             The whole sign-off run after the repairs: passed
 ``08_clock_window``        The insertion window with the derates; the route's overflow
+``09_signoff``             make signoff from a clean checkout: passed
 =========================  ============================================================
 
-``final_layout.png`` is the picture of the final layout of run 07, made by
-``make runs/final_layout.png``. ``signoff.csv`` holds the figures that run 07
-recorded (``signoff run --record``), to which later runs are held.
+``final_layout.png`` is the picture of the final layout of run 09, made by
+``make runs/final_layout.png`` (``flow/picture_units.py``) within
+``make signoff``. ``signoff.csv`` holds the figures that run 09 recorded
+(``signoff run --record``), to which later runs are held.

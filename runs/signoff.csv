@@ -4,15 +4,15 @@ masirah_bpd,bench_full_load_start_ns,33566
 masirah_bpd,bench_idle_end_ns,47766
 masirah_bpd,bench_idle_start_ns,43766
 masirah_bpd,bench_window_cycles,1373
-masirah_bpd,cell_area_um2,13774.1
+masirah_bpd,cell_area_um2,13821.8
 masirah_bpd,core_area_um2,36858.9
 masirah_bpd,die_area_um2,38559.8
 masirah_bpd,excepted_endpoints,0
 masirah_bpd,exceptions,4
-masirah_bpd,hold_slack_ns,0.010765
+masirah_bpd,hold_slack_ns,0.009596
 masirah_bpd,period_ns,1
-masirah_bpd,power_mw,85.3519
-masirah_bpd,setup_slack_ns,0.048949
+masirah_bpd,power_mw,86.2869
+masirah_bpd,setup_slack_ns,0.04887
 masirah_bpd,synth_cells,76518
 masirah_bpd,timed_endpoints,81800
-masirah_bpd,wire_length_um,745874
+masirah_bpd,wire_length_um,747136
