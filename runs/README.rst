@@ -39,6 +39,7 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
 09 route  Routed               +39.6     0         +7.8        0           0 router     13,781.9
 09 final  Final, signed off    +48.9     0         +9.6        0           0 router,    13,821.8
           (PASS)                                                           0 deck
+10        Release run (PASS)   +48.9     0         +9.6        0           0 deck       13,821.8
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The overflow of a
@@ -59,6 +60,7 @@ Record                     Decided
 ``07_signoff``             The whole sign-off run after the repairs: passed
 ``08_clock_window``        The insertion window with the derates; the route's overflow
 ``09_signoff``             make signoff from a clean checkout: passed
+``10_release``             The release run of release 1.0: passed
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by
