@@ -1,0 +1,125 @@
+# ============================================================================
+# masirah_bpd_1_1.toml  Sign-off configuration of release 1.1
+# ============================================================================
+
+# Release 1.1 is a functional ECO on the routed layout of release 1.0. It is
+# held to the same locked limits, and its name keeps its recorded figures
+# apart from 1.0's in runs/signoff.csv
+include = "signoff/masirah_bpd.limits.toml"
+name = "masirah_bpd_1_1"
+design = "design_1_1.json"
+patience = 3.0
+
+# axi_clk is clk divided by two outside the macro, with a fixed phase
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/release_1_1/synth/masirah_bpd.v"
+def   = "build/release_1_1/flow/final.def"
+gds   = "build/release_1_1/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# The ECO's start: release 1.0's final layout
+# ----------------------------------------------------------------------------
+
+# Release 1.1 is made on 1.0's routed database, and only these may differ:
+#   FILLER_*                 1.0's fillers taken out where new cells went
+#                            (the ECO's own fillers are eco11_fill_*)
+#   u_axi_slave.failures*    the sixteen registers that the change adds, new
+#                            sinks of the register file's gated clock
+#   eco11_*                  the change's logic and the repairs' cells
+#   spare_*                  spare cells for later metal-only fixes, with
+#                            their tie cells
+# The change removes no cell of 1.0, and no leaf buffer changes.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_axi_slave.failures*", "eco11_*", "spare_*"]
+reason = "release 1.1 adds FAILURES to the register file (interface specification, sections 4.2 and 4.3): its registers and logic, spare cells, and fillers taken out where those cells went"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/masirah_bpd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/masirah_bpd.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's model of the register file has other ports than its LEF
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Clocks and crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, released through two-flop synchronizers"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), as the interface specification's AXI section gives, so bit 0 of each response is 0"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into eight chains after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "full_load_start_ns"
+to_ns    = "full_load_end_ns"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views-1.1
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/release_1_1/masirah_bpd.lef"
+built     = "build/release_1_1/handoff/masirah_bpd.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/masirah_bpd_*.lib"
+built     = "build/release_1_1/handoff/masirah_bpd_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/pins.csv"
+built     = "build/release_1_1/handoff/pins.csv"
+
+[[rebuilt]]
+committed = "views/release_1_1/masirah_bpd.func.sdc"
+built     = "build/release_1_1/handoff/masirah_bpd.func.sdc"
+
+[[rebuilt]]
+committed = "views/release_1_1/masirah_bpd.shift.sdc"
+built     = "build/release_1_1/handoff/masirah_bpd.shift.sdc"
