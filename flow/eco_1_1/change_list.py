@@ -59,7 +59,7 @@ def cell(name, master, **pins):
 
 
 def new(name):
-    return f"new:eco11_{name}"
+    return f"new:eco11_net_{name}"
 
 
 def qn(register):

@@ -126,3 +126,16 @@ $(E11_FLOW)/final.gds: $(E11_FLOW)/gds.inputs
 eco-1.1-edit: $(E11_FLOW)/7_1_edit.odb
 eco-1.1-route: $(E11_FLOW)/7_2_route.odb
 eco-1.1: $(E11_NETLIST) $(E11_FLOW)/final.odb $(E11_FLOW)/final.def $(E11_FLOW)/final.gds
+
+# The spare cells' share of leakage at TT, a figure of the design specification
+$(E11_REPORTS)/spare_leakage.rpt: $(E11_FLOW)/final.odb $(PROJECT_DIR)/scripts/spare_leakage.tcl $(E11_SETTINGS)
+	@mkdir -p $(@D)
+	cd $(E11_FLOW) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=4 FLOW_CORNERS=tt LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC=$(FUNC_SDC) \
+	CHECK_INPUT=$< CHECK_REPORT=$@ SPARE_PREFIX=spare_ \
+	$(LAYOUT_RUN) $(PROJECT_DIR)/scripts/spare_leakage.tcl > $(E11_LOGS)/spare_leakage.log 2>&1 || \
+	{ tail -5 $(E11_LOGS)/spare_leakage.log; exit 1; }
+	@cat $@
+
+.PHONY: spare-leakage-1.1
+spare-leakage-1.1: $(E11_REPORTS)/spare_leakage.rpt

@@ -495,7 +495,7 @@ foreach cluster $eco(spare_clusters) {
     lappend clusters [list $name $x $y [expr {$region eq "" ? "-" : [$region getName]}]]
 
     set tie [odb::dbInst_create $block [$db findMaster $eco(spare_tie)] "$eco(spare_prefix)${name}_tie"]
-    set tie_net [odb::dbNet_create $block "$eco(spare_prefix)${name}_tie"]
+    set tie_net [odb::dbNet_create $block "$eco(spare_prefix)${name}_tie_net"]
     [$tie findITerm L] connect $tie_net
     lappend spare_ties $tie
     dict lappend spare_groups $name $tie
