@@ -23,19 +23,22 @@ gds   = "build/release_1_1/flow/final.gds"
 # ----------------------------------------------------------------------------
 
 # Release 1.1 is made on 1.0's routed database, and only these may differ:
-#   FILLER_*                 1.0's fillers taken out where new cells went
-#                            (the ECO's own fillers are eco11_fill_*)
 #   u_axi_slave.failures*    the sixteen registers that the change adds, new
 #                            sinks of the register file's gated clock
-#   eco11_*                  the change's logic and the repairs' cells
+#   eco11_*                  the change's logic, among it the new registers'
+#                            own leaf buffer eco11_clkbuf_failures
 #   spare_*                  spare cells for later metal-only fixes, with
-#                            their tie cells
-# The change removes no cell of 1.0, and no leaf buffer changes.
+#                            their tie cells; the spare flops' clock pins
+#                            are tied low
+# The change removes no cell of 1.0, and no leaf buffer of 1.0 changes.
+# 1.0's fillers taken out where new cells went (FILLER_*) are not listed:
+# the check leaves fillers out of its comparison and fails a pattern that
+# matches no change. The run record counts them apart.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_axi_slave.failures*", "eco11_*", "spare_*"]
-reason = "release 1.1 adds FAILURES to the register file (interface specification, sections 4.2 and 4.3): its registers and logic, spare cells, and fillers taken out where those cells went"
+except = ["u_axi_slave.failures*", "eco11_*", "spare_*"]
+reason = "release 1.1 adds FAILURES to the register file (interface specification, sections 4.2 and 4.3): its registers, their leaf buffer and logic, and spare cells for later metal-only fixes"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -506,7 +506,7 @@ foreach cluster $eco(spare_clusters) {
             set short [string tolower [lindex [split $master _] 0]]
             set inst [odb::dbInst_create $block [$db findMaster $master] "$eco(spare_prefix)${name}_${short}_$copy"]
             foreach iterm [$inst getITerms] {
-                if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+                if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT"} {
                     $iterm connect $tie_net
                 }
             }
@@ -558,6 +558,7 @@ proc cell_area {insts} {
 
 set removed_fillers 0
 set removed_area 0.0
+set taken_out {}
 set new_area [cell_area $new_insts]
 foreach {group insts} [concat [list change $logic] $spare_groups] {
     set need [expr {$eco(clear_ratio) * [cell_area $insts]}]
@@ -588,6 +589,7 @@ foreach {group insts} [concat [list change $logic] $spare_groups] {
         set half [expr {$half * 5 / 4}]
     }
     dict for {inst item} $chosen {
+        lappend taken_out [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[lrange $item 1 end]]
         odb::dbInst_destroy $inst
         lassign $item - x0 y0 x1 y1
         dict unset filler_left "$y0,$x0"
@@ -609,6 +611,26 @@ foreach {group insts} [concat [list change $logic] $spare_groups] {
 puts [format "edit: %d fillers taken out (%.2f um2) for %.2f um2 of new cells" $removed_fillers \
     [expr {$removed_area / $units / $units}] [expr {$new_area / $units / $units}]]
 
+# New cells that overlap a box, once they are placed
+proc fillers_free_check {x0 y0 x1 y1} {
+    global new_bins bin
+    set found {}
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin + 1} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin + 1} {incr by} {
+            if {![dict exists $new_bins "$bx,$by"]} {
+                continue
+            }
+            foreach box [dict get $new_bins "$bx,$by"] {
+                lassign $box nx0 ny0 nx1 ny1
+                if {$nx1 > $x0 && $nx0 < $x1 && $ny1 > $y0 && $ny0 < $y1} {
+                    lappend found $box
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Every cell of 1.0 locked, so that only new cells move
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
@@ -622,6 +644,32 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [dict get $start_status $name]
     }
 }
+set new_bins [dict create]
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    dict lappend new_bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# The fillers that no new cell overlaps go back, under their names, so that
+# only those where new cells went are taken out of 1.0
+set put_back 0
+foreach item $taken_out {
+    lassign $item name master orient x0 y0 x1 y1
+    set free 1
+    foreach inst [fillers_free_check $x0 $y0 $x1 $y1] {
+        set free 0
+        break
+    }
+    if {$free} {
+        set filler [odb::dbInst_create $block [$db findMaster $master] $name]
+        $filler setOrient $orient
+        $filler setLocation $x0 $y0
+        $filler setPlacementStatus PLACED
+        incr put_back
+    }
+}
+set removed_fillers [expr {$removed_fillers - $put_back}]
+puts "edit: $put_back fillers put back, $removed_fillers taken out where new cells went"
 check_placement -verbose
 
 # No cell of 1.0 moved
