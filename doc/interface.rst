@@ -236,12 +236,16 @@ event in the same cycle as the write that clears its flag leaves the flag set.
 4.2 Address map
 ---------------
 
-The following table gives the address map.
+Release 1.1 adds the register FAILURES at 0x0028 and reads its own ID, so
+that software can tell the releases apart. In release 1.0 the address 0x0028
+lies outside the map. The addresses 0x002C to 0x003C lie outside it in both
+releases, which are equal in all else. The following table gives the address
+map.
 
 ===============  ====================  ==========================================
 Address          Name                  Description
 ===============  ====================  ==========================================
-0x0000           ID                    Read-only, 0x4250_4401
+0x0000           ID                    Read-only, identifies the release
 0x0004           CONTROL               Enable and early stop
 0x0008           STATUS                Read-only decoder state
 0x000C           PATCH                 Patch number of this instance
@@ -251,6 +255,8 @@ Address          Name                  Description
 0x001C           WINDOWS               Read-only, windows decoded, modulo 2^16
 0x0020           LAST_CORRECTION       Read-only, bits 31:0 of the last beat
 0x0024           LAST_CORRECTION_HI    Read-only, bits 39:32 of the last beat
+0x0028           FAILURES              Read-only, windows not converged, modulo
+                                       2^16, release 1.1 only
 0x1000–0x109C    GRAPH                 Graph table, 40 entries
 0x2000–0x2FFC    POSTERIOR             Posterior and state memory
 0x4000–0x4FFC    WEIGHT0               Weight and prior RAM 0
@@ -261,12 +267,14 @@ Address          Name                  Description
 4.3 Registers
 -------------
 
-All registers reset to zero with ``rst_n``, and ``axi_rst_n`` leaves them
-unchanged. The fields are given in the following table.
+All registers other than ID reset to zero with ``rst_n``, and ``axi_rst_n``
+leaves them unchanged. The fields are given in the following table.
 
 ==================  ======  =====  ===============================================
 Register            Bits    Type   Description
 ==================  ======  =====  ===============================================
+ID                  31:0    RO     0x4250_4401 in release 1.0, 0x4250_4402 in
+                                   release 1.1
 CONTROL             0       RW     ENABLE, 1 to capture and decode windows
 CONTROL             1       RW     EARLY_STOP, 1 to stop at the first iteration
                                    whose decision satisfies the syndrome
@@ -286,6 +294,9 @@ WINDOWS             15:0    RO     COUNT, incremented as each beat is queued,
                                    not for a beat dropped for a full queue
 LAST_CORRECTION     31:0    RO     Bits 31:0 of the last queued beat
 LAST_CORRECTION_HI  7:0     RO     Bits 39:32 of the last queued beat
+FAILURES            15:0    RO     COUNT, incremented in the cycle in which
+                                   WINDOWS counts a queued beat whose CONVERGED
+                                   bit (bit 5) is 0, release 1.1 only
 ==================  ======  =====  ===============================================
 
 A register write takes effect in the ``clk`` domain before its response is

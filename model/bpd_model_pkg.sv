@@ -5,6 +5,19 @@
 package bpd_model_pkg;
 
   // ==========================================================================
+  // Release
+  // ==========================================================================
+
+  // Release 1.1 reads its own ID and adds FAILURES at 0x0028
+`ifdef BPD_RELEASE_1_1
+  localparam bit          RELEASE_1_1 = 1'b1;
+  localparam logic [31:0] REGISTER_ID = 32'h4250_4402;
+`else
+  localparam bit          RELEASE_1_1 = 1'b0;
+  localparam logic [31:0] REGISTER_ID = 32'h4250_4401;
+`endif
+
+  // ==========================================================================
   // Case contents
   // ==========================================================================
 
@@ -505,6 +518,15 @@ package bpd_model_pkg;
       return beat;
     endfunction
 
+    // =======================================================================
+    // Register file
+    // =======================================================================
+
+    // FAILURES after a queued correction beat, modulo 2^16
+    static function logic [15:0] failures_after(logic [15:0] failures, logic [39:0] beat);
+      return beat[5] ? failures : failures + 16'd1;
+    endfunction
+
   endclass
 
   // ==========================================================================
@@ -603,6 +625,10 @@ package bpd_model_pkg;
   function automatic logic [39:0] decode(logic [575:0] syndrome, bit early_stop,
                                           logic [2:0] patch, logic [1:0] sequence_number);
     return decoder_model::decode(syndrome, early_stop, patch, sequence_number);
+  endfunction
+
+  function automatic logic [15:0] failures_after(logic [15:0] failures, logic [39:0] beat);
+    return decoder_model::failures_after(failures, beat);
   endfunction
 
 endpackage

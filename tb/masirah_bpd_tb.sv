@@ -22,11 +22,12 @@ module masirah_bpd_tb;
   localparam logic [15:0] ADDRESS_WINDOWS            = 16'h001C;
   localparam logic [15:0] ADDRESS_LAST_CORRECTION    = 16'h0020;
   localparam logic [15:0] ADDRESS_LAST_CORRECTION_HI = 16'h0024;
+  localparam logic [15:0] ADDRESS_FAILURES           = 16'h0028;
   localparam logic [15:0] ADDRESS_GRAPH              = 16'h1000;
   localparam logic [15:0] ADDRESS_POSTERIOR          = 16'h2000;
   localparam logic [15:0] ADDRESS_WEIGHT             = 16'h4000;
 
-  localparam logic [31:0] ID_VALUE = 32'h4250_4401;
+  localparam logic [31:0] ID_VALUE = REGISTER_ID;
 
   localparam logic [1:0]  OKAY   = 2'd0;
   localparam logic [1:0]  SLVERR = 2'd2;
@@ -47,6 +48,9 @@ module masirah_bpd_tb;
   localparam int WINDOW_PERIOD    = 2000;
   localparam int AXI_TIMEOUT      = 4000;
   localparam int MOST_ERRORS      = 20;
+
+  // Windows of 40 to 79 errors rarely converge in six iterations
+  localparam int FAILING_ERRORS   = 40;
 
   // Two rst_n pulses in a base-table window: the first in its first post pass, this many cycles after the last
   // beat, and the gap between them
@@ -233,6 +237,11 @@ module masirah_bpd_tb;
     static int                next_window = 0;
     static logic [1:0]        next_sequence = 2'd0;
 
+    // FAILURES as the model counts it since the last rst_n, and the run's windows
+    static logic [15:0]       failures_expected = 16'd0;
+    static int                expected_windows = 0;
+    static int                failing_windows = 0;
+
     // Own generators, so both simulators draw the same sequence
     static logic [31:0]       test_random_state = 32'h1;
     static logic [31:0]       stream_random_state = 32'h1;
@@ -324,6 +333,9 @@ module masirah_bpd_tb;
       expected.window = window;
       expected.check_latency = check_latency;
       expected_fifo.push_back(expected);
+      failures_expected = failures_after(failures_expected, beat);
+      expected_windows = expected_windows + 1;
+      failing_windows = failing_windows + int'(!beat[5]);
     endfunction
 
     // A window of the given syndrome for this instance, sent and expected
@@ -521,6 +533,9 @@ module masirah_bpd_tb;
 
     // Reset tracking
     core_reset_low_cycles = (rst_n === 1'b0) ? core_reset_low_cycles + 1 : 0;
+    if (rst_n === 1'b0) begin
+      plan::failures_expected = 16'd0;
+    end
     axi_reset_low_cycles = (axi_rst_n === 1'b0) ? axi_reset_low_cycles + 1 : 0;
     if (core_reset_low_cycles >= 4) begin
       correction_check_on = 1'b1;
@@ -1262,6 +1277,22 @@ module masirah_bpd_tb;
     @(negedge clk);
   endtask
 
+  // A window that the model does not converge, sent and expected
+  task automatic failing_window(input bit check_latency, output int window, output logic [39:0] beat);
+    logic [575:0] syndrome;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      syndrome = syndrome_of(plan::random_errors(FAILING_ERRORS + plan::random_below(FAILING_ERRORS)));
+      beat = decode(syndrome, 1'b0, plan::local_patch, plan::next_sequence);
+      if (!beat[5]) begin
+        break;
+      end
+    end
+    if (beat[5]) begin
+      fail("no window found that the model does not converge");
+    end
+    beat = plan::syndrome_window(syndrome, 1'b0, check_latency, window);
+  endtask
+
   // Waits until fewer than the given number of corrections are pending
   task automatic wait_pending_below(int most, string what);
     int start;
@@ -1289,9 +1320,16 @@ module masirah_bpd_tb;
     end
   endtask
 
-  // WINDOWS and LAST_CORRECTION against the beats seen
+  task automatic expect_failures(string what);
+    expect_register(ADDRESS_FAILURES, {16'd0, plan::failures_expected}, {what, ", FAILURES"});
+  endtask
+
+  // WINDOWS, FAILURES and LAST_CORRECTION against the beats seen
   task automatic expect_counters(int count, logic [39:0] last, string what);
     expect_register(ADDRESS_WINDOWS, 32'(count % 65536), {what, ", WINDOWS"});
+    if (RELEASE_1_1) begin
+      expect_failures(what);
+    end
     expect_register(ADDRESS_LAST_CORRECTION, last[31:0], {what, ", LAST_CORRECTION"});
     expect_register(ADDRESS_LAST_CORRECTION_HI, {24'd0, last[39:32]}, {what, ", LAST_CORRECTION_HI"});
   endtask
@@ -1313,8 +1351,25 @@ module masirah_bpd_tb;
     enable_decoder(1'b0);
     wait_initialized();
 
-    // Spaced windows
+    // Windows that do not converge. FAILURES then ignores writes, and the
+    // addresses past it still answer SLVERR with zero data
     count = 0;
+    if (RELEASE_1_1) begin
+      failing_window(1'b0, window, beat);
+      failing_window(1'b0, window, beat);
+      wait_pending_below(2, "first failing window");
+      failing_window(1'b0, window, beat);
+      wait_corrections(2 * WINDOW_PERIOD, "failing windows");
+      count = count + 3;
+      expect_counters(count, beat, "after the failing windows");
+      expect_write(ADDRESS_FAILURES, 32'h0, 4'hF, OKAY, "FAILURES write of zeros");
+      expect_write(ADDRESS_FAILURES, 32'hFFFF_FFFF, 4'hF, OKAY, "FAILURES write of ones");
+      expect_failures("after writes to FAILURES");
+      expect_read(16'h002C, 32'h0, SLVERR, "read past FAILURES");
+      expect_read(16'h003C, 32'h0, SLVERR, "read of the last register word");
+    end
+
+    // Spaced windows
     for (int index = 0; index < 3; index++) begin
       beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b1, window);
       wait_until_cycle(cycle + WINDOW_PERIOD);
@@ -1340,6 +1395,10 @@ module masirah_bpd_tb;
     expect_memories_after(beat);
     expect_counters(count, beat, "after the random windows");
     expect_register(ADDRESS_ERRORS, 32'h0, "no stream errors");
+    if (RELEASE_1_1 && plan::failing_windows < 2) begin
+      fail($sformatf("only %0d windows of the run did not converge, FAILURES needs at least 2",
+                     plan::failing_windows));
+    end
   endtask
 
   // ==========================================================================
@@ -1859,6 +1918,9 @@ module masirah_bpd_tb;
     expect_read(ADDRESS_WINDOWS, 32'h0, OKAY, "WINDOWS reset value");
     expect_read(ADDRESS_LAST_CORRECTION, 32'h0, OKAY, "LAST_CORRECTION reset value");
     expect_read(ADDRESS_LAST_CORRECTION_HI, 32'h0, OKAY, "LAST_CORRECTION_HI reset value");
+    if (RELEASE_1_1) begin
+      expect_read(ADDRESS_FAILURES, 32'h0, OKAY, "FAILURES reset value");
+    end
 
     // Read-only registers ignore writes
     expect_write(ADDRESS_ID, 32'hFFFF_FFFF, 4'hF, OKAY, "ID write");
@@ -1866,12 +1928,18 @@ module masirah_bpd_tb;
     expect_write(ADDRESS_WINDOWS, 32'h0000_1234, 4'hF, OKAY, "WINDOWS write");
     expect_write(ADDRESS_LAST_CORRECTION, 32'hDEAD_BEEF, 4'hF, OKAY, "LAST_CORRECTION write");
     expect_write(ADDRESS_LAST_CORRECTION_HI, 32'h0000_00FF, 4'hF, OKAY, "LAST_CORRECTION_HI write");
+    if (RELEASE_1_1) begin
+      expect_write(ADDRESS_FAILURES, 32'hFFFF_FFFF, 4'hF, OKAY, "FAILURES write");
+    end
     expect_write(ADDRESS_ERRORS, 32'hFFFF_FFFF, 4'hF, OKAY, "ERRORS write of ones");
     expect_read(ADDRESS_ID, ID_VALUE, OKAY, "ID after write");
     expect_read(ADDRESS_STATUS, 32'h0, OKAY, "STATUS after write");
     expect_read(ADDRESS_WINDOWS, 32'h0, OKAY, "WINDOWS after write");
     expect_read(ADDRESS_LAST_CORRECTION, 32'h0, OKAY, "LAST_CORRECTION after write");
     expect_read(ADDRESS_LAST_CORRECTION_HI, 32'h0, OKAY, "LAST_CORRECTION_HI after write");
+    if (RELEASE_1_1) begin
+      expect_read(ADDRESS_FAILURES, 32'h0, OKAY, "FAILURES after write");
+    end
     expect_read(ADDRESS_ERRORS, 32'h0, OKAY, "ERRORS after write of ones");
 
     // Read-write registers and their reserved bits
@@ -1920,13 +1988,18 @@ module masirah_bpd_tb;
     expect_write(plan::weight_address(0, 5, 1) + 16'h2, 32'h0, 4'hF, SLVERR, "unaligned weight write");
     expect_read(ADDRESS_DAMPING, 32'h0001_2345, OKAY, "DAMPING after unaligned writes");
 
-    // Unmapped addresses
-    unmapped = '{16'h0028, 16'h002C, 16'h0040, 16'h0100, 16'h0FFC, 16'h10A0, 16'h10A4, 16'h1800, 16'h1FFC, 16'h3000,
-                 16'h3FFC, 16'h7000, 16'h8000, 16'hA5A4, 16'hFFFC};
+    // Unmapped addresses; 0x0028 holds FAILURES from release 1.1 on
+    unmapped = '{16'h002C, 16'h0040, 16'h0100, 16'h0FFC, 16'h10A0, 16'h10A4, 16'h1800, 16'h1FFC, 16'h3000, 16'h3FFC,
+                 16'h7000, 16'h8000, 16'hA5A4, 16'hFFFC};
+    if (!RELEASE_1_1) begin
+      unmapped.push_front(16'h0028);
+    end
     foreach (unmapped[index]) begin
       expect_write(unmapped[index], plan::random_word(), 4'hF, SLVERR, "unmapped write");
       expect_read(unmapped[index], 32'h0, SLVERR, "unmapped read");
     end
+    expect_write(16'h003C, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of the last register word");
+    expect_read(16'h003C, 32'h0, SLVERR, "read of the last register word");
 
     // Write before read when both wait
     write_then_read(ADDRESS_STATE_FACTOR, 32'h0002_1111, 32'h0002_1111);
@@ -2314,20 +2387,36 @@ module masirah_bpd_tb;
     correction_background_percent = 30;
     configure("base");
     enable_decoder(1'b0);
-    beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b0, window);
+    if (RELEASE_1_1) begin
+      failing_window(1'b0, window, beat);
+    end
+    else begin
+      beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b0, window);
+    end
     wait_corrections(WINDOW_PERIOD + 500, "window before the resets");
 
-    // A queued beat is dropped by rst_n
+    // A queued beat is dropped by rst_n, which clears FAILURES too
     wait_initialized();
     correction_block = 1'b1;
-    beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b0, window);
+    if (RELEASE_1_1) begin
+      failing_window(1'b0, window, beat);
+    end
+    else begin
+      beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b0, window);
+    end
     wait_beats_sent();
     wait_status(STATUS_QUEUE, STATUS_QUEUE, WINDOW_PERIOD, "beat queued behind passing beats");
+    if (RELEASE_1_1) begin
+      expect_failures("with a beat queued before rst_n");
+    end
     core_reset_pulse(6);
     wait_cycles(10);
     correction_block = 1'b0;
     wait_cycles(100);
     expect_read(ADDRESS_STATUS, 32'h0, OKAY, "STATUS after rst_n emptied the queue");
+    if (RELEASE_1_1) begin
+      expect_failures("after rst_n emptied the queue");
+    end
     load_graph();
     load_registers();
     enable_decoder(1'b0);
@@ -2510,10 +2599,16 @@ module masirah_bpd_tb;
     configure("base");
     enable_decoder(1'b0);
 
-    // A read cut during a window; a read in the first cycle after
+    // A read cut during a window; a read in the first cycle after. In
+    // release 1.1 the window does not converge, so FAILURES is 1 across axi_rst_n
     count = 0;
     wait_initialized();
-    beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b0, window);
+    if (RELEASE_1_1) begin
+      failing_window(1'b0, window, beat);
+    end
+    else begin
+      beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b0, window);
+    end
     wait_beats_sent();
     wait_started();
     accepts = read_accepts;
@@ -2790,6 +2885,13 @@ module masirah_bpd_tb;
     wait_cycles(50);
     if (plan::expected_fifo.size() != 0) begin
       fail($sformatf("%0d correction beats never arrived", plan::expected_fifo.size()));
+    end
+
+    // FAILURES at the end of every run that queued correction beats
+    if (RELEASE_1_1 && plan::expected_windows > 0) begin
+      expect_failures("at the end of the run");
+      $display("cycle %0d: %0d of the run's %0d windows did not converge, FAILURES expected %0d", cycle,
+               plan::failing_windows, plan::expected_windows, plan::failures_expected);
     end
     finish_run();
   end

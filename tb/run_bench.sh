@@ -10,15 +10,18 @@ cd "$(dirname "$0")/.."
 which=${1:-both}
 shift || true
 wanted=("$@")
-build=build/tb
 threads=4
+
+# Another design file, such as design_1_1.json, builds in its own folder
+design=${BENCH_DESIGN:-design.json}
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
-# Sources and runs, as design.json lists them
-python3 - "$build" <<'EOF' || exit 1
+# Sources, defines and runs, as the design file lists them
+python3 - "$build" "$design" <<'EOF' || exit 1
 import json, pathlib, sys
 build = pathlib.Path(sys.argv[1])
-design = json.loads(pathlib.Path("design.json").read_text())
+design = json.loads(pathlib.Path(sys.argv[2]).read_text())
 bench = design["bench"]
 packages = [name for name in design["files"] if name.endswith("_pkg.sv")]
 rest = [name for name in design["files"] if name not in packages]
@@ -40,7 +43,8 @@ files = packages + models + [str(cells)] + rest + bench["files"]
 missing = [name for name in files if not pathlib.Path(name).exists()]
 if missing:
     sys.exit(f"missing sources: {' '.join(missing)}")
-(build / "files.f").write_text("\n".join(files) + "\n")
+defines = [f"+define+{name}" for name in design.get("defines", []) + bench.get("defines", [])]
+(build / "files.f").write_text("\n".join(defines + files) + "\n")
 (build / "runs.txt").write_text("\n".join(bench["plusargs"]) + "\n")
 (build / "top.txt").write_text(bench["top"] + "\n")
 EOF
