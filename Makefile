@@ -6,7 +6,10 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include tests/checks.mk
+-include tests/bench_1_1.mk
 -include scripts/checks_pd.mk
+include flow/eco_1_1/eco_1_1.mk
+include flow/eco_1_1/signoff_1_1.mk
 
 SIGNOFF_CONFIG := signoff/masirah_bpd.toml
 SIGNOFF_JOBS   ?= 6

@@ -186,13 +186,15 @@ gds-bad: $(FLOW_BUILD)/final.def $(FLOW_DIR)/gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff
+# Folder of the views and the flow folder whose final layout they come from
+HANDOFF_DIR   ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_FLOW  ?= $(FLOW_BUILD)
 HANDOFF_LOGS  := $(HANDOFF_DIR)/logs
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/masirah_bpd,.lef .v .pg.v) $(HANDOFF_DIR)/pin_shapes.csv
 HANDOFF_SPEF  := $(HANDOFF_DIR)/masirah_bpd.spef
 HANDOFF_SDCS  := $(foreach mode,func shift,$(HANDOFF_DIR)/masirah_bpd.$(mode).sdc)
 HANDOFF_PINS  := $(HANDOFF_DIR)/pins.csv
-SCAN_CHAINS   := $(FLOW_BUILD)/scan_chains.txt
+SCAN_CHAINS   ?= $(HANDOFF_FLOW)/scan_chains.txt
 
 # Wires and constraints are made in OpenROAD from the DEF, as sign-off makes
 # them, so that the chip team times what sign-off timed
@@ -200,11 +202,11 @@ HANDOFF_THREADS := 4
 HANDOFF_RUN      = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
 
 # Abstract, netlists and pin shapes from the final database
-$(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/handoff.tcl $(SETUP)
+$(HANDOFF_VIEWS) &: $(HANDOFF_FLOW)/final.odb $(FLOW_DIR)/handoff.tcl $(SETUP)
 	@mkdir -p $(HANDOFF_LOGS)
 	cd $(HANDOFF_DIR) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_CORNERS=ss \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(FLOW_BUILD)/final.odb FLOW_SDC=$(FUNC_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(HANDOFF_FLOW) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_CORNERS=ss \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(HANDOFF_FLOW)/final.odb FLOW_SDC=$(FUNC_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
 	HANDOFF_SHAPES=$(HANDOFF_DIR)/pin_shapes.csv \
 	$(LAYOUT_RUN) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_LOGS)/handoff.log 2>&1 || \
 	{ rm -f $(HANDOFF_VIEWS); tail -20 $(HANDOFF_LOGS)/handoff.log; exit 1; }
@@ -213,10 +215,10 @@ $(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/handoff.tcl $(SETUP)
 	    $(HANDOFF_DIR)/masirah_bpd.lef
 
 # One extraction serves every corner, since the kit has one set of rules
-$(HANDOFF_SPEF): $(FLOW_BUILD)/final.def $(FLOW_DIR)/handoff_spef.tcl
+$(HANDOFF_SPEF): $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	cd $(HANDOFF_DIR) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DEF=$(FLOW_BUILD)/final.def HANDOFF_SPEF=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DEF=$(HANDOFF_FLOW)/final.def HANDOFF_SPEF=$@ \
 	$(HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl > $(HANDOFF_LOGS)/handoff_spef.log 2>&1 || \
 	{ rm -f $@; tail -20 $(HANDOFF_LOGS)/handoff_spef.log; exit 1; }
 	@grep "^handoff_spef:" $(HANDOFF_LOGS)/handoff_spef.log
@@ -234,13 +236,13 @@ $(HANDOFF_SEQ_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@if cmp -s $< $@; then rm -f $@; echo "no clock gate condition in $<"; exit 1; fi
 
 # Plain constraints of each mode, with every corner loaded
-$(HANDOFF_DIR)/masirah_bpd.%.sdc: $(FLOW_BUILD)/final.def $(HANDOFF_SPEF) $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc \
+$(HANDOFF_DIR)/masirah_bpd.%.sdc: $(HANDOFF_FLOW)/final.def $(HANDOFF_SPEF) $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc \
     $(HANDOFF_SEQ_COPIES) $(FLOW_DIR)/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	cd $(HANDOFF_DIR) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) \
 	HANDOFF_PROJECT_SDC=$(PROJECT_DIR)/constraints/masirah_bpd.$*.sdc HANDOFF_MODE=$* HANDOFF_SDC=$@ \
-	HANDOFF_DEF=$(FLOW_BUILD)/final.def HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	HANDOFF_DEF=$(HANDOFF_FLOW)/final.def HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	$(HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_sdc_$*.log 2>&1 || \
 	{ rm -f $@; tail -20 $(HANDOFF_LOGS)/handoff_sdc_$*.log; exit 1; }
 	@grep "^handoff_sdc:" $(HANDOFF_LOGS)/handoff_sdc_$*.log
@@ -253,7 +255,7 @@ $(HANDOFF_PINS): $(HANDOFF_DIR)/pin_shapes.csv $(HANDOFF_SDCS) $(SCAN_CHAINS) $(
 	@rm -f $@.new
 	@cat $(HANDOFF_LOGS)/pin_table.log
 
-$(HANDOFF_DIR)/masirah_bpd.gds: $(FLOW_BUILD)/final.gds
+$(HANDOFF_DIR)/masirah_bpd.gds: $(HANDOFF_FLOW)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -350,13 +352,18 @@ flow-ci-bad: $(FLOW_BUILD)/3_2_scan_stitch.odb $(FUNC_SDC) $(FLOW_DIR)/ci_check.
 	@grep -h "unmatched_names\|FAIL" $(FLOW_BUILD)/bad/ci_check.rpt $(FLOW_LOGS)/ci_check_bad.log
 	@echo "ci_check failed on the bad constraints, as it must"
 
-# Floorplan and scan targets on the placed design
-FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+# Floorplan and scan targets on the placed design, or on another database
+# given with its report and log
+FLOORPLAN_CHECK    = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+FLOORPLAN_DATABASE ?= $(FLOW_BUILD)/3_3_place.odb
+FLOORPLAN_REPORT   ?= $(FLOW_REPORTS)/check_floorplan.rpt
+FLOORPLAN_LOG      ?= $(FLOW_LOGS)/check_floorplan.log
 
-$(FLOW_REPORTS)/check_floorplan.rpt: $(FLOW_BUILD)/3_3_place.odb $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+$(FLOORPLAN_REPORT): $(FLOORPLAN_DATABASE) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
     $(wildcard $(FLOW_DIR)/settings/*.tcl)
-	CHECK_INPUT=$< $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
-	grep -h "^check_floorplan" $(FLOW_LOGS)/check_floorplan.log > $@; cat $@; \
+	@mkdir -p $(@D) $(dir $(FLOORPLAN_LOG))
+	CHECK_INPUT=$< $(FLOORPLAN_CHECK) > $(FLOORPLAN_LOG) 2>&1; status=$$?; \
+	grep -h "^check_floorplan" $(FLOORPLAN_LOG) > $@; cat $@; \
 	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 # The same check on a copy with a turned macro, a moved stream pin and a
@@ -405,7 +412,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HAND
 
 flow-ci: $(FLOW_REPORTS)/ci_check_func.rpt $(FLOW_REPORTS)/ci_check_shift.rpt
 
-check-floorplan: $(FLOW_REPORTS)/check_floorplan.rpt
+check-floorplan: $(FLOORPLAN_REPORT)
 
 tool-versions:
 	@$(TOOL_VERSIONS)

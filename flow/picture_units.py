@@ -25,6 +25,10 @@ UNITS = [
     ("u_posterior",       (190, 130, 90)),
     ("u_weight",          (190, 130, 90)),
 ]
+# Cells marked by name prefix, as PREFIX=RRGGBB words in PICTURE_MARKS, are
+# drawn over all others and at least MARK_PIXELS wide and high, since a
+# single cell is about one pixel at the usual resolution
+MARK_PIXELS = 3
 GATE = (150, 150, 150)
 MACRO = (60, 90, 60)
 OUTLINE = (255, 255, 255)
@@ -55,6 +59,14 @@ def colour_of(instance, master):
     return GATE
 
 
+def mark_of(instance):
+    name = instance.replace("\\", "")
+    for prefix, colour in MARKS:
+        if name.startswith(prefix):
+            return prefix, colour
+    return None
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -79,6 +91,12 @@ output = os.environ["PICTURE_FILE"]
 resolution = float(os.environ.get("PICTURE_RESOLUTION", "0.2"))
 sizes = lef_sizes(os.environ["PICTURE_LEFS"].split())
 MACROS = set(os.environ["PICTURE_MACROS"].split())
+MARKS = []
+for word in os.environ.get("PICTURE_MARKS", "").split():
+    prefix, _, colour = word.partition("=")
+    if not prefix or len(colour) != 6:
+        sys.exit("picture_units: a mark is PREFIX=RRGGBB, not " + word)
+    MARKS.append((prefix, tuple(int(colour[index:index + 2], 16) for index in (0, 2, 4))))
 
 units = None
 die = None
@@ -116,6 +134,7 @@ image[:, :] = BACKGROUND
 
 drawn = 0
 unknown = set()
+marked = []
 for draw_macros in (False, True):
     for instance, master, x, y, orientation in cells:
         if master.startswith("FILLER"):
@@ -132,8 +151,25 @@ for draw_macros in (False, True):
         bottom = int((float(y) - die[1]) * scale)
         right = max(left + 1, int((float(x) - die[0] + cell_width * units) * scale))
         top = max(bottom + 1, int((float(y) - die[1] + cell_height * units) * scale))
+        mark = None if draw_macros else mark_of(instance)
+        if mark:
+            marked.append((mark, left, bottom, right, top))
+            continue
         image[height - top:height - bottom, left:right] = colour_of(instance, master)
         drawn += 1
+
+# Marked cells last, grown about their centre
+counts = {prefix: 0 for prefix, colour in MARKS}
+for (prefix, colour), left, bottom, right, top in marked:
+    grow_x = max(0, MARK_PIXELS - (right - left))
+    grow_y = max(0, MARK_PIXELS - (top - bottom))
+    left = max(0, left - grow_x // 2)
+    right = min(width, right + grow_x - grow_x // 2)
+    bottom = max(0, bottom - grow_y // 2)
+    top = min(height, top + grow_y - grow_y // 2)
+    image[height - top:height - bottom, left:right] = colour
+    counts[prefix] += 1
+    drawn += 1
 
 if unknown:
     sys.exit("picture_units: no LEF size for " + " ".join(sorted(unknown)))
@@ -144,3 +180,5 @@ image[:, 0] = OUTLINE
 image[:, -1] = OUTLINE
 write_png(output, image)
 print(f"picture_units: {drawn} cells drawn, {width} x {height} pixels, {output}")
+for prefix, count in counts.items():
+    print(f"picture_units: {count} cells marked {prefix}")

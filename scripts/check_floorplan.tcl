@@ -49,13 +49,16 @@ set core_height [um [$core dy]]
 set aspect [expr {$core_height / $core_width}]
 result aspect [expr {abs($aspect - 1.4) < 0.01}] [format "%.3f (%.2f x %.2f um)" $aspect $core_width $core_height]
 
+# Fillers are left out, since a database after fill keeps them
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } else {
@@ -320,8 +323,19 @@ proc clock_root {net} {
     return ""
 }
 
+# Spare flops have their inputs tied low and belong to no chain, as the
+# design specification's section on spare cells gives. They are known by
+# their name prefix and left out of the count and of the tracing
+set spare_prefix spare_
+
+proc is_spare {inst} {
+    string match "$::spare_prefix*" [$inst getName]
+}
+
 # Next scan element from a net: an SI pin, or the scan output port, through
-# buffers and the AND gate that test_mode opens at each scan output
+# buffers and the AND gate that test_mode opens at each scan output. Repair
+# after routing puts inverter pairs on some scan paths, so inverters are
+# passed like buffers
 proc scan_next {net depth} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -333,8 +347,10 @@ proc scan_next {net depth} {
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend found [list flop $inst]
-        } elseif {$depth < 4 && [regexp {^(BUF|HB)} $master_name] && [$iterm isInputSignal]} {
+            if {![is_spare $inst]} {
+                lappend found [list flop $inst]
+            }
+        } elseif {$depth < 4 && [regexp {^(BUF|HB|INV)} $master_name] && [$iterm isInputSignal]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[scan_next $output [expr {$depth + 1}]]
@@ -366,9 +382,14 @@ proc crossing_first_stage {inst} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[is_spare $inst]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 
@@ -411,8 +432,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend chain_faults "chain $chain ends on a crossing's first stage"
     }
 }
+set spare_note [expr {$spare_flops ? ", $spare_flops spares left out" : ""}]
 result scan_chains [expr {![llength $chain_faults] && $chained == $scan_flops}] \
-    "$chained of $scan_flops flops in chains of [join $lengths /] [join $chain_faults {, }]"
+    "$chained of $scan_flops flops in chains of [join $lengths /]$spare_note [join $chain_faults {, }]"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -5,9 +5,13 @@
 # Included after tools/tools.mk and flow/flow.mk, whose variables it uses
 
 PD_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PD_BUILD    := $(PROJECT_DIR)/build/checks
-PD_HANDOFF  := $(PROJECT_DIR)/build/handoff
 PD_THREADS  := 4
+
+# Flow folder of the databases, folders of the results and of the hand-off
+# views that the checks read
+PD_FLOW     ?= $(FLOW_BUILD)
+PD_BUILD    ?= $(PROJECT_DIR)/build/checks
+PD_HANDOFF  ?= $(HANDOFF_DIR)
 PD_SESSION  := $(PD_DIR)/checks_pd.mk $(SETUP) $(FUNC_SDC)
 
 # ----------------------------------------------------------------------------
@@ -18,8 +22,8 @@ PD_SESSION  := $(PD_DIR)/checks_pd.mk $(SETUP) $(FUNC_SDC)
 # stages are extracted, the others estimated from placement
 PD_FINAL       ?= final
 PD_TREE_STAGES ?= 4_1_clock_tree $(PD_FINAL)
-PD_ROUTED      := 5_1_route 5_2_eco 6_1_fill final
-PD_DATABASE    := $(FLOW_BUILD)/$(PD_FINAL).odb
+PD_ROUTED      ?= 5_1_route 5_2_eco 6_1_fill final
+PD_DATABASE    := $(PD_FLOW)/$(PD_FINAL).odb
 
 # Limits of the specification
 CLOCK_INSERTION_MIN_PS  := 280
@@ -39,7 +43,7 @@ ANNOTATED_MIN_PCT       := 95
 # One layout session: script, corners, further variables
 define pd_session
 	cd $(PD_BUILD) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(PD_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(PD_FLOW) FLOW_THREADS=$(PD_THREADS) \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC=$(FUNC_SDC) FLOW_CORNERS="$(2)" $(3) \
 	$(LAYOUT_RUN) $(PD_DIR)/$(1).tcl
 endef
@@ -69,15 +73,15 @@ endef
 PD_CLOCK_BOUNDS = CHECK_CORNER=ss CHECK_INSERTION_MIN=$(CLOCK_INSERTION_MIN_PS) \
     CHECK_INSERTION_MAX=$(CLOCK_INSERTION_MAX_PS) CHECK_SKEW_MAX=$(CLOCK_SKEW_MAX_PS)
 
-$(PD_BUILD)/clock_tree/%.result: $(FLOW_BUILD)/%.odb $(PD_DIR)/check_clock_tree.tcl \
+$(PD_BUILD)/clock_tree/%.result: $(PD_FLOW)/%.odb $(PD_DIR)/check_clock_tree.tcl \
     $(FLOW_DIR)/settings/clock_tree.tcl $(PD_SESSION)
 	@mkdir -p $(@D)
 	@$(call pd_session,check_clock_tree,ss tt ff,CHECK_INPUT=$< CHECK_REPORT=$(@:.result=.rpt) \
 	    CHECK_EXTRACT=$(if $(filter $*,$(PD_ROUTED)),1,0) $(PD_CLOCK_BOUNDS)) > $(@:.result=.log) 2>&1; \
 	$(call pd_judge,$(@:.result=.log))
 
-# A skew limit of 5 ps and a window of 1 ps must fail
-check-clock-tree-bad: $(FLOW_BUILD)/4_1_clock_tree.odb $(PD_DIR)/check_clock_tree.tcl $(PD_SESSION)
+# A skew limit of 5 ps and a window of 1 ps must fail, on the first tree
+check-clock-tree-bad: $(PD_FLOW)/$(firstword $(PD_TREE_STAGES)).odb $(PD_DIR)/check_clock_tree.tcl $(PD_SESSION)
 	@mkdir -p $(PD_BUILD)/bad
 	@$(call pd_session,check_clock_tree,ss,CHECK_INPUT=$< CHECK_REPORT=$(PD_BUILD)/bad/clock_tree.rpt \
 	    CHECK_EXTRACT=0 CHECK_CORNER=ss CHECK_INSERTION_MIN=300 CHECK_INSERTION_MAX=301 CHECK_SKEW_MAX=5) \
@@ -88,7 +92,7 @@ check-clock-tree-bad: $(FLOW_BUILD)/4_1_clock_tree.odb $(PD_DIR)/check_clock_tre
 # Threshold flavours
 # ----------------------------------------------------------------------------
 
-$(PD_BUILD)/vt_share/%.result: $(FLOW_BUILD)/%.odb $(PD_DIR)/check_vt_share.tcl $(PD_SESSION)
+$(PD_BUILD)/vt_share/%.result: $(PD_FLOW)/%.odb $(PD_DIR)/check_vt_share.tcl $(PD_SESSION)
 	@mkdir -p $(@D)
 	@$(call pd_session,check_vt_share,ss,CHECK_INPUT=$< CHECK_REPORT=$(@:.result=.rpt) \
 	    CHECK_SLVT_MAX_PCT=$(SLVT_MAX_PCT)) > $(@:.result=.log) 2>&1; \
@@ -122,6 +126,11 @@ PD_SIM       := $(PD_BUILD)/sim
 PD_VERILATOR ?= verilator
 PD_CELLS     := $(PD_SIM)/cells.v
 
+# Design description, whose bench files and defines the runs take, and the
+# RTL that it lists
+PD_DESIGN    ?= $(PROJECT_DIR)/design.json
+PD_RTL_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+
 # Typical Liberty of every flavour, for the cell models
 PD_CELL_LIBERTY := $(foreach flavour,RVT LVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
@@ -140,10 +149,10 @@ $(PD_CELLS): $(PD_DIR)/liberty_models.tcl $(PD_CELL_LIBERTY)
 	tclsh $< $@ $(PD_CELL_LIBERTY)
 
 # The RTL run marks the intervals, so that the netlist run dumps only them
-$(PD_SIM)/rtl/workload.log: $(PD_CELLS) $(PD_DIR)/bench_files.tcl $(PD_DIR)/checks_pd.mk $(PROJECT_DIR)/design.json \
-    $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/model/*)
+$(PD_SIM)/rtl/workload.log: $(PD_CELLS) $(PD_DIR)/bench_files.tcl $(PD_DIR)/checks_pd.mk $(PD_DESIGN) \
+    $(PD_RTL_FILES) $(wildcard $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/model/*)
 	@mkdir -p $(@D)
-	tclsh $(PD_DIR)/bench_files.tcl $(PROJECT_DIR)/design.json $(PD_CELLS) > $(@D)/files.f
+	tclsh $(PD_DIR)/bench_files.tcl $(PD_DESIGN) $(PD_CELLS) > $(@D)/files.f
 	rm -rf $(@D)/obj
 	$(PD_VERILATOR) --binary $(PD_VERILATOR_OPTIONS) --Mdir $(@D)/obj -o bench -f $(@D)/files.f \
 	    > $(@D)/build.log 2>&1 || { grep -m 5 %Error $(@D)/build.log; exit 1; }
@@ -155,10 +164,10 @@ $(PD_SIM)/rtl/workload.log: $(PD_CELLS) $(PD_DIR)/bench_files.tcl $(PD_DIR)/chec
 # Netlist names begin with an underscore, which Verilator leaves out of the
 # dump unless told. The bench reads its cases from the project's root
 $(PD_SIM)/netlist/obj/bench: $(PD_CELLS) $(PD_EXPORT)/masirah_bpd.v $(PD_DIR)/netlist_trace.cpp $(PD_DIR)/checks_pd.mk \
-    $(PD_DIR)/bench_files.tcl $(PROJECT_DIR)/design.json $(PROJECT_DIR)/tb/masirah_bpd_tb.sv \
+    $(PD_DIR)/bench_files.tcl $(PD_DESIGN) $(PROJECT_DIR)/tb/masirah_bpd_tb.sv \
     $(wildcard $(PROJECT_DIR)/model/*)
 	@mkdir -p $(PD_SIM)/netlist
-	tclsh $(PD_DIR)/bench_files.tcl $(PROJECT_DIR)/design.json $(PD_CELLS) $(PD_EXPORT)/masirah_bpd.v \
+	tclsh $(PD_DIR)/bench_files.tcl $(PD_DESIGN) $(PD_CELLS) $(PD_EXPORT)/masirah_bpd.v \
 	    > $(PD_SIM)/netlist/files.f
 	rm -rf $(PD_SIM)/netlist/obj
 	$(PD_VERILATOR) --cc --exe --build --trace --trace-depth 3 --trace-underscore --prefix Vbench \
@@ -395,7 +404,7 @@ $(PD_BUILD)/paths/%.rpt: $(PD_DATABASE) $(PD_DIR)/report_paths.tcl $(PD_SESSION)
 	@mkdir -p $(@D)
 	@set -- $(subst _, ,$*); \
 	cd $(PD_BUILD) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(PD_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(PD_FLOW) FLOW_THREADS=$(PD_THREADS) \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC=$(PROJECT_DIR)/constraints/masirah_bpd.$$3.sdc FLOW_CORNERS=$$2 \
 	REPORT_INPUT=$(PD_DATABASE) REPORT_OUTPUT=$@ REPORT_KIND=$$1 REPORT_COUNT=10 \
 	$(LAYOUT_RUN) $(PD_DIR)/report_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }

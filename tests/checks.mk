@@ -3,19 +3,23 @@
 # ============================================================================
 
 TEST_CHECKS_DIR   := $(PROJECT_DIR)/tests
-TEST_CHECKS_BUILD := $(PROJECT_DIR)/build/checks
+TEST_CHECKS_BUILD ?= $(PROJECT_DIR)/build/checks
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
+# The reset check takes its RTL from a variable of its own. RTL_SOURCES is
+# hashed into the synthesis stamp, so an override of it would restart the
+# layout
 RESET_X_NETLIST  ?= $(NETLIST)
+RESET_X_RTL      ?= $(RTL_SOURCES)
 SCAN_DATABASE    ?= $(FLOW_BUILD)/3_3_place.odb
 SCAN_STITCH_LIST ?= $(FLOW_BUILD)/scan_chains.txt
 
 TEST_CHECKS_ENV = CHECKS_BUILD=$(TEST_CHECKS_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
     FOUR_STATE_SIM="$(FOUR_STATE_SIM)" NETLIST_SIM="$(NETLIST_SIM)" LAYOUT_RUN="$(LAYOUT_RUN)" \
-    RTL_SOURCES="$(RTL_SOURCES)" RESET_X_NETLIST=$(RESET_X_NETLIST) \
+    RTL_SOURCES="$(RESET_X_RTL)" RESET_X_NETLIST=$(RESET_X_NETLIST) \
     SCAN_DATABASE=$(SCAN_DATABASE) SCAN_STITCH_LIST=$(SCAN_STITCH_LIST)
 
 # ----------------------------------------------------------------------------

@@ -711,7 +711,9 @@ set chains [dict create]
 set order {}
 set file [open $::env(E11_START_CHAINS)]
 foreach line [split [string trim [read $file]] \n] {
-    lassign $line chain name
+    if {![regexp {^([0-9]+) (.*)$} $line -> chain name]} {
+        error "edit: unparsed chain line: $line"
+    }
     dict lappend chains $chain $name
 }
 close $file

@@ -31,6 +31,11 @@ write_verilog -remove_cells $physical_cells $::env(SCAN_NETLIST)
 # Chain tracing
 # ----------------------------------------------------------------------------
 
+# Spare flops have their inputs tied low and belong to no chain, as the
+# design specification's section on spare cells gives. Their SI pins are
+# not scan loads, and they are known by their name prefix
+set spare_prefix spare_
+
 # Scan inputs and scan outputs reached from a net through buffers,
 # inverters and the AND gates that test_mode opens at the scan outputs, each
 # with the number of inverters passed
@@ -49,7 +54,9 @@ proc scan_targets {net inversions} {
         set master_name [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master_name] && $pin eq "SI"} {
-            lappend targets [list flop $inst $inversions]
+            if {![string match "$::spare_prefix*" [$inst getName]]} {
+                lappend targets [list flop $inst $inversions]
+            }
         } elseif {[regexp {^(BUF|HB|INV|AND2)} $master_name match kind] && $pin eq "A"} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} {
@@ -60,6 +67,16 @@ proc scan_targets {net inversions} {
         }
     }
     return $targets
+}
+
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match "$spare_prefix*" [$inst getName]]} {
+        incr spares
+    }
+}
+if {$spares > 0} {
+    puts "export_chains: $spares spare flip-flops left out of the chains"
 }
 
 set chain_file [open $::env(SCAN_CHAINS) w]

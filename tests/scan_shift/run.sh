@@ -61,7 +61,7 @@ netlist=$build/masirah_bpd.v
   fail "scan_shift: the chains could not be read, see $build/export.log
 $(grep "^export_chains" "$build/export.log" | tail -12)"
 [ -s "$netlist" ] || fail "scan_shift: no netlist was written"
-grep "^export_chains: chain\|stitch list" "$build/export.log" | sed 's/^export_chains: /scan_shift: /'
+grep "^export_chains: chain\|stitch list\|spare flip-flops" "$build/export.log" | sed 's/^export_chains: /scan_shift: /'
 echo "scan_shift: netlist and chains read in $(seconds_since "$start") s"
 
 plusargs=$(awk '!/^#/ { printf "+length_%d=%d +inversions_%d=%d ", $1, $2, $1, $3 }' "$build/chains.txt")
