@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/masirah_bpd.toml
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_FLAGS  ?= --record
 
-.PHONY: all cases bench model-check ci ci-signoff ci-early signoff release views clean
+.PHONY: all cases bench model-check ci ci-signoff ci-signoff-1.1 ci-early signoff release views clean
 
 all: place
 
@@ -39,22 +39,27 @@ bench:
 # ----------------------------------------------------------------------------
 
 # Cores of the 15-core CI machine. The checks of the RTL and the bench need no
-# layout and run beside the flow. For its first seven minutes the sign-off run
-# builds its simulations on two or three cores, while the flow takes 8 and the
-# early run times its six modes and corners at once; its mutant runs then use
-# all 12 jobs
-CI_SIGNOFF_JOBS ?= 12
+# layout and run beside the flow, one run for each release. For their first
+# minutes the sign-off runs build their simulations on two or three cores,
+# while the flow takes 8 and the early run times its six modes and corners at
+# once; their mutant runs then share the cores
+CI_SIGNOFF_JOBS ?= 8
 CI_EARLY_JOBS   ?= 6
 CI_MAKE_JOBS    ?= 4
 
 # Longest first, so that the sign-off run and synthesis start at once
-CI_PARTS := ci-signoff ci-early flow-ci equiv check-floorplan check-floorplan-bad flow-ci-bad \
+CI_PARTS := ci-signoff ci-signoff-1.1 ci-early flow-ci equiv check-floorplan check-floorplan-bad flow-ci-bad \
     cases model-check
 CI_TIMES := build/ci_times.txt
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci -j $(CI_SIGNOFF_JOBS)
+
+# Release 1.1's RTL and bench, checked as 1.0's are
+ci-signoff-1.1:
+	signoff run signoff/masirah_bpd_1_1.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci_1_1 -j $(CI_SIGNOFF_JOBS)
 
 ci-early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_place.def \
