@@ -151,7 +151,47 @@ record in ``runs/`` gives their outcome.
 
 Two changes made while the design was built were reviewed in the same way,
 by working a concrete case through the changed plan. They are listed in the
-following table.
+following table, numbered C1 and C2 so that their numbers stay apart from
+those of the release 1.1 review in section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, and outcome
+   * - C1
+     - The post-stage runs as a pass of its own after each layer pass, in
+       place of read slots taken from the layer pass. The window budget was
+       recomputed for the base table (720 layer reads, 480 post-stage reads,
+       a closing pass of 120 reads, fill and drain) and for a table whose
+       layers meet on shared columns.
+     - None
+     - No fault was found. The budget stays under 1,600 cycles, and early
+       stop needs no abandoned reads inside a post pass.
+     - ``+test=workload`` (1,373 cycles at most), ``+test=stall`` and
+       ``+test=early_stop``, passed
+   * - C2
+     - Functional mode after reset on the scan-stitched netlist. The last
+       flops of four chains are data flops without a reset, so ``scan_out``
+       was unknown although the interface gives it as 0.
+     - Minor
+     - An AND gate with ``test_mode`` drives each scan output.
+     - Four-state reset simulation and scan shift simulation, passed in
+       run 07. Sign-off's ``+test=core_reset`` on the final netlist checks
+       ``scan_out`` and passed in run 07, after the bench fix of run 06.
+
+3 Review of the release 1.1 plan
+================================
+
+The plan of release 1.1 (*masirah_bpd Design Specification*, section 11) was
+reviewed for failures of the ECO across its parts, and the plan was
+corrected for each finding. The findings are numbered on from the review
+table of section 1, which ends at 15. Runs are named by their record in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -163,22 +203,87 @@ following table.
      - Fix or reason for none
      - Test or run, and outcome
    * - 16
-     - The post-stage runs as a pass of its own after each layer pass, in
-       place of read slots taken from the layer pass. The window budget was
-       recomputed for the base table (720 layer reads, 480 post-stage reads,
-       a closing pass of 120 reads, fill and drain) and for a table whose
-       layers meet on shared columns.
-     - None
-     - No fault was found. The budget stays under 1,600 cycles, and early
-       stop needs no abandoned reads inside a post pass.
-     - ``+test=workload`` (1,373 cycles at most), ``+test=stall`` and
-       ``+test=early_stop``, passed
+     - Building 1.1 would rebuild or overwrite release 1.0. 1.0's stage 5_2
+       is ``flow/eco.tcl``, whose checksum its stage's inputs hold; every
+       file of ``rtl/`` is read into 1.0's synthesis; 1.0's netlist, hand-off
+       folder and design file have fixed paths that a 1.1 build through the
+       same rules would overwrite.
+     - Serious
+     - 1.0's RTL, ECO file, setup and settings stay byte-identical. 1.1 has
+       its own stage scripts and make include (``flow/eco_1_1``), build
+       folder (``build/release_1_1``), design description
+       (``design_1_1.json``) and hand-off folder, and reads 1.0's final
+       database without writing it.
+     - Run 11: a clean checkout rebuilt 1.0 with a final DEF, GDS and
+       netlist byte for byte those of run 09, passed
    * - 17
-     - Functional mode after reset on the scan-stitched netlist. The last
-       flops of four chains are data flops without a reset, so ``scan_out``
-       was unknown although the interface gives it as 0.
+     - The ECO's closing steps left no room and skipped 1.0's repairs. 1.0's
+       fill covers every site, so buffers placed after fill must move locked
+       cells; 1.0 needed three repairs after routing, and the ECO adds 16 SI
+       hops in the class with the least hold slack and 16 SE loads that no
+       timing repair sees.
+     - Serious
+     - Fillers are taken out where new cells go; then the edits and locked
+       placement, incremental routing, repair on extracted wires, hold at FF
+       alone, slew and load with the test pins freed, fill and the final
+       database, in that order (section 11.3).
+     - Run 13: 1.1's whole sign-off (SIGNOFF PASS; hold +9.6 ps at FF,
+       as in 1.0; the repairs found nothing to mend), passed
+   * - 18
+     - The clock window can be lost: the new clock pins load leaves of the
+       control strip where the late end lies, rerouted nets can move the
+       early branch, and a resized leaf buffer breaks ``[frozen]``
+       clock_tree unless listed.
+     - Serious
+     - The new registers take a leaf of their own, chosen from 1.0's
+       extracted arrivals, and no 1.0 leaf changes; clock-net wiring is
+       compared before and after each routed stage; the window check runs
+       on extracted wires before fill; the added leaf buffer is a named
+       exception (section 11.4).
+     - Run 13: the clock-tree check on 1.1 (``clk`` 281.5 to 346.9 ps with
+       the derates, against 281.4 to 346.7 ps in 1.0) and ``[frozen]``
+       clock_tree, passed
+   * - 19
+     - Spare flops and the ECO database break the scan and floorplan check:
+       tied spares are in no chain, rerunning the stitcher re-sorts every
+       chain, and the check runs on a placement database that the ECO never
+       writes, and on a filled one counts fillers into utilization.
+     - Serious
+     - The new registers are spliced into chain 3 by the edit stage, which
+       writes the new chain list; the check and the scan shift test leave
+       out cells named ``spare_*``; the check runs on ``7_5_limits``, before
+       fill (sections 11.5 and 11.6).
+     - Run 13: the floorplan and scan check (19,890 of 19,890 flops
+       chained, 28 spares left out, 54.8% utilized) and the scan shift test
+       on 1.1, passed
+   * - 20
+     - ``[frozen]`` would fail on the removed fillers: each new cell takes a
+       site that a 1.0 filler holds, and the check counts a removed start
+       cell.
+     - Serious
+     - The fillers taken out are recorded apart from the logic. The check
+       itself leaves fillers out of its comparison and fails an ``except``
+       that matches no change, so they are not listed (section 11.7).
+     - Run 13: ``[frozen]`` of 1.1 (424 cells added, none removed, resized
+       or moved; 1,849 fillers taken out, recorded apart), passed
+   * - 21
+     - The change is more than one read-mux leg: the register space's bound
+       moves from index 9 to 10, and the new ID changes constant bits of the
+       read data.
      - Minor
-     - An AND gate with ``test_mode`` drives each scan output.
-     - Four-state reset simulation and scan shift simulation, passed in
-       run 07. Sign-off's ``+test=core_reset`` on the final netlist checks
-       ``scan_out`` and passed in run 07, after the bench fix of run 06.
+     - Both are in the change list: ``reply_error`` at index 10 and the ID's
+       bits 1:0 (section 11.2).
+     - Run 13: ``equiv`` and ``rtl`` of 1.1, passed
+   * - 22
+     - The change list can't come from a flat netlist comparison, since
+       resynthesis renames the gates.
+     - Minor
+     - The change is written by hand from the register names, and
+       ``equiv`` and ``rtl`` prove it (section 11.2).
+     - Run 13: ``equiv`` and ``rtl`` of 1.1, passed
+   * - 23
+     - The list of own checks for 1.1 was short: it left out the four-state
+       reset simulation, the SLVT share, idle power and the models.
+     - Minor
+     - Every own check runs on 1.1 (``make own-checks-1.1``).
+     - Run 13: every own check on 1.1, passed

@@ -343,8 +343,9 @@ run 09 are given in *Hand-off views*.
 * The SRAMs are the kit's fakeram macros, with abstract layouts and a typical
   view only. Their timing is derated by 10% at every corner, and the timing,
   power and IR drop figures that rest on them are estimates.
-* The insertion window is met on nominal arrivals. With the 5% derates the
-  earliest ``clk`` leaves at SS arrive under 280 ps (section 3).
+* The insertion window is met with the 5% derates, but narrowly: in run 09
+  the earliest ``clk`` leaf at SS arrives 1.4 ps after 280 ps and the latest
+  3.3 ps before 350 ps (section 3).
 * Only the ``func`` and ``shift`` modes are constrained and signed off.
   Capture timing and test patterns are not part of the hand-off.
 * The decode latency is at most 1,600 cycles only while windows arrive no
@@ -359,3 +360,27 @@ run 09 are given in *Hand-off views*.
 * The macro has one supply with no power switch or retention.
 * The sign-off state of the macro, with any open item, is given in the
   README.
+
+11 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on the layout of release 1.0 (*masirah_bpd
+Design Specification*, section 11). For the row it changes only the
+following; outline, pins, pin order, clocks, budgets, resets, streams and
+supplies are 1.0's, and ``[frozen]`` of its sign-off holds them so (run 13).
+
+* The register file gains FAILURES at 0x0028, and ID reads 0x4250_4402
+  (*masirah_bpd Interface Specification*, sections 4.2 and 4.3). Software
+  tells the releases apart by ID.
+* Chain 3 holds 2,843 flops, 16 more than in 1.0; the other chains are
+  unchanged. The pin table of 1.1 gives the lengths.
+* The views of 1.1 are in ``views/release_1_1/``, beside 1.0's, and are built
+  by ``make handoff-1.1 handoff-models-1.1`` into ``build/release_1_1/handoff``.
+* The figures of 1.1 (run 13): setup +48.7 ps and hold +9.6 ps at SS and FF;
+  ``clk`` leaves 281.5 to 346.9 ps at SS with the derates (nominal 303.4 to
+  323.7 ps), ``axi_clk`` 291.0 to 330.6 ps; clock latency 312.6 ps at SS;
+  86.29 mW at TT; static IR drop 0.94% on the worst rail; the Liberty models
+  within 0.97 ps of flat timing.
+* The macro holds 266 spare cells named ``spare_*`` in 14 clusters, with
+  inputs tied low and outputs open, for later metal-only fixes. Their two
+  flops per cluster are in no scan chain.

@@ -1104,3 +1104,187 @@ utilization, the SLVT share of at most 25% of cells, idle power, matched
 stream pins, and the Liberty models at SS, TT and FF against flat timing. The
 hand-off is GDS, LEF, the three Liberty models, the netlist, SPEF,
 constraints and the pin table.
+
+11 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. The
+*masirah_bpd Interface Specification* gains the register FAILURES at 0x0028,
+a read-only count, modulo 2^16, of the queued correction beats whose
+CONVERGED bit is 0, counted in the cycle in which WINDOWS counts the beat,
+and ID reads 0x4250_4402 (sections 4.2 and 4.3). Nothing else changes: ports,
+pins, streams, budgets, the other registers and the decoding are 1.0's.
+Release 1.0 stays buildable from committed files, and none of its stages
+reruns for 1.1.
+
+11.1 RTL
+--------
+
+The 1.1 RTL is 1.0's ``rtl/`` with one module replaced: ``rtl_1_1/`` holds
+the whole changed AXI slave, and ``design_1_1.json`` names 1.0's files with
+that module in place of its 1.0 version. A copy of the one changed module,
+rather than a patch applied at build time, was chosen because sign-off, the
+bench, coverage and mutants read the design's sources directly: with a
+copy, every file that 1.1's design description names is committed and
+exists in a clean checkout before any build step, and ``diff rtl
+rtl_1_1`` shows the change whole. ``rtl/`` stays byte-identical, and the
+RTL freeze of 1.0 stands. The change of the interface specification is the
+reason for the new module.
+
+The module adds sixteen registers ``failures``, which count on the register
+file's gated clock beside ``windows``; moves the register space's bound
+from index 9 to 10, so that 0x0028 is legal and 0x002C to 0x003C still answer
+SLVERR; reads ``failures`` at index 10; and changes the constant ID. The
+bench and the reference model take the change under the define
+``BPD_RELEASE_1_1``, which only 1.1's design description sets.
+
+11.2 Change list
+----------------
+
+The 1.1 RTL is synthesized with 1.0's script and settings
+(``build/release_1_1/synth/masirah_bpd.v``); that netlist is what sign-off's
+``equiv`` check compares the ECO's layout with. Flat resynthesis renames
+every gate and net, so only the registers' names tie the two netlists
+together. The change is therefore written by hand as a list of kit cells
+and connections (``flow/eco_1_1/change_list.py``), whose inputs are
+registers of 1.0 read by their synthesis names and the ports behind their
+buffers, and ``equiv`` and ``rtl`` prove the result.
+
+A first trial took the new registers' fan-in cone from the resynthesized
+netlist instead. Its 16-bit incrementer is a ripple of 12 gates, which
+synthesis had left for the layout's repair to speed up. Placed in the ECO's
+free sites and routed, it missed setup by 128 ps at SS, and with every 1.0
+cell locked the repair on extracted wires did not recover it. The hand
+list replaced it:
+
+========================  =====================================================  ======
+Part                      Logic                                                  Cells
+========================  =====================================================  ======
+Resets                    ``core_reset_n`` and ``axi_reset_n`` with the           4
+                          ``test_mode`` bypass of ``bpd_reset_sync``
+FAILURES                  ``en = result_valid & !tail_valid & !result_data[5]``,  84
+                          a lookahead of at most three gates for the carries,
+                          ``failures[i] <= core_reset_n & (failures[i] ^ (en &
+                          p[i]))``, and 16 scan registers
+Read mux and response     Added only where 1.0 and 1.1 differ: at index 10 the    53
+                          reply takes ``failures`` and ``reply_error`` is 0, at
+                          index 0 bits 1:0 of the reply are 2'b10; 1.0's logic
+                          on the registers' data pins stays
+Clock leaf                A leaf buffer of the register file's gated clock for    1
+                          the new registers (section 11.4)
+========================  =====================================================  ======
+
+The change removes no cell of 1.0. It rewires the data pins of
+``reply_error`` and ``reply_data[15:0]`` to its new gates, which read 1.0's
+nets on those pins. ``la``, ``fin``, ``M10`` and ``M0`` in the generator's
+header state the conditions; ``fin`` equals the RTL's ``finish`` wherever
+the address lies in the register space, since ``forward`` is 0 there.
+
+11.3 Placement, routing and repair
+----------------------------------
+
+The ECO stages (``flow/eco_1_1``, ``make eco-1.1``) start from 1.0's
+``build/flow/final.odb`` and write only ``build/release_1_1``. They follow
+1.0's order:
+
+1. ``7_1_edit``: the change list and the spare cells (section 11.6), each
+   new cell at the mean place of the cells that it joins, and the new
+   registers with their leaf at the point with the most free sites within
+   15 um of their mean place in the control strip. Fillers are taken out
+   in whole gaps around each new cell until the boxes hold four times the
+   new cells' area, the new cells are legalized with every cell of 1.0
+   locked, and the fillers that no new cell overlaps go back under their
+   names. The change's cells join the control strip's region, and spares in
+   a fenced unit join its region.
+2. ``7_2_route``: incremental global routing and detailed routing. The
+   router loads 1.0's sound wires and routes what is open.
+3. ``7_3_repair``: repair on extracted wires, SS and FF loaded, as 1.0's
+   stage 5_2.
+4. ``7_4_hold``: hold with the FF corner alone, as 1.0's stage 5_3.
+5. ``7_5_limits``: slew and load with ``scan_en`` and ``test_mode`` freed, as
+   1.0's stage 5_4, since the new SE and SI loads and the change's reads of
+   ``test_mode`` are what it exists for.
+6. ``7_6_fill`` and the final database.
+
+Through the repairs every 1.0 cell is locked and kept as it is, so that a
+repair can only add cells in free sites and size or move the ECO's own
+cells. The clock window and the floorplan and scan checks run on
+``7_5_limits``, before fill.
+
+11.4 Clock leaves
+-----------------
+
+In 1.0 the register file's gated clock has eleven leaves of ``BUFx8`` (SLVT)
+with 9 to 15 sinks, whose sinks arrive at 295.5 to 342.2 ps at SS with the
+derates on 1.0's extracted wires; ``build/release_1_1/flow/clock_leaves.txt``
+lists them. A trial that hung the new registers on those leaves, at most
+four on each, moved those leaves' sinks up to 8.8 ps later, since the
+legalized registers lay up to 15 um from their leaves, and the late end of
+the window went to 350.4 ps. The new registers therefore get a leaf of
+their own, ``eco11_clkbuf_failures``, of the master of the other leaves,
+driven from the gate's output and placed with them; no leaf of 1.0 takes a
+sink or changes. This added leaf buffer is a named exception of the clock
+tree in 1.1's ``[frozen]`` table.
+
+11.5 Scan
+---------
+
+The new registers are scan flops on the register file's gated clock, spliced
+by the edit stage into chain 3, the ``clk`` chain of the 1.0 flop of that
+clock nearest to them (``cfg_state_factor[3]``), in a path from that flop.
+Had the old hop to the next flop run through hold buffers alone, those
+buffers would follow the last new register; here it did not, and the next
+flop's SI moves behind the last new register. Rerunning the stitcher would re-sort every
+chain, so the stitcher does not run; the edit stage writes the new chain
+list ``build/release_1_1/flow/scan_chains.txt``, from which the pin table
+takes the chain lengths. Chain 3 holds 2,843 flops in 1.1, the others as in
+1.0.
+
+11.6 Spare cells
+----------------
+
+The ECO changes the base layers, so it also places spare cells for later
+metal-only fixes. Their names start with ``spare_``, and by that prefix the
+floorplan and scan check and the scan shift test leave them out of the
+chains. Each of 14 clusters holds one tie cell and 18 spares:
+
+==================================  =====================================
+Cells                               Use in a fix
+==================================  =====================================
+``INVx1``, ``INVx2``                Inversion, a polarity fix
+``BUFx2``, ``BUFx4``                A buffer on a long or loaded net
+``HB1xp67``                         A hold delay
+``NAND2x1`` (2), ``NOR2x1`` (2)     Gating, decode terms
+``AND2x2``, ``OR2x2``, ``XOR2x1``   Gating, a compare or a count bit
+``NAND3x1``, ``AOI21x1``,           Decode terms, and with ``AO22x1`` and
+``OAI21x1``, ``AO22x1``             an inverter a two-input mux (the kit
+                                    has no mux cell)
+``SDFHx1`` (2)                      A register, scan flop as all others
+``TIELOx1``                         The cluster's tie
+==================================  =====================================
+
+Every input of a cluster's spares, the flops' clock pins too, is tied low
+by its tie cell, and every output is open. Spares are set dont_touch, so
+that no repair uses or removes them. The clusters lie in every unit's
+region at the point with the most free sites near a fixed spot: three along
+the control strip (x = 46.7, 61.4 and 134.5 um), one in each stream fence
+(x = 5.4 and 161.3 um, y = 44.8 um) and nine over the datapath region. In
+all that is 266 cells, about 0.3% of the cell count. At TT their leakage is
+31.5 nW, 0.055% of the standard cells' leakage and 0.0023% of the macro's
+with the SRAMs (``make spare-leakage-1.1``). A metal-only fix takes a spare
+of the cluster nearest the logic to change, cuts its inputs from the tie
+net, connects them and its output by new wires and vias, and leaves every
+base layer as it is; a spare flop is clocked from the nearest leaf net of
+its clock, with the window judged again after routing.
+
+11.7 Sign-off
+-------------
+
+``signoff/masirah_bpd_1_1.toml`` includes the same locked limits, names the
+1.1 design description, netlist, layout and views, and freezes ports, pins,
+pin order, outline, placement and clock tree against 1.0's final DEF. The
+changes it allows are the new registers, the change's cells with the new
+leaf buffer, and the spares. Its name keeps 1.1's recorded figures apart
+from 1.0's in ``runs/signoff.csv``. ``make signoff-1.1`` runs the ECO
+stages, the hand-off views, the layout picture, the whole sign-off and every
+own check on 1.1.
