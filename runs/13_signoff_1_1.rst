@@ -133,6 +133,18 @@ Static IR drop, worst rail                   0.94%                   0.94%
 Cell area                                    13,821.8 um2            13,873.8 um2
 ===========================================  ======================  ======================
 
+The clock nets whose wiring the route changed, from the edit stages' own
+comparison of every clock net's shapes before and after
+(``build/release_1_1/flow/reports/clock_wiring_final.rpt``): the gated
+clock of the register file ``_020711_``, which now also feeds the new leaf
+buffer; the new leaf ``eco11_clknet_failures``; the clock ports' nets
+``clk`` and ``axi_clk``; and eight leaf and branch nets, ``clknet_leaf_41__020713_``,
+``clknet_leaf_171__020713_``, ``clknet_leaf_26__020712_``,
+``clknet_leaf_30__020712_``, ``clknet_0__020715_``,
+``clknet_leaf_5__020711_``, ``clknet_leaf_9__020711_`` and
+``clknet_leaf_7__020715_``. The window check above judges them on extracted
+wires.
+
 The window keeps 1.5 ps at its early end and 3.1 ps at its late end. The
 shift setup slack falls by 30.5 ps because the change's reset bypass reads
 ``axi_rst_n`` behind its port buffer; that path has over 2 ns to spare at the

@@ -40,9 +40,21 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
 09 final  Final, signed off    +48.9     0         +9.6        0           0 router,    13,821.8
           (PASS)                                                           0 deck
 10        Release run (PASS)   +48.9     0         +9.6        0           0 deck       13,821.8
+11        1.0 rebuilt          n/a       n/a       n/a         n/a         n/a          DEF equal to 09
+13 route  1.1 ECO, routed      +39.4*    0         +10.0*      n/a         0 router     n/r
+13 final  1.1 final, signed    +48.7     0         +9.6        n/a         0 router,    13,873.8
+          off (PASS)                                                       0 deck
+14        1.1 release run      +48.7     0         +9.6        n/a         0 deck       13,873.8
+          (PASS)
+15        1.0 signed off       +48.9     0         +9.6        0           0 deck       13,821.8
+          again (PASS)
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
-n/a: not applicable at that stage; n/r: not recorded. The overflow of a
+n/a: not applicable at that stage; n/r: not recorded. The starred figures
+of run 13 are the layout tool's own extraction in the ECO's repair stage,
+which reads 1.0's final layout at +39.6 ps as well. The ECO routes only
+the touched nets and runs no global route of the whole design, so no
+overflow figure is given for it. The overflow of a
 routed run is that of the last round of global routing. This table first
 gave 3 tracks for runs 06 and 07, which was the overflow after the first
 extra round (run 08). Layout runs made on the first RTL between runs 02 and
@@ -61,9 +73,17 @@ Record                     Decided
 ``08_clock_window``        The insertion window with the derates; the route's overflow
 ``09_signoff``             make signoff from a clean checkout: passed
 ``10_release``             The release run of release 1.0: passed
+``11_rebuild_1_0``         Release 1.0 rebuilt from a clean checkout, final DEF unchanged
+``12_bench_bad_1_1``       The 1.1 bench fails on a slave that counts converged windows
+``13_signoff_1_1``         Release 1.1: the ECO on 1.0's layout and its sign-off: passed
+``14_release_1_1``         The release run of release 1.1: passed
+``15_signoff_1_0``         Release 1.0 signed off again beside release 1.1: passed
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by
 ``make runs/final_layout.png`` (``flow/picture_units.py``) within
-``make signoff``. ``signoff.csv`` holds the figures that run 09 recorded
-(``signoff run --record``), to which later runs are held.
+``make signoff``, and ``release_1_1_layout.png`` that of run 13, made within
+``make signoff-1.1`` with the ECO's cells and the spares marked.
+``signoff.csv`` holds the figures that runs 09 (``masirah_bpd``) and 13
+(``masirah_bpd_1_1``) recorded (``signoff run --record``), to which later
+runs are held; run 15 recorded 1.0's again, unchanged.

@@ -9,14 +9,20 @@ pass from the west edge to the east edge of every instance, and AXI4-Lite,
 clocks, resets and scan use the south edge. A window arrives every 2,000
 cycles and is decoded in at most 1,600.
 
-![Final layout](runs/final_layout.png)
+Two releases are signed off: release 1.0 (commit 4a6816a, run 09) and
+release 1.1 (commit cd455e7, run 13), a functional ECO on 1.0's routed
+layout that adds the register FAILURES. Both build from committed files.
 
-*Final layout of run 09 (commit 1844754), without filler cells. Registers
-are coloured by unit: lanes blue, rotators orange, post-stage magenta,
+![Final layout of release 1.1](runs/release_1_1_layout.png)
+
+*Final layout of release 1.1 (run 13), without filler cells. Registers are
+coloured by unit: lanes blue, rotators orange, post-stage magenta,
 controller red, syndrome buffer teal, AXI slave yellow, stream edge registers
 green and SRAM read registers brown. Gates that synthesis left without a
 unit name are grey, and the SRAM macros dark green along the north edge and
-the sides.*
+the sides. The cells of the ECO are cyan, its sixteen new registers magenta
+and the fourteen spare-cell clusters white. Release 1.0's picture (run 09)
+is [runs/final_layout.png](runs/final_layout.png).*
 
 ## Documents
 
@@ -33,40 +39,42 @@ the sides.*
 
 ## Targets and results
 
-Figures are from run 09, `make signoff` on a clean checkout of commit
-1844754 (record `runs/09_signoff.rst`), unless the table names another
-run. SS is 0.63 V and 100 C, with 5% OCV. Paths into and out of the SRAM
+The figures of release 1.0 are from run 09, `make signoff` on a clean
+checkout of commit 1844754 (record `runs/09_signoff.rst`), and those of
+release 1.1 from run 13, `make signoff-1.1` (record
+`runs/13_signoff_1_1.rst`), unless the table names another run. Where the
+1.1 column says "as 1.0", run 13 gave the same result. SS is 0.63 V and 100 C, with 5% OCV. Paths into and out of the SRAM
 macros, and the power and IR drop, rest on the kit's typical-only SRAM views
 and are estimates.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| `clk` 1.0 GHz, setup at SS, 30 ps uncertainty | +48.9 ps worst slack at SS (TNS 0); +286.9 ps at TT, +341.5 ps at FF | 09 |
-| Hold at SS and FF, 8 ps uncertainty | +29.9 ps at SS, +18.6 ps at TT, +9.6 ps at FF (TNS 0) | 09 |
-| `axi_clk` 500 MHz, synchronous to `clk` | timed with `clk` in mode `func`, met | 09 |
-| Scan shift at 200 MHz (mode `shift`) | setup +2,191.4 ps at SS, hold +9.6 ps at FF | 09 |
-| Port budgets: streams 350 ps, AXI 1.1 ns | constraints accepted by sign-off (`sdc`), port skew 10.6 ps | 09 |
-| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV | `clk` leaves 281.4 to 346.7 ps with the derates, skew 65.3 ps (nominal 303.3 to 323.5 ps); `axi_clk` 290.9 to 330.6 ps (nominal 309.4 to 311.6 ps); extracted | 09, own check |
-| Outline 1.4 times as tall as wide, 52% starting utilization | core 162.324 x 227.070 um (1.399), die 166.644 x 231.390 um (38,560 um2, goal 38,500 to 38,600); 52% by derivation, 54.6% final | 01, 09 |
-| Signals on M1 to M7, supplies on M8 and M9 | sign-off `routing` and `grid` pass | 09 |
-| Static IR drop at most 2% per rail | 0.72% on VDD, 0.94% on VSS (estimate) | 09 |
-| SLVT at most 25% of cells | 2.72% of 86,127 cells | 09, own check |
-| Idle standard-cell power at most 15% of full load | 2.593 mW against 29.698 mW, 8.7% | 09, own check |
-| West and east stream pins matched | 122 pairs at the same offsets and layers; the pin table equals the LEF and the GDS pins | 09, own check |
-| Liberty models within 5 ps of flat timing of two abutted instances | worst setup 0.86, 0.79 and 0.96 ps, hold 0.62, 0.58 and 0.61 ps at SS, TT and FF over 732 paths; the hand-off netlist, SPEF and SDC timed alone lie within 0.09 ps of sign-off | 09, own check |
-| Window decoded in at most 1,600 cycles | 1,373 cycles (workload bench run) | 09 |
-| Cells (49,000 estimated; planned at 76,656 from the first synthesis) | 76,518 after synthesis, 86,127 placed with scan, tree and repair buffers; sign-off's size check passes (at most 147,000) | 01, 09 |
-| DRC and LVS | 0 DRC violations beyond the stock markers, LVS passed, router 0 violations | 09 |
-| Power at full load (no target) | 86.29 mW at TT, 56.91 mW of it in the SRAM macros (estimate) | 09 |
-| Coverage at least 90% of lines and branches | 100% of lines, 99.38% of branches | 09 |
-| Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 in control logic; six survivors listed with reasons in `tb/mutants.rst` | 09 |
+| Target (specification) | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| `clk` 1.0 GHz, setup at SS, 30 ps uncertainty | +48.9 ps worst slack at SS (TNS 0); +286.9 ps at TT, +341.5 ps at FF | +48.7 ps at SS; +287.1 ps at TT, +341.1 ps at FF | 09, 13 |
+| Hold at SS and FF, 8 ps uncertainty | +29.9 ps at SS, +18.6 ps at TT, +9.6 ps at FF (TNS 0) | +29.9, +18.6, +9.6 ps | 09, 13 |
+| `axi_clk` 500 MHz, synchronous to `clk` | timed with `clk` in mode `func`, met | as 1.0 | 09, 13 |
+| Scan shift at 200 MHz (mode `shift`) | setup +2,191.4 ps at SS, hold +9.6 ps at FF | setup +2,160.9 ps at SS, hold +9.6 ps at FF | 09, 13 |
+| Port budgets: streams 350 ps, AXI 1.1 ns | constraints accepted by sign-off (`sdc`), port skew 10.6 ps | port skew 10.7 ps | 09, 13 |
+| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV | `clk` leaves 281.4 to 346.7 ps with the derates, skew 65.3 ps (nominal 303.3 to 323.5 ps); `axi_clk` 290.9 to 330.6 ps (nominal 309.4 to 311.6 ps); extracted | `clk` 281.5 to 346.9 ps with the derates, skew 65.4 ps (nominal 303.4 to 323.7 ps); `axi_clk` 291.0 to 330.6 ps | 09, 13, own check |
+| Outline 1.4 times as tall as wide, 52% starting utilization | core 162.324 x 227.070 um (1.399), die 166.644 x 231.390 um (38,560 um2, goal 38,500 to 38,600); 52% by derivation, 54.6% final | the same outline ([frozen]); 54.8% before fill | 01, 09, 13 |
+| Signals on M1 to M7, supplies on M8 and M9 | sign-off `routing` and `grid` pass | as 1.0 | 09, 13 |
+| Static IR drop at most 2% per rail | 0.72% on VDD, 0.94% on VSS (estimate) | 0.94% on the worst rail (estimate) | 09, 13 |
+| SLVT at most 25% of cells | 2.72% of 86,127 cells | 2.70% of 86,551 cells | 09, 13, own check |
+| Idle standard-cell power at most 15% of full load | 2.593 mW against 29.698 mW, 8.7% | 2.594 mW against 29.700 mW, 8.7% | 09, 13, own check |
+| West and east stream pins matched | 122 pairs at the same offsets and layers; the pin table equals the LEF and the GDS pins | as 1.0 | 09, 13, own check |
+| Liberty models within 5 ps of flat timing of two abutted instances | worst setup 0.86, 0.79 and 0.96 ps, hold 0.62, 0.58 and 0.61 ps at SS, TT and FF over 732 paths; the hand-off netlist, SPEF and SDC timed alone lie within 0.09 ps of sign-off | worst setup 0.87, 0.80 and 0.97 ps, hold 0.62, 0.59 and 0.62 ps; hand-off SDC within 0.10 ps | 09, 13, own check |
+| Window decoded in at most 1,600 cycles | 1,373 cycles (workload bench run) | as 1.0 | 09, 13 |
+| Cells (49,000 estimated; planned at 76,656 from the first synthesis) | 76,518 after synthesis, 86,127 placed with scan, tree and repair buffers; sign-off's size check passes (at most 147,000) | 76,173 after synthesis of the 1.1 RTL, 86,551 placed with 266 spare and tie cells | 01, 09, 13 |
+| DRC and LVS | 0 DRC violations beyond the stock markers, LVS passed, router 0 violations | as 1.0 | 09, 13 |
+| Power at full load (no target) | 86.29 mW at TT, 56.91 mW of it in the SRAM macros (estimate) | 86.29 mW at TT (estimate) | 09, 13 |
+| Coverage at least 90% of lines and branches | 100% of lines, 99.38% of branches | as 1.0 | 09, 13 |
+| Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 in control logic; six survivors listed with reasons in `tb/mutants.rst` | 28 of 30, 16 of 20; the same six survivors | 09, 13 |
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `v1.0`. Its RTL,
-testbench, constraints, flow, settings and committed views are those of
-commit 1844754; the commits after it add the recorded figures
-(`runs/signoff.csv`), the layout picture, the run records and the documents.
+Release 1.0 is commit 4a6816a. Its RTL, testbench, constraints, flow,
+settings and committed views are those of commit 1844754; the commits
+between them add the recorded figures (`runs/signoff.csv`), the layout
+picture, the run records and the documents.
 
 - **Sign-off.** `make signoff` on a clean checkout of commit 1844754 gave
   `SIGNOFF PASS` in both modes, and every own check passed (run 09,
@@ -87,14 +95,82 @@ commit 1844754; the commits after it add the recorded figures
 - **Closed and open.** Every target is met; what stays open is listed in
   the next section.
 
+## Release 1.1
+
+Release 1.1 is commit cd455e7: release 1.0 with the register FAILURES at
+0x0028, a count of the windows whose correction beat did not converge, and
+ID 0x4250_4402 (*masirah_bpd Interface Specification*, sections 4.2 and
+4.3). Ports, pins, streams, budgets, the other registers and the decoding
+are 1.0's. The commits after cd455e7 add run records and documents only.
+
+- **What changed.** The 1.1 RTL is `rtl_1_1/bpd_axi_slave.sv` beside the
+  frozen `rtl/` (`design_1_1.json`); the reference model and the bench take
+  the change under the define `BPD_RELEASE_1_1`. The layout is a
+  functional ECO on 1.0's final database (`flow/eco_1_1`, `make eco-1.1`):
+  141 gates, 16 scan registers and their own clock leaf, written by hand as
+  a change list and proved by sign-off's `equiv` and `rtl`; 266 spare cells
+  in 14 clusters for later metal-only fixes; 1,849 of 1.0's fillers taken
+  out where new cells went; no cell of 1.0 moved, resized or removed. The
+  design specification's section 11 gives the choices and the trials that
+  were dropped.
+- **Sign-off.** `make signoff-1.1` (run 13, `runs/13_signoff_1_1.rst`) gave
+  `SIGNOFF PASS` with 30 checks passed, `[frozen]` keeping ports, pins, pin
+  order, outline, placement and clock tree against 1.0's final DEF with the
+  named exceptions, and every own check passed on 1.1.
+- **Release run.** `make release-1.1` (`signoff run
+  signoff/masirah_bpd_1_1.toml --release`) on the layout of run 13 gave
+  `SIGNOFF PASS` with 31 checks passed and nothing open, the lock and the
+  19 recorded figures compared (run 14, `runs/14_release_1_1.rst`). The
+  released layout of 1.1 is the final database of run 13.
+- **Testbench.** The bench fails, as it must, on a copy of the 1.1 module
+  that counts the converged windows (`make bench-1.1-bad`, run 12).
+- **Views.** `views/release_1_1/` beside 1.0's `views/`, built by
+  `make handoff-1.1 handoff-models-1.1` and copied by `make views-1.1`.
+
+Rebuilding the two releases from a clean checkout:
+
+- **Release 1.0:** `make signoff` rebuilds and signs off 1.0 in `build/flow`,
+  `build/handoff` and `build/checks`; `make release` runs its release bars.
+  None of 1.1's files is an input of 1.0's stages, so 1.0's stages do not
+  rerun for 1.1. A clean checkout rebuilt 1.0 with a final DEF, GDS and
+  netlist byte for byte those of run 09 (run 11), and the whole sign-off of
+  1.0 ran again on it after 1.1's bench and model changes (run 15,
+  `SIGNOFF PASS`, 29 passed, recorded figures unchanged).
+- **Release 1.1:** `make signoff-1.1` builds 1.0's final database if it is
+  missing, runs the ECO stages into `build/release_1_1`, builds 1.1's views
+  and picture, runs the whole sign-off of 1.1 and its own checks;
+  `make release-1.1` runs its release bars.
+
 ## Closed and open
 
-**Signed off.** `make signoff` on a clean checkout of commit 1844754
-(run 09) gave `SIGNOFF PASS` in both modes, `func` and `shift`, and every
-own check passed on the same layout, the insertion window with the 5%
-derates included. The release run on that layout (run 10) gave
-`SIGNOFF PASS` with nothing open. The commits after 1844754 add the recorded figures, the
-layout picture, the run records and the documents.
+**Signed off.** Release 1.0: `make signoff` on a clean checkout of commit
+1844754 (run 09) gave `SIGNOFF PASS` in both modes, `func` and `shift`, and
+every own check passed on the same layout, the insertion window with the 5%
+derates included; its release run (run 10) gave `SIGNOFF PASS` with
+nothing open. Release 1.1: `make signoff-1.1` on commit 9a5e2cf (run 13)
+gave `SIGNOFF PASS` and every own check passed on 1.1; its release run
+(run 14) gave `SIGNOFF PASS` with nothing open. Release 1.0's whole sign-off
+ran again beside it and passed (run 15).
+
+Closed for release 1.1 (run 13 unless named):
+
+- The change in both specifications, the reference model, the RTL and the
+  bench; the bench checks FAILURES in every run that queues beats, with
+  five unconverged windows in `+test=random`, and the SLVERR boundary at
+  0x002C, and fails on the bad copy (run 12).
+- The ECO from 1.0's final database by make, in 1.0's order of repairs,
+  with 1.0's inputs byte-identical (run 11).
+- `[frozen]`: 424 cells added, 0 removed, resized or moved, 430 nets
+  rerouted; 1,849 fillers taken out, which the check does not count.
+- The clock window at SS with the derates: `clk` 281.5 to 346.9 ps against
+  281.4 to 346.7 ps in 1.0; 12 of 606 clock nets changed wiring, judged by
+  the window check.
+- Every own check on 1.1: the clock window, the scan shift through the new
+  chain lengths, the floorplan and scan targets before fill, the four-state
+  reset simulation, the SLVT share, idle power, the pin table, the models
+  and the hand-off SDC.
+
+Closed for release 1.0:
 
 Closed:
 
@@ -123,7 +199,7 @@ Closed:
 Open, and listed:
 
 - The insertion window leaves 1.4 ps at its early end and 3.3 ps at its late
-  end (run 09). The data path's branch arrives about 8 ps earlier after
+  end in 1.0 (run 09), and 1.5 and 3.1 ps in 1.1 (run 13). The data path's branch arrives about 8 ps earlier after
   routing than the tree builder estimates, and the controller's registers
   at the west end of the control strip, the most crowded corner of the core,
   arrive last.
@@ -137,21 +213,32 @@ Open, and listed:
 - The hand-off SDC check reads copies of the kit's flip-flop Liberty without
   one clock-gate condition, which OpenSTA needs in mode `shift`
   (`views/README.rst`).
+- Release 1.1's bench keeps FAILURES below 8 in every run, so the count's
+  upper bits and its wrap at 2^16 are not reached, as for WINDOWS, and a
+  count one cycle behind WINDOWS would not be seen (`tb/mutants.rst`). No
+  drawn mutant lies in the FAILURES logic.
+- The bench's runs take 40 s together, at the edge of sign-off's aim of
+  40 s.
+- The spare cells are placed and tied but no metal-only fix has used one
+  yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0c3e220, the last commit that changed `rtl/`.
-Later changes to the RTL need a reason from a report, a review finding or a
-failing test. The commits since then changed the testbench, the layout
-flow, the views and the documents.
+The RTL of release 1.0 is frozen at commit 0c3e220, the last commit that
+changed `rtl/`, and `rtl/` is byte-identical since. Later changes to the
+RTL need a reason from a report, a review finding, a failing test or a
+change of the specifications. Release 1.1's one changed module,
+`rtl_1_1/bpd_axi_slave.sv` (commit 422697b), has the last: the interface
+specification gained FAILURES and the new ID.
 
 ## Tools
 
 The project needs these installed tools:
 
 - `signoff` (1.6), the project's sign-off: only its `SIGNOFF PASS` verdict
-  signs a design off. Its configuration is `signoff/masirah_bpd.toml`, which
-  includes the specification's locked limits `signoff/masirah_bpd.limits.toml`.
+  signs a design off. Its configurations are `signoff/masirah_bpd.toml`
+  (release 1.0) and `signoff/masirah_bpd_1_1.toml` (release 1.1), which both
+  include the specification's locked limits `signoff/masirah_bpd.limits.toml`.
   Items that still fail would be listed in `signoff/pending`, which is now
   absent because nothing is pending.
 - the synthesis, layout, simulation and equivalence tools named, with their
@@ -168,7 +255,8 @@ make ci
 
 `make ci` checks the committed test cases against their generator, runs the
 reference model's self-check, runs `signoff run signoff/masirah_bpd.toml
---only lock,design,bench,coverage,mutants`, takes the flow through placement
+--only lock,design,bench,coverage,mutants` and the same for release 1.1
+(`signoff/masirah_bpd_1_1.toml`), takes the flow through placement
 and fails on an unconstrained endpoint, an unmatched constraint, an illegal
 macro or an unconnected supply (seen to fail on a bad input), holds the placed
 design to the floorplan and scan targets (seen to fail on a bad input),
@@ -176,12 +264,17 @@ proves the placed netlist equal to the RTL, and runs `signoff run --early` on
 the placed DEF. The sign-off run of the RTL and the bench goes on beside the
 flow, and each part prints its output in one piece when it ends, with the
 time since the start. A failure of any part fails `make ci`, after the other
-parts have finished. `.ci/run` installs what it needs and runs it. A clean clone of commit 1844754 passed `.ci/run` with an empty HOME in 9 min 23 s, beside a layout run on the same machine.
+parts have finished. `.ci/run` installs what it needs and runs it. A clean clone of commit
+97ded1f passed `.ci/run` with an empty HOME in 21 min 45 s, while two
+whole sign-off runs shared the machine; its longest parts were the RTL and
+bench runs of the two releases (20 min 48 s and 21 min 45 s).
 
-`make signoff` rebuilds every result from a clean checkout: synthesis, layout
+`make signoff` rebuilds every result of release 1.0 from a clean checkout: synthesis, layout
 to GDS, the layout picture, the hand-off views, the whole `signoff run` with
 its figures recorded in `runs/signoff.csv`, the project's own checks
 (`check-floorplan`, `reset-x`, `scan-shift`, `checks-pd`) and the worst paths
 by class (`report-paths`). `make release` runs `signoff run --release` on the
 layout that `make signoff` built. `make views` copies the rebuilt views into
-`views/`. `build/` holds every built file and is not committed.
+`views/`. `make signoff-1.1`, `make release-1.1` and `make views-1.1` do the
+same for release 1.1 in `build/release_1_1` and `views/release_1_1`.
+`build/` holds every built file and is not committed.
