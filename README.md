@@ -134,8 +134,9 @@ Rebuilding the two releases from a clean checkout:
   None of 1.1's files is an input of 1.0's stages, so 1.0's stages do not
   rerun for 1.1. A clean checkout rebuilt 1.0 with a final DEF, GDS and
   netlist byte for byte those of run 09 (run 11), and the whole sign-off of
-  1.0 ran again on it after 1.1's bench and model changes (run 15,
-  `SIGNOFF PASS`, 29 passed, recorded figures unchanged).
+  1.0 ran again after 1.1's bench and model changes, on that layout rebuilt
+  in the project folder (run 15, `SIGNOFF PASS`, 29 passed, recorded
+  figures unchanged).
 - **Release 1.1:** `make signoff-1.1` builds 1.0's final database if it is
   missing, runs the ECO stages into `build/release_1_1`, builds 1.1's views
   and picture, runs the whole sign-off of 1.1 and its own checks;
@@ -171,8 +172,6 @@ Closed for release 1.1 (run 13 unless named):
   and the hand-off SDC.
 
 Closed for release 1.0:
-
-Closed:
 
 - The full-size RTL passes its eleven testbench runs against the reference
   model in Verilator and in the four-state simulator, on the RTL and on the
