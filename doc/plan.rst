@@ -1157,22 +1157,22 @@ free sites and routed, it missed setup by 128 ps at SS, and with every 1.0
 cell locked the repair on extracted wires did not recover it. The hand
 list replaced it:
 
-========================  =====================================================  ======
-Part                      Logic                                                  Cells
-========================  =====================================================  ======
-Resets                    ``core_reset_n`` and ``axi_reset_n`` with the           4
-                          ``test_mode`` bypass of ``bpd_reset_sync``
-FAILURES                  ``en = result_valid & !tail_valid & !result_data[5]``,  84
-                          a lookahead of at most three gates for the carries,
-                          ``failures[i] <= core_reset_n & (failures[i] ^ (en &
-                          p[i]))``, and 16 scan registers
-Read mux and response     Added only where 1.0 and 1.1 differ: at index 10 the    53
-                          reply takes ``failures`` and ``reply_error`` is 0, at
-                          index 0 bits 1:0 of the reply are 2'b10; 1.0's logic
-                          on the registers' data pins stays
-Clock leaf                A leaf buffer of the register file's gated clock for    1
-                          the new registers (section 11.4)
-========================  =====================================================  ======
+=====================  ======================================================  =====
+Part                   Logic                                                   Cells
+=====================  ======================================================  =====
+Resets                 ``core_reset_n`` and ``axi_reset_n`` with the           4
+                       ``test_mode`` bypass of ``bpd_reset_sync``
+FAILURES               ``en = result_valid & !tail_valid & !result_data[5]``,  84
+                       a lookahead of at most three gates for the carries,
+                       ``failures[i] <= core_reset_n & (failures[i] ^ (en &
+                       p[i]))``, and 16 scan registers
+Read mux and response  Added only where 1.0 and 1.1 differ: at index 10 the    53
+                       reply takes ``failures`` and ``reply_error`` is 0, at
+                       index 0 bits 1:0 of the reply are 2'b10; 1.0's logic
+                       on the registers' data pins stays
+Clock leaf             A leaf buffer of the register file's gated clock for    1
+                       the new registers (section 11.4)
+=====================  ======================================================  =====
 
 The change removes no cell of 1.0. It rewires the data pins of
 ``reply_error`` and ``reply_data[15:0]`` to its new gates, which read 1.0's
