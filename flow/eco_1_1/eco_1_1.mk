@@ -75,7 +75,7 @@ $(E11_FLOW)/change.txt: $(E11_DIR)/change_list.py
 	python3 $< $@
 
 $(E11_FLOW)/7_1_edit.inputs: $(E11_START) $(E11_START_CHAINS) $(E11_FLOW)/change.txt \
-    $(E11_DIR)/edit.tcl $(E11_SETTINGS)
+    $(E11_DIR)/edit.tcl $(E11_DIR)/splice_chain.tcl $(E11_SETTINGS)
 $(E11_FLOW)/7_1_edit.odb $(E11_FLOW)/scan_chains.txt &: $(E11_FLOW)/7_1_edit.inputs
 	$(call e11_stage,edit,$(E11_START))
 
