@@ -249,8 +249,8 @@ table of section 1, which ends at 15. Runs are named by their record in
        chain, and the check runs on a placement database that the ECO never
        writes, and on a filled one counts fillers into utilization.
      - Serious
-     - The new registers are spliced into chain 3 by the edit stage, which
-       writes the new chain list; the check and the scan shift test leave
+     - The new registers are spliced into chain 3 by a script of their own
+       (``flow/eco_1_1/splice_chain.tcl``), which writes the new chain list; the check and the scan shift test leave
        out cells named ``spare_*``; the check runs on ``7_5_limits``, before
        fill (sections 11.5 and 11.6).
      - Run 13: the floorplan and scan check (19,890 of 19,890 flops

@@ -1230,12 +1230,13 @@ tree in 1.1's ``[frozen]`` table.
 ---------
 
 The new registers are scan flops on the register file's gated clock, spliced
-by the edit stage into chain 3, the ``clk`` chain of the 1.0 flop of that
+by a script of its own (``flow/eco_1_1/splice_chain.tcl``, which the edit
+stage sources) into chain 3, the ``clk`` chain of the 1.0 flop of that
 clock nearest to them (``cfg_state_factor[3]``), in a path from that flop.
 Had the old hop to the next flop run through hold buffers alone, those
 buffers would follow the last new register; here it did not, and the next
 flop's SI moves behind the last new register. Rerunning the stitcher would re-sort every
-chain, so the stitcher does not run; the edit stage writes the new chain
+chain, so the stitcher does not run; the splice script writes the new chain
 list ``build/release_1_1/flow/scan_chains.txt``, from which the pin table
 takes the chain lengths. Chain 3 holds 2,843 flops in 1.1, the others as in
 1.0.

@@ -10,7 +10,7 @@ clocks, resets and scan use the south edge. A window arrives every 2,000
 cycles and is decoded in at most 1,600.
 
 Two releases are signed off: release 1.0 (commit 4a6816a, run 09) and
-release 1.1 (commit cd455e7, run 13), a functional ECO on 1.0's routed
+release 1.1 (commit 339bf10, runs 13 and 14), a functional ECO on 1.0's routed
 layout that adds the register FAILURES. Both build from committed files.
 
 ![Final layout of release 1.1](runs/release_1_1_layout.png)
@@ -97,11 +97,15 @@ picture, the run records and the documents.
 
 ## Release 1.1
 
-Release 1.1 is commit cd455e7: release 1.0 with the register FAILURES at
+Release 1.1 is commit 339bf10: release 1.0 with the register FAILURES at
 0x0028, a count of the windows whose correction beat did not converge, and
 ID 0x4250_4402 (*masirah_bpd Interface Specification*, sections 4.2 and
 4.3). Ports, pins, streams, budgets, the other registers and the decoding
-are 1.0's. The commits after cd455e7 add run records and documents only.
+are 1.0's. Runs 13 and 14 signed off the layout built from commit cd455e7.
+After it, the chain splice moved unchanged into a script of its own
+(commit 339bf10), and `make eco-1.1` then rebuilt a final DEF, GDS and chain
+list byte for byte those of runs 13 and 14; the other commits after cd455e7
+add run records and documents only.
 
 - **What changed.** The 1.1 RTL is `rtl_1_1/bpd_axi_slave.sv` beside the
   frozen `rtl/` (`design_1_1.json`); the reference model and the bench take
