@@ -101,11 +101,12 @@ Release 1.1 is commit 339bf10: release 1.0 with the register FAILURES at
 0x0028, a count of the windows whose correction beat did not converge, and
 ID 0x4250_4402 (*masirah_bpd Interface Specification*, sections 4.2 and
 4.3). Ports, pins, streams, budgets, the other registers and the decoding
-are 1.0's. Runs 13 and 14 signed off the layout built from commit cd455e7.
-After it, the chain splice moved unchanged into a script of its own
-(commit 339bf10), and `make eco-1.1` then rebuilt a final DEF, GDS and chain
-list byte for byte those of runs 13 and 14; the other commits after cd455e7
-add run records and documents only.
+are 1.0's. Runs 13 and 14 signed off the layout that the flow of commit
+9a5e2cf builds; commit cd455e7 adds its views, figures and picture. After
+that, the chain splice moved unchanged into a script of its own (commit
+339bf10), and `make eco-1.1` then rebuilt a final DEF, GDS and chain list
+byte for byte those of runs 13 and 14; the other commits after cd455e7 add
+run records and documents only.
 
 - **What changed.** The 1.1 RTL is `rtl_1_1/bpd_axi_slave.sv` beside the
   frozen `rtl/` (`design_1_1.json`); the reference model and the bench take
