@@ -269,9 +269,10 @@ the placed DEF. The sign-off run of the RTL and the bench goes on beside the
 flow, and each part prints its output in one piece when it ends, with the
 time since the start. A failure of any part fails `make ci`, after the other
 parts have finished. `.ci/run` installs what it needs and runs it. A clean clone of commit
-97ded1f passed `.ci/run` with an empty HOME in 21 min 45 s, while two
-whole sign-off runs shared the machine; its longest parts were the RTL and
-bench runs of the two releases (20 min 48 s and 21 min 45 s).
+fbb1caf passed `.ci/run` with an empty HOME in 12 min 44 s on an otherwise
+idle machine; its longest parts were the RTL and bench runs of the two
+releases (12 min 2 s and 12 min 44 s). A clone of commit 97ded1f had
+passed in 21 min 45 s while two whole sign-off runs shared the machine.
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout: synthesis, layout
 to GDS, the layout picture, the hand-off views, the whole `signoff run` with
