@@ -238,9 +238,11 @@ event in the same cycle as the write that clears its flag leaves the flag set.
 
 Release 1.1 adds the register FAILURES at 0x0028 and reads its own ID, so
 that software can tell the releases apart. In release 1.0 the address 0x0028
-lies outside the map. The addresses 0x002C to 0x003C lie outside it in both
-releases, which are equal in all else. The following table gives the address
-map.
+lies outside the map. Release 1.2 keeps the map of release 1.1; its FAILURES
+saturates and clears when read (section 4.3), and its ID is the metal
+revision 0x4250_4403. The addresses 0x002C to 0x003C lie outside the map in
+every release, and the releases are equal in all else. The following table
+gives the address map.
 
 ===============  ====================  ==========================================
 Address          Name                  Description
@@ -256,7 +258,8 @@ Address          Name                  Description
 0x0020           LAST_CORRECTION       Read-only, bits 31:0 of the last beat
 0x0024           LAST_CORRECTION_HI    Read-only, bits 39:32 of the last beat
 0x0028           FAILURES              Read-only, windows not converged, modulo
-                                       2^16, release 1.1 only
+                                       2^16 in release 1.1; saturating and
+                                       cleared by a read in release 1.2
 0x1000–0x109C    GRAPH                 Graph table, 40 entries
 0x2000–0x2FFC    POSTERIOR             Posterior and state memory
 0x4000–0x4FFC    WEIGHT0               Weight and prior RAM 0
@@ -274,7 +277,7 @@ leaves them unchanged. The fields are given in the following table.
 Register            Bits    Type   Description
 ==================  ======  =====  ===============================================
 ID                  31:0    RO     0x4250_4401 in release 1.0, 0x4250_4402 in
-                                   release 1.1
+                                   release 1.1, 0x4250_4403 in release 1.2
 CONTROL             0       RW     ENABLE, 1 to capture and decode windows
 CONTROL             1       RW     EARLY_STOP, 1 to stop at the first iteration
                                    whose decision satisfies the syndrome
@@ -297,7 +300,28 @@ LAST_CORRECTION_HI  7:0     RO     Bits 39:32 of the last queued beat
 FAILURES            15:0    RO     COUNT, incremented in the cycle in which
                                    WINDOWS counts a queued beat whose CONVERGED
                                    bit (bit 5) is 0, release 1.1 only
+FAILURES            15:0    RC     COUNT, release 1.2 only: counted as in
+                                   release 1.1, held at 0xFFFF, and cleared by
+                                   a read (see below)
 ==================  ======  =====  ===============================================
+
+In release 1.2, FAILURES counts as in release 1.1 up to 0xFFFF and holds
+there: a queued beat with CONVERGED 0 that finds COUNT at 0xFFFF leaves it at
+0xFFFF. A read of FAILURES returns COUNT and leaves it at zero. The read takes
+effect in the ``clk`` cycle in which it is carried out, the cycle that forms
+its reply. A beat with CONVERGED 0 counted in that same cycle is the first of
+the new count, so COUNT is then 1 and no beat is lost. ``rst_n`` clears
+COUNT, and ``axi_rst_n`` leaves it unchanged. A read that ``axi_rst_n`` or
+``rst_n`` cuts off before it is carried out in the ``clk`` domain leaves COUNT
+as it is; one carried out before ``axi_rst_n`` drops its response has cleared
+COUNT. WINDOWS is unchanged: it counts modulo 2^16, in the same cycle as
+FAILURES, and neither counts a beat dropped for a full queue.
+
+The controller polls FAILURES to flag a patch whose decoder fails too often.
+A wrapped count would read as few failures after many, and a count that only
+saturated would read 0xFFFF for good once it got there, since a window
+arrives every 2 us. With the clear, COUNT is the number of unconverged
+windows since the last read, and 0xFFFF means 65,535 or more.
 
 A register write takes effect in the ``clk`` domain before its response is
 given. Changing DAMPING, STATE_FACTOR or CONTROL.EARLY_STOP while a window is

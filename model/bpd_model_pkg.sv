@@ -8,12 +8,20 @@ package bpd_model_pkg;
   // Release
   // ==========================================================================
 
-  // Release 1.1 reads its own ID and adds FAILURES at 0x0028
-`ifdef BPD_RELEASE_1_1
+  // Release 1.1 reads its own ID and adds FAILURES at 0x0028. Release 1.2
+  // keeps FAILURES, so RELEASE_1_1 is set for it too, and makes the count
+  // saturate and clear when read
+`ifdef BPD_RELEASE_1_2
   localparam bit          RELEASE_1_1 = 1'b1;
+  localparam bit          RELEASE_1_2 = 1'b1;
+  localparam logic [31:0] REGISTER_ID = 32'h4250_4403;
+`elsif BPD_RELEASE_1_1
+  localparam bit          RELEASE_1_1 = 1'b1;
+  localparam bit          RELEASE_1_2 = 1'b0;
   localparam logic [31:0] REGISTER_ID = 32'h4250_4402;
 `else
   localparam bit          RELEASE_1_1 = 1'b0;
+  localparam bit          RELEASE_1_2 = 1'b0;
   localparam logic [31:0] REGISTER_ID = 32'h4250_4401;
 `endif
 
@@ -522,9 +530,25 @@ package bpd_model_pkg;
     // Register file
     // =======================================================================
 
-    // FAILURES after a queued correction beat, modulo 2^16
+    // FAILURES after a queued correction beat: modulo 2^16 in release 1.1,
+    // held at 0xFFFF from release 1.2 on
     static function logic [15:0] failures_after(logic [15:0] failures, logic [39:0] beat);
-      return beat[5] ? failures : failures + 16'd1;
+      if (beat[5] || (RELEASE_1_2 && failures == 16'hFFFF)) begin
+        return failures;
+      end
+      return failures + 16'd1;
+    endfunction
+
+    // FAILURES after one clk cycle, with or without a queued beat and a read
+    // of FAILURES carried out in it. From release 1.2 on the read leaves zero,
+    // and a beat counted in the same cycle is the first of the new count
+    static function logic [15:0] failures_next(logic [15:0] failures, bit queued, logic [39:0] beat, bit read);
+      logic [15:0] next;
+      next = (RELEASE_1_2 && read) ? 16'd0 : failures;
+      if (queued) begin
+        next = failures_after(next, beat);
+      end
+      return next;
     endfunction
 
   endclass
@@ -629,6 +653,10 @@ package bpd_model_pkg;
 
   function automatic logic [15:0] failures_after(logic [15:0] failures, logic [39:0] beat);
     return decoder_model::failures_after(failures, beat);
+  endfunction
+
+  function automatic logic [15:0] failures_next(logic [15:0] failures, bit queued, logic [39:0] beat, bit read);
+    return decoder_model::failures_next(failures, queued, beat, read);
   endfunction
 
 endpackage

@@ -237,7 +237,8 @@ module masirah_bpd_tb;
     static int                next_window = 0;
     static logic [1:0]        next_sequence = 2'd0;
 
-    // FAILURES as the model counts it since the last rst_n, and the run's windows
+    // FAILURES as the model counts it since the last rst_n, or from release 1.2
+    // on since the last read of it, and the run's windows
     static logic [15:0]       failures_expected = 16'd0;
     static int                expected_windows = 0;
     static int                failing_windows = 0;
@@ -1320,8 +1321,14 @@ module masirah_bpd_tb;
     end
   endtask
 
+  // From release 1.2 on the read clears FAILURES. The bench reads it only
+  // while no beat is on its way to the queue, so nothing is counted between
+  // the read and its reply
   task automatic expect_failures(string what);
     expect_register(ADDRESS_FAILURES, {16'd0, plan::failures_expected}, {what, ", FAILURES"});
+    if (RELEASE_1_2) begin
+      plan::failures_expected = 16'd0;
+    end
   endtask
 
   // WINDOWS, FAILURES and LAST_CORRECTION against the beats seen
@@ -1361,10 +1368,19 @@ module masirah_bpd_tb;
       failing_window(1'b0, window, beat);
       wait_corrections(2 * WINDOW_PERIOD, "failing windows");
       count = count + 3;
-      expect_counters(count, beat, "after the failing windows");
-      expect_write(ADDRESS_FAILURES, 32'h0, 4'hF, OKAY, "FAILURES write of zeros");
-      expect_write(ADDRESS_FAILURES, 32'hFFFF_FFFF, 4'hF, OKAY, "FAILURES write of ones");
-      expect_failures("after writes to FAILURES");
+      if (RELEASE_1_2) begin
+        // The writes come first, since a read clears the count
+        expect_write(ADDRESS_FAILURES, 32'h0, 4'hF, OKAY, "FAILURES write of zeros");
+        expect_write(ADDRESS_FAILURES, 32'hFFFF_FFFF, 4'hF, OKAY, "FAILURES write of ones");
+        expect_counters(count, beat, "after the failing windows and writes to FAILURES");
+        expect_failures("read again after the clearing read");
+      end
+      else begin
+        expect_counters(count, beat, "after the failing windows");
+        expect_write(ADDRESS_FAILURES, 32'h0, 4'hF, OKAY, "FAILURES write of zeros");
+        expect_write(ADDRESS_FAILURES, 32'hFFFF_FFFF, 4'hF, OKAY, "FAILURES write of ones");
+        expect_failures("after writes to FAILURES");
+      end
       expect_read(16'h002C, 32'h0, SLVERR, "read past FAILURES");
       expect_read(16'h003C, 32'h0, SLVERR, "read of the last register word");
     end
@@ -2856,6 +2872,8 @@ module masirah_bpd_tb;
   // ==========================================================================
 
   initial begin
+    logic [15:0] final_failures;
+
     test_name = "random";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -2889,9 +2907,10 @@ module masirah_bpd_tb;
 
     // FAILURES at the end of every run that queued correction beats
     if (RELEASE_1_1 && plan::expected_windows > 0) begin
+      final_failures = plan::failures_expected;
       expect_failures("at the end of the run");
       $display("cycle %0d: %0d of the run's %0d windows did not converge, FAILURES expected %0d", cycle,
-               plan::failing_windows, plan::expected_windows, plan::failures_expected);
+               plan::failing_windows, plan::expected_windows, final_failures);
     end
     finish_run();
   end
