@@ -7,9 +7,14 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include tests/checks.mk
 -include tests/bench_1_1.mk
+-include tests/bench_1_2.mk
+-include tests/regfile.mk
+-include tests/mask_list.mk
 -include scripts/checks_pd.mk
 include flow/eco_1_1/eco_1_1.mk
 include flow/eco_1_1/signoff_1_1.mk
+include flow/eco_1_2/eco_1_2.mk
+include flow/eco_1_2/signoff_1_2.mk
 
 SIGNOFF_CONFIG := signoff/masirah_bpd.toml
 SIGNOFF_JOBS   ?= 6
@@ -42,14 +47,15 @@ bench:
 # layout and run beside the flow, one run for each release. For their first
 # minutes the sign-off runs build their simulations on two or three cores,
 # while the flow takes 8 and the early run times its six modes and corners at
-# once; their mutant runs then share the cores
+# once; their mutant runs then share the cores. The three releases' runs take
+# three of make's jobs, and the flow and the short checks share the rest
 CI_SIGNOFF_JOBS ?= 8
 CI_EARLY_JOBS   ?= 6
-CI_MAKE_JOBS    ?= 4
+CI_MAKE_JOBS    ?= 6
 
 # Longest first, so that the sign-off run and synthesis start at once
-CI_PARTS := ci-signoff ci-signoff-1.1 ci-early flow-ci equiv check-floorplan check-floorplan-bad flow-ci-bad \
-    cases model-check
+CI_PARTS := ci-signoff ci-signoff-1.1 ci-signoff-1.2 ci-early flow-ci equiv check-floorplan check-floorplan-bad \
+    flow-ci-bad cases model-check regfile-1.1 regfile-1.2 regfile-1.2-bad
 CI_TIMES := build/ci_times.txt
 
 ci-signoff:
@@ -60,6 +66,12 @@ ci-signoff:
 ci-signoff-1.1:
 	signoff run signoff/masirah_bpd_1_1.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci_1_1 -j $(CI_SIGNOFF_JOBS)
+
+# Release 1.2's, likewise
+.PHONY: ci-signoff-1.2
+ci-signoff-1.2:
+	signoff run signoff/masirah_bpd_1_2.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci_1_2 -j $(CI_SIGNOFF_JOBS)
 
 ci-early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_place.def \
