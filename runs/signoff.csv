@@ -33,3 +33,20 @@ masirah_bpd_1_1,setup_slack_ns,0.0487
 masirah_bpd_1_1,synth_cells,76173
 masirah_bpd_1_1,timed_endpoints,81864
 masirah_bpd_1_1,wire_length_um,748301
+masirah_bpd_1_2,bench_full_load_end_ns,43566
+masirah_bpd_1_2,bench_full_load_start_ns,33566
+masirah_bpd_1_2,bench_idle_end_ns,47766
+masirah_bpd_1_2,bench_idle_start_ns,43766
+masirah_bpd_1_2,bench_window_cycles,1373
+masirah_bpd_1_2,cell_area_um2,13873.8
+masirah_bpd_1_2,core_area_um2,36858.9
+masirah_bpd_1_2,die_area_um2,38559.8
+masirah_bpd_1_2,excepted_endpoints,0
+masirah_bpd_1_2,exceptions,4
+masirah_bpd_1_2,hold_slack_ns,0.009597
+masirah_bpd_1_2,period_ns,1
+masirah_bpd_1_2,power_mw,86.2897
+masirah_bpd_1_2,setup_slack_ns,0.048654
+masirah_bpd_1_2,synth_cells,76067
+masirah_bpd_1_2,timed_endpoints,81864
+masirah_bpd_1_2,wire_length_um,748530
