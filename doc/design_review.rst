@@ -287,3 +287,83 @@ table of section 1, which ends at 15. Runs are named by their record in
      - Minor
      - Every own check runs on 1.1 (``make own-checks-1.1``).
      - Run 13: every own check on 1.1, passed
+
+4 Review of the release 1.2 plan
+================================
+
+The plan of release 1.2 (*masirah_bpd Design Specification*, section 12) was
+reviewed for failures of the metal-only fix across its parts, 1.1's change
+list among them, and the plan was corrected for each finding. The findings
+are numbered on from section 3. Runs are named by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, and outcome
+   * - 24
+     - Saturation taken from the carry into bit 15 closes a loop, since every
+       carry net of bits 1 to 15 is the NAND of the enable and the lower
+       bits' term: a ring of three inversions that oscillates at 0xFFFF with
+       a failing beat queued. Gating only the inverted enable lets bit 0
+       count on, as the active-low enable feeds bit 0's XOR directly.
+     - Serious
+     - Saturation is the NAND of ``fail_p15`` and ``fail_f15``, which hold no
+       enable, and gates the enable's root gate on its CONVERGED input, so
+       that both of the enable's loads see it (section 12.2).
+     - Run 17: the register file test holds FAILURES at 0xFFFF over 200
+       failing beats, passed; run 18: ``structure`` (no loop) and
+       ``equiv`` of 1.2, passed
+   * - 25
+     - A count that only saturates is useless to the controller: a window
+       arrives every 2 us, so with a poll a minute any patch with more than
+       0.22% unconverged windows reads 0xFFFF from the first poll on, and
+       only ``rst_n``, which also stops the decoder, would clear it.
+     - Serious
+     - FAILURES also clears when read, and a failing beat counted in the
+       cycle of the read is the first of the new count; the interface
+       specification states both rules (sections 4.2 and 4.3).
+     - Run 17: the register file test with a read in a cycle in which a beat
+       is counted (100 such reads), passed on 1.2; it fails on the 1.1
+       module, as it must
+   * - 26
+     - The spares' ties drive low, so an AND-position input left on the tie
+       net holds its gate's output: an AO22 used as an OR would read ID bit
+       0 and CONTROL.ENABLE as 0.
+     - Minor
+     - The change list names each spare input that stays on the tie net
+       (``keep``) and each joined to a used input (``tie``); the stage fails
+       on any other input of a spare in use left on the tie net. The AO22
+       uses all four inputs, and the ID needs no spare: input A2 of bit 0's
+       read-mux gate moves onto the net of A1.
+     - Run 18: ``equiv`` and ``rtl`` of 1.2, passed; the bench's
+       ``+test=axi_map`` reads ID 0x4250_4403, passed
+   * - 27
+     - Nothing held the masks to M1 to M4: 1.1's incremental route rerouted
+       430 nets, 12 clock nets among them, so the same route could change
+       every layer from M1 to M7 for a few changed nets.
+     - Minor
+     - Every net outside the change is fixed for the router, the change's
+       wires above M4 are fixed, and new wire keeps to M2 to M4 with the cut
+       above M4 blocked near it. The final stage compares every net's wires
+       and every shape above M4 with 1.1's, and ``mask-list-1.2`` fails on
+       a changed layer outside M1 to M4 and V1 to V3.
+     - Run 18: 17 nets rerouted (the 6 new nets and 11 of 1.1's), all in
+       the change, no clock net;
+       mask list M1 to M4 and V1 to V3, passed; ``mask-list-bad`` (1.0
+       against 1.1) fails, as it must (run 17)
+   * - 28
+     - The short test would run nowhere in sign-off: the bench can't reach
+       inside the design, and the top-level bench can't reach 0xFFFF in its
+       time (about 90 million cycles).
+     - Minor
+     - The register file test is an own check of ``make signoff-1.2`` and of
+       CI, and two mutants of the new logic that the top-level bench passes
+       are run against it (*masirah_bpd Testbench and Register Tests*,
+       section 2, and ``tb/mutants.rst``, section 4).
+     - Run 17: ``regfile-1.2-mutant``, both mutants pass the bench and fail
+       the test, passed; run 18 and CI run the test

@@ -384,3 +384,23 @@ supplies are 1.0's, and ``[frozen]`` of its sign-off holds them so (run 13).
 * The macro holds 266 spare cells named ``spare_*`` in 14 clusters, with
   inputs tied low and outputs open, for later metal-only fixes. Their two
   flops per cluster are in no scan chain.
+
+12 Release 1.2
+==============
+
+Release 1.2 is a metal-only fix on the layout of release 1.1 (*masirah_bpd
+Design Specification*, section 12): only M1 to M4 and the vias V1 to V3
+differ from 1.1, so a wafer lot held before metal can take it. For the row
+it changes only the following; everything else is as in 1.1, and
+``[frozen]`` of its sign-off holds ports, pins, pin order, outline,
+placement, base layers, the clock tree and the wires from V4 up.
+
+* FAILURES holds at 0xFFFF and clears when read, and a failing beat counted
+  in the cycle of the read is the first of the new count; ID reads
+  0x4250_4403 (*masirah_bpd Interface Specification*, sections 4.2 and 4.3).
+  Software that polls FAILURES reads the count since its last read, and
+  0xFFFF means 65,535 or more.
+* The scan chains are 1.1's. Six of the 252 spare cells are in use, all in
+  cluster ``datapath_2``; the clusters keep the rest.
+* The views of 1.2 are in ``views/release_1_2/`` and are built by ``make
+  handoff-1.2 handoff-models-1.2`` into ``build/release_1_2/handoff``.

@@ -1289,3 +1289,156 @@ leaf buffer, and the spares. Its name keeps 1.1's recorded figures apart
 from 1.0's in ``runs/signoff.csv``. ``make signoff-1.1`` runs the ECO
 stages, the hand-off views, the layout picture, the whole sign-off and every
 own check on 1.1.
+
+12 Release 1.2
+==============
+
+Release 1.2 is a metal-only fix on the routed database of release 1.1: only
+metal and via layers from M1 to M4 change, and every cell, filler and tap
+keeps its master, place and orientation, so that a wafer lot held before
+metal can take it. In the *masirah_bpd Interface Specification* (sections
+4.2 and 4.3) FAILURES holds at 0xFFFF and clears when it is read, a failing
+beat counted in the cycle of that read being the first of the new count,
+and ID reads 0x4250_4403. WINDOWS and everything else stay as in 1.1.
+Releases 1.0 and 1.1 stay buildable, and none of their stages reruns.
+
+12.1 RTL
+--------
+
+``rtl_1_2/`` holds the changed AXI slave beside ``rtl/`` and ``rtl_1_1/``,
+as section 11.1 gives for 1.1, and ``design_1_2.json`` names 1.0's files
+with it and the bench define ``BPD_RELEASE_1_2``. In the module, the read of
+FAILURES is the legal register read at index 10 that finishes in a cycle
+(``failures_read``); it loads the count with the failing beat of that cycle,
+and otherwise a failing beat adds one unless the count is 0xFFFF. The 1.2
+RTL is synthesized with 1.0's script and settings
+(``build/release_1_2/synth/masirah_bpd.v``), the reference of ``equiv``.
+
+12.2 Change list
+----------------
+
+In 1.1's netlist the counter's active-low enable ``fail_en_n`` is a NAND3 of
+``result_valid``, ``tail_valid`` inverted and CONVERGED inverted. It feeds
+bit 0's XOR directly and, through the inverter ``fail_en``, the carry gates
+of bits 1 to 15, so every carry net holds the enable. The change list
+(``flow/eco_1_2/change_list.txt``) is written by hand; it names each spare
+that it uses with its cluster, each pin that it moves from one net to
+another, and each unused spare input that stays on the tie net. Its parts
+are given in the following table.
+
+================  ==================================================  ================
+Part              Logic                                               Spares
+================  ==================================================  ================
+Read strobe       ``read_n`` = NAND3 of the inputs of ``mux_m10_n``   ``nand3x1_0``,
+                  (``mux_fin``, ``mem_pending`` inverted,             ``invx2_0``
+                  ``mux_k10``), and its inverse ``read``
+Saturation        ``full_n = !(p15 & f15)``; the enable's root takes  ``nand2x1_1``,
+                  ``CONVERGED_n & (full_n | read)`` in place of       ``ao22x1_0``
+                  ``CONVERGED_n`` (pin C moved)
+Bit 0             Bit 0's XOR takes ``f0_n | read`` in place of       ``or2x2_0``
+                  ``f0_n`` (pin A moved), so in a read cycle its
+                  next value is the enable
+Clear             The reset term of bits 1 to 15 becomes              ``and2x2_0``
+                  ``core_reset_n & read_n`` (15 pins moved); bit 0
+                  keeps the ungated reset term
+ID                Input A2 of bit 0's read-mux gate moves onto the    none
+                  net of A1, which gives 1.0's bit 0 again
+================  ==================================================  ================
+
+The six spares are those of cluster ``datapath_2`` (x = 83.3 um, y = 29.4
+um), the nearest cluster to the FAILURES logic, which lies at x = 79 to 89
+um and y = 10 to 19 um in the control strip; the next nearest,
+``control_m``, lies 20 um away. The change moves 18 pins of 1.1's cells,
+takes 14 spare inputs off the tie net and joins 6 spare outputs to new
+nets. It adds, removes, moves and resizes no cell. In a read cycle the
+enable is that of 1.1, since ``full_n | read`` is 1, so a failing beat of
+that cycle reaches bit 0 while bits 1 to 15 clear; outside it the enable
+is 0 at 0xFFFF, where every carry holds too. The saturation term takes no
+carry net, so it closes no loop through the enable.
+
+The change list departs from the first plan in where the enable is gated.
+That plan gated ``fail_en_n`` at its output and moved both of its loads onto
+the gated net. In 1.1's routing that net runs on M5, so moving both loads
+would leave its whole wire dead, M5 and V4 among it, which a change on M1
+to M4 cannot remove. Gating the root gate's input on CONVERGED gives the
+same function, and its old wire, which also climbs to M7, keeps serving the
+spare AO22 that now reads it. The mapping was then chosen by timing at SS on
+extracted wires, with the derates, over four trials of the stage, each
+timed by ``make timing-1.2``. The first three trials ran in the working
+folder before run 18 and have no record in ``runs/``; their change lists
+were not kept, so their figures can't be rebuilt. The kept mapping's figure
+is that of run 18.
+
+===============================================  ==============  =================
+Mapping                                          Setup at SS     Result
+===============================================  ==============  =================
+``mux_m10_n`` read by three spares directly      +10.6 ps        slew 383 ps on
+                                                                 ``mux_m10_n``,
+                                                                 over 320 ps
+``mux_m10_n`` buffered by a spare ``BUFx4``      -98.3 ps        slew 356 ps
+Strobe made again, an OR2 for ``full_n | read``  -16.3 ps        missed
+Strobe made again, the OR in the AO22, bit 0     +37.3 ps        kept
+from ``f0_n`` by the OR2
+===============================================  ==============  =================
+
+``mux_m10_n`` drives the sixteen read-mux gates of the register in 1.1 and
+has no load to spare, so the strobe is made again beside the spares from
+its own inputs. The worst path of the kept mapping runs from bit 0 through
+the lookahead to ``fail_p15``, the spare NAND2 and AO22, the enable and a
+carry to bit 6.
+
+12.3 Stages
+-----------
+
+The stages (``flow/eco_1_2``, ``make eco-1.2``) read 1.1's
+``build/release_1_1/flow/final.odb``, as make builds it, and write only
+``build/release_1_2``. Through both routed stages every net outside the
+change is FIXED for the router, which then neither moves nor rips up any of
+its wires.
+
+1. ``8_1_trim``: the list is checked against 1.1 (each spare of its cluster
+   with every input on the tie net and its output open, each pin on the net
+   that the list names), and each pin that leaves a routed net is held on a
+   net of its own. The router trims the old nets where they reached those
+   pins, on M1 to M4 alone, since the old nets' paths above M4 are FIXED too.
+2. ``8_2_route``: the pins join their new nets, and every path that the
+   change's nets already hold is FIXED, so that the router only adds to
+   them. The change's nets keep to M2 to M4, global routing has no room
+   above M4 within 5 um of their pins, and the cut V4 is blocked there
+   wherever it holds no via, because the detailed router may still climb to
+   M5 near a pin. The ends that the trims leave are then cut back to their
+   last joint, and what a cut leaves is routed again on M1 to M4. The stage
+   fails unless the router's check finds no violation, open or dead end.
+3. ``final``: every cell is compared with 1.1 (name, master, place,
+   orientation and status), every net outside the change with its 1.1
+   wires, every net's shapes above M4 with 1.1's, and the change's new nets
+   are held to M1 to M4. It writes ``reports/frozen.rpt`` and
+   ``reports/change_nets.rpt`` with the shapes added and removed on each
+   layer of each changed net.
+4. GDS, and ``timing-1.2``: setup and hold on extracted wires at SS, TT and
+   FF in both modes, one corner a session.
+
+The repairs of 1.1 insert and resize cells, so no repair runs; a miss goes
+back to the change list. ``make mask-list-1.2`` compares 1.1's and 1.2's
+GDS layer by layer and fails on a change outside M1 to M4 and V1 to V3.
+
+12.4 Clocks and scan
+--------------------
+
+No clock net is in the change, and the stages compare the shapes of all 606
+clock nets with 1.1's; none changes. No register is added, so the scan
+chains are 1.1's, and the spares used are combinational.
+
+12.5 Sign-off
+-------------
+
+``signoff/masirah_bpd_1_2.toml`` includes the same locked limits, names the
+1.2 design description, netlist, layout and views, and freezes ports, pins,
+pin order, outline, placement, base layers and clock tree against 1.1's
+final DEF, with the wires of V4 and M5 to M9 held as well and no exception.
+``make signoff-1.2`` runs the stages, the hand-off views, the layout
+picture, the whole sign-off and every own check on 1.2, with the timing of
+the stage, the mask list and the register file test. In run 18 sign-off
+found no change in any frozen item, 17 nets rerouted, setup +48.7 ps at SS
+(1.1's path, as in 1.1) and hold +9.6 ps at FF, and the mask list named M1
+to M4 and V1 to V3 alone.
