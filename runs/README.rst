@@ -48,11 +48,21 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (PASS)
 15        1.0 signed off       +48.9     0         +9.6        0           0 deck       13,821.8
           again (PASS)
+16 1.0    1.0 rebuilt, signed  +48.9     0         +9.6        0           0 deck       13,821.8
+          off (PASS)
+16 1.1    1.1 rebuilt, signed  +48.7     0         +9.6        n/a         0 deck       13,873.8
+          off (PASS)
+18 route  1.2 fix, routed      +37.3*    0         +10.0*      n/a         0 router     13,873.8
+18 final  1.2 final, signed    +48.7     0         +9.6        n/a         0 router,    13,873.8
+          off (PASS)                                                       0 deck
+19        1.2 release run      +48.7     0         +9.6        n/a         0 deck       13,873.8
+          (PASS)
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
 of run 13 are the layout tool's own extraction in the ECO's repair stage,
-which reads 1.0's final layout at +39.6 ps as well. The ECO routes only
+which reads 1.0's final layout at +39.6 ps as well; those of run 18 are the
+same extraction in ``make timing-1.2``. The ECO routes only
 the touched nets and runs no global route of the whole design, so no
 overflow figure is given for it. The overflow of a
 routed run is that of the last round of global routing. This table first
@@ -78,12 +88,21 @@ Record                     Decided
 ``13_signoff_1_1``         Release 1.1: the ECO on 1.0's layout and its sign-off: passed
 ``14_release_1_1``         The release run of release 1.1: passed
 ``15_signoff_1_0``         Release 1.0 signed off again beside release 1.1: passed
+``16_rebuild_1_0_1_1``     Releases 1.0 and 1.1 rebuilt from a clean checkout and signed
+                           off again, final DEFs unchanged: passed
+``17_checks_1_2``          The register file test, the bench and the mask list of 1.2 on
+                           good and bad inputs
+``18_signoff_1_2``         Release 1.2: the metal-only fix on 1.1's layout and its
+                           sign-off: passed
+``19_release_1_2``         The release run of release 1.2: passed
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by
 ``make runs/final_layout.png`` (``flow/picture_units.py``) within
 ``make signoff``, and ``release_1_1_layout.png`` that of run 13, made within
 ``make signoff-1.1`` with the ECO's cells and the spares marked.
-``signoff.csv`` holds the figures that runs 09 (``masirah_bpd``) and 13
-(``masirah_bpd_1_1``) recorded (``signoff run --record``), to which later
-runs are held; run 15 recorded 1.0's again, unchanged.
+``signoff.csv`` holds the figures that runs 09 (``masirah_bpd``), 13
+(``masirah_bpd_1_1``) and 18 (``masirah_bpd_1_2``) recorded (``signoff run
+--record``), to which later runs are held; runs 15 and 16 recorded 1.0's and
+1.1's again, unchanged. ``release_1_2_layout.png`` is the picture of run 18,
+made within ``make signoff-1.2`` with the spares in use marked.
