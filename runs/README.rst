@@ -57,6 +57,10 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           off (PASS)                                                       0 deck
 19        1.2 release run      +48.7     0         +9.6        n/a         0 deck       13,873.8
           (PASS)
+20 1.1    1.1 signed off       +48.7     0         +9.6        n/a         0 deck       13,873.8
+          again (PASS)
+20 1.0    1.0 signed off       +48.9     0         +9.6        0           0 deck       13,821.8
+          again (PASS)
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -95,6 +99,8 @@ Record                     Decided
 ``18_signoff_1_2``         Release 1.2: the metal-only fix on 1.1's layout and its
                            sign-off: passed
 ``19_release_1_2``         The release run of release 1.2: passed
+``20_signoff_1_0_1_1``     Releases 1.1 and 1.0 signed off again with release 1.2 in
+                           place, layouts and recorded figures unchanged: passed
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by
@@ -103,6 +109,6 @@ Record                     Decided
 ``make signoff-1.1`` with the ECO's cells and the spares marked.
 ``signoff.csv`` holds the figures that runs 09 (``masirah_bpd``), 13
 (``masirah_bpd_1_1``) and 18 (``masirah_bpd_1_2``) recorded (``signoff run
---record``), to which later runs are held; runs 15 and 16 recorded 1.0's and
+--record``), to which later runs are held; runs 15, 16 and 20 recorded 1.0's and
 1.1's again, unchanged. ``release_1_2_layout.png`` is the picture of run 18,
 made within ``make signoff-1.2`` with the spares in use marked.

@@ -207,6 +207,10 @@ Rebuilding the releases from a clean checkout:
   final DEFs byte for byte those of runs 09 and 13 (run 16). No input of
   1.0's or 1.1's stages changed after that commit (`rtl/`, `rtl_1_1/`,
   `flow/eco.tcl`, `flow/setup.tcl`, `flow/settings/`, `flow/eco_1_1/`).
+  With release 1.2 in place, `make -j4 eco-1.2` on commit de82eca
+  rebuilt both from an empty build folder with the same final DEFs
+  (run 18), and on commit daaf32b both whole sign-offs passed again with
+  signoff 1.6d, recorded figures and views unchanged (run 20).
 
 ## Closed and open
 
@@ -221,7 +225,8 @@ ran again beside it and passed (run 15). Release 1.2: `make signoff-1.2`
 (run 18) gave `SIGNOFF PASS` and every own check passed on 1.2; its
 release run (run 19) gave `SIGNOFF PASS` with nothing open. A clean checkout of commit 34081b6
 rebuilt releases 1.0 and 1.1 with their final layouts unchanged, and both
-whole sign-offs passed again (run 16).
+whole sign-offs passed again (run 16); with release 1.2 in place they
+passed once more, layouts and figures unchanged (run 20).
 
 Closed for release 1.2 (run 18 unless named):
 
