@@ -1,0 +1,22 @@
+# ============================================================================
+# settings.tcl  Settings of the 1.2 GHz grade, read after release 1.0's
+# ============================================================================
+
+# The grade's stage scripts read this file after flow/settings/*.tcl. What
+# it leaves unset is 1.0's setting.
+
+# Spare cells: release 1.1's mix and clusters, tied low and named with its
+# prefix, so that the floorplan and scan check leaves them out of the chains
+source [file join [file dirname [info script]] .. eco_1_1 eco_settings.tcl]
+set settings(spare_prefix)   $eco(spare_prefix)
+set settings(spare_tie)      $eco(spare_tie)
+set settings(spare_set)      $eco(spare_set)
+set settings(spare_clusters) $eco(spare_clusters)
+
+# Clock trees: the nominal mean arrival at the registers at SS, within
+# the tolerance, so that the derated ends lie inside 280 to 350 ps with the
+# most room at both (design specification, section 13.4). Root buffers
+# start as SLVT and turn LVT, then RVT, to reach the target
+set settings(latency_target)    313
+set settings(latency_tolerance) 2
+set settings(delay_flavours)    {{_SL _L} {_L _R}}
