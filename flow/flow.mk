@@ -196,6 +196,9 @@ HANDOFF_SDCS  := $(foreach mode,func shift,$(HANDOFF_DIR)/masirah_bpd.$(mode).sd
 HANDOFF_PINS  := $(HANDOFF_DIR)/pins.csv
 SCAN_CHAINS   ?= $(HANDOFF_FLOW)/scan_chains.txt
 
+# The project's constraints that the plain SDC of each mode comes from
+HANDOFF_SDC_STEM ?= $(PROJECT_DIR)/constraints/masirah_bpd
+
 # Wires and constraints are made in OpenROAD from the DEF, as sign-off makes
 # them, so that the chip team times what sign-off timed
 HANDOFF_THREADS := 4
@@ -236,12 +239,12 @@ $(HANDOFF_SEQ_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@if cmp -s $< $@; then rm -f $@; echo "no clock gate condition in $<"; exit 1; fi
 
 # Plain constraints of each mode, with every corner loaded
-$(HANDOFF_DIR)/masirah_bpd.%.sdc: $(HANDOFF_FLOW)/final.def $(HANDOFF_SPEF) $(PROJECT_DIR)/constraints/masirah_bpd.%.sdc \
+$(HANDOFF_DIR)/masirah_bpd.%.sdc: $(HANDOFF_FLOW)/final.def $(HANDOFF_SPEF) $(HANDOFF_SDC_STEM).%.sdc \
     $(HANDOFF_SEQ_COPIES) $(FLOW_DIR)/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	cd $(HANDOFF_DIR) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) \
-	HANDOFF_PROJECT_SDC=$(PROJECT_DIR)/constraints/masirah_bpd.$*.sdc HANDOFF_MODE=$* HANDOFF_SDC=$@ \
+	HANDOFF_PROJECT_SDC=$(HANDOFF_SDC_STEM).$*.sdc HANDOFF_MODE=$* HANDOFF_SDC=$@ \
 	HANDOFF_DEF=$(HANDOFF_FLOW)/final.def HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	$(HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_sdc_$*.log 2>&1 || \
 	{ rm -f $@; tail -20 $(HANDOFF_LOGS)/handoff_sdc_$*.log; exit 1; }

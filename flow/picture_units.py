@@ -67,6 +67,16 @@ def mark_of(instance):
     return None
 
 
+# Cells marked by the end of their master's name, as SUFFIX=RRGGBB words in
+# PICTURE_MASTER_MARKS, such as a threshold flavour, are drawn in that colour
+# at their own size in place of their unit's colour
+def master_mark_of(master):
+    for suffix, colour in MASTER_MARKS:
+        if master.endswith(suffix):
+            return suffix, colour
+    return None
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -97,6 +107,10 @@ for word in os.environ.get("PICTURE_MARKS", "").split():
     if not prefix or len(colour) != 6:
         sys.exit("picture_units: a mark is PREFIX=RRGGBB, not " + word)
     MARKS.append((prefix, tuple(int(colour[index:index + 2], 16) for index in (0, 2, 4))))
+MASTER_MARKS = []
+for word in os.environ.get("PICTURE_MASTER_MARKS", "").split():
+    suffix, colour = word.split("=")
+    MASTER_MARKS.append((suffix, tuple(int(colour[index:index + 2], 16) for index in (0, 2, 4))))
 
 units = None
 die = None
@@ -133,6 +147,7 @@ image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 image[:, :] = BACKGROUND
 
 drawn = 0
+master_counts = {}
 unknown = set()
 marked = []
 for draw_macros in (False, True):
@@ -155,7 +170,12 @@ for draw_macros in (False, True):
         if mark:
             marked.append((mark, left, bottom, right, top))
             continue
-        image[height - top:height - bottom, left:right] = colour_of(instance, master)
+        master_mark = None if draw_macros else master_mark_of(master)
+        if master_mark:
+            master_counts[master_mark[0]] = master_counts.get(master_mark[0], 0) + 1
+            image[height - top:height - bottom, left:right] = master_mark[1]
+        else:
+            image[height - top:height - bottom, left:right] = colour_of(instance, master)
         drawn += 1
 
 # Marked cells last, grown about their centre
@@ -182,3 +202,5 @@ write_png(output, image)
 print(f"picture_units: {drawn} cells drawn, {width} x {height} pixels, {output}")
 for prefix, count in counts.items():
     print(f"picture_units: {count} cells marked {prefix}")
+for suffix, colour in MASTER_MARKS:
+    print(f"picture_units: {master_counts.get(suffix, 0)} cells of masters ending {suffix} marked")

@@ -142,7 +142,8 @@ PD_CELL_LIBERTY := $(foreach flavour,RVT LVT SLVT,\
 # Verilator options, and the plusargs of the workload run
 PD_VERILATOR_OPTIONS := --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
     --top-module masirah_bpd_tb -j $(PD_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
-PD_RUN_OPTIONS       := +verilator+seed+1 +verilator+rand+reset+2 +test=workload +period_ns=1
+PD_PERIOD_NS         ?= 1
+PD_RUN_OPTIONS       := +verilator+seed+1 +verilator+rand+reset+2 +test=workload +period_ns=$(PD_PERIOD_NS)
 
 $(PD_CELLS): $(PD_DIR)/liberty_models.tcl $(PD_CELL_LIBERTY)
 	@mkdir -p $(@D)
@@ -236,7 +237,10 @@ $(PD_MODELS)/masirah_bpd_%.lib: $(PD_DATABASE) $(PD_MODEL_SPEF) $(PD_MODEL_SDC) 
 # chip team gets
 PD_LEF := $(PD_HANDOFF)/masirah_bpd.lef
 
-PD_PAIR_COMMON = PAIR_NETLIST=$(PD_EXPORT)/masirah_pair.v PAIR_SDC=$(PD_DIR)/masirah_pair.sdc
+# Constraints of the abutted pair, at the clock of the layout
+PD_PAIR_SDC ?= $(PD_DIR)/masirah_pair.sdc
+
+PD_PAIR_COMMON = PAIR_NETLIST=$(PD_EXPORT)/masirah_pair.v PAIR_SDC=$(PD_PAIR_SDC)
 
 # Stream nets across the abutment, each joined into one network
 $(PD_PAIR)/masirah_pair.spef: $(PD_MODEL_SPEF) $(PD_DIR)/join_spef.tcl
@@ -244,14 +248,14 @@ $(PD_PAIR)/masirah_pair.spef: $(PD_MODEL_SPEF) $(PD_DIR)/join_spef.tcl
 	tclsh $(PD_DIR)/join_spef.tcl $< $@ > $(@:.spef=_spef.log) 2>&1 || { cat $(@:.spef=_spef.log); rm -f $@; exit 1; }
 
 $(PD_PAIR)/flat_%.txt: $(PD_EXPORT)/masirah_bpd.v $(PD_MODEL_SPEF) $(PD_EXPORT)/masirah_pair.v \
-    $(PD_PAIR)/masirah_pair.spef $(PD_DIR)/time_pair.tcl $(PD_DIR)/masirah_pair.sdc $(PD_SESSION)
+    $(PD_PAIR)/masirah_pair.spef $(PD_DIR)/time_pair.tcl $(PD_PAIR_SDC) $(PD_SESSION)
 	@mkdir -p $(@D)
 	@$(call pd_session,time_pair,$*,$(PD_PAIR_COMMON) PAIR_VIEW=flat PAIR_BLOCK=$(PD_EXPORT)/masirah_bpd.v \
 	    PAIR_SPEF=$(PD_MODEL_SPEF) PAIR_JOINT=$(PD_PAIR)/masirah_pair.spef PAIR_RESULTS=$@) \
 	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
 
 $(PD_PAIR)/liberty_%.txt: $(PD_MODELS)/masirah_bpd_%.lib $(PD_LEF) $(PD_EXPORT)/masirah_pair.v \
-    $(PD_DIR)/time_pair.tcl $(PD_DIR)/masirah_pair.sdc $(PD_SESSION)
+    $(PD_DIR)/time_pair.tcl $(PD_PAIR_SDC) $(PD_SESSION)
 	@mkdir -p $(@D)
 	@$(call pd_session,time_pair,$*,$(PD_PAIR_COMMON) PAIR_VIEW=liberty PAIR_MODEL=$< \
 	    PAIR_LEF=$(PD_LEF) PAIR_RESULTS=$@) \
@@ -398,6 +402,7 @@ checks-pd-bad: check-clock-tree-bad check-vt-share-bad check-idle-power-bad chec
 
 # Ten worst setup paths at SS and hold paths at FF of each mode, one corner a
 # session, for the run record
+PD_SDC_STEM     ?= $(PROJECT_DIR)/constraints/masirah_bpd
 PD_PATH_REPORTS := $(foreach mode,func shift,$(PD_BUILD)/paths/setup_ss_$(mode).rpt $(PD_BUILD)/paths/hold_ff_$(mode).rpt)
 
 $(PD_BUILD)/paths/%.rpt: $(PD_DATABASE) $(PD_DIR)/report_paths.tcl $(PD_SESSION)
@@ -405,7 +410,7 @@ $(PD_BUILD)/paths/%.rpt: $(PD_DATABASE) $(PD_DIR)/report_paths.tcl $(PD_SESSION)
 	@set -- $(subst _, ,$*); \
 	cd $(PD_BUILD) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(PD_FLOW) FLOW_THREADS=$(PD_THREADS) \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC=$(PROJECT_DIR)/constraints/masirah_bpd.$$3.sdc FLOW_CORNERS=$$2 \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_SDC=$(PD_SDC_STEM).$$3.sdc FLOW_CORNERS=$$2 \
 	REPORT_INPUT=$(PD_DATABASE) REPORT_OUTPUT=$@ REPORT_KIND=$$1 REPORT_COUNT=10 \
 	$(LAYOUT_RUN) $(PD_DIR)/report_paths.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 

@@ -85,9 +85,9 @@ $(G20_FLOW)/2_3_scan_insert.odb: $(G20_FLOW)/2_3_scan_insert.inputs
 # ----------------------------------------------------------------------------
 
 $(G20_FLOW)/3_1_global_place.inputs: $(G20_FLOW)/2_3_scan_insert.odb $(G20_FUNC_SDC) $(SETUP) \
-    $(G20_DIR)/global_place.tcl $(FLOW_DIR)/settings/place.tcl $(G20_SETTINGS)
+    $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/settings/place.tcl
 $(G20_FLOW)/3_1_global_place.odb: $(G20_FLOW)/3_1_global_place.inputs
-	$(call g20_stage,$(G20_DIR)/global_place.tcl,$(G20_FLOW)/2_3_scan_insert.odb,$(G20_FUNC_SDC),global_place)
+	$(call g20_stage,$(FLOW_DIR)/global_place.tcl,$(G20_FLOW)/2_3_scan_insert.odb,$(G20_FUNC_SDC),global_place)
 
 $(G20_FLOW)/3_2_scan_stitch.inputs: $(G20_FLOW)/3_1_global_place.odb $(G20_FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/settings/scan.tcl
@@ -116,9 +116,9 @@ $(G20_FLOW)/4_1_clock_tree.odb: $(G20_FLOW)/4_1_clock_tree.inputs
 G20_ROUTE_SETTINGS := $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl
 
 $(G20_FLOW)/5_1_route.inputs: $(G20_FLOW)/4_1_clock_tree.odb $(G20_FUNC_SDC) $(SETUP) \
-    $(G20_DIR)/route.tcl $(G20_ROUTE_SETTINGS) $(G20_SETTINGS)
+    $(FLOW_DIR)/route.tcl $(G20_ROUTE_SETTINGS)
 $(G20_FLOW)/5_1_route.odb: $(G20_FLOW)/5_1_route.inputs
-	$(call g20_stage,$(G20_DIR)/route.tcl,$(G20_FLOW)/4_1_clock_tree.odb,$(G20_FUNC_SDC),route)
+	$(call g20_stage,$(FLOW_DIR)/route.tcl,$(G20_FLOW)/4_1_clock_tree.odb,$(G20_FUNC_SDC),route)
 
 $(G20_FLOW)/5_2_eco.inputs: $(G20_FLOW)/5_1_route.odb $(G20_FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/eco.tcl $(G20_ROUTE_SETTINGS)
