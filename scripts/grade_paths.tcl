@@ -164,5 +164,18 @@ foreach item [lsort -real -index 1 $order] {
         puts $out [format "  %-32s %9.1f  %s -> %s" $class $slack $start $end]
     }
 }
+
+# The scan enable's worst path, failing or not, where the mode times it
+puts $out ""
+set enable_paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack -corner $corner]
+if {[llength $enable_paths]} {
+    set path [lindex $enable_paths 0]
+    puts $out [format "scan enable worst %s path: %.1f ps, scan_en -> %s (%d endpoints behind it)" \
+        $kind [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+        [llength [get_fanout -from [get_ports scan_en] -endpoints_only]]]
+} else {
+    puts $out "scan enable: no path is timed from scan_en in this mode"
+}
 close $out
 puts "grade_paths: [llength $paths] failing $kind endpoints at $corner written to $output"

@@ -111,13 +111,13 @@ check-pins-1200mhz: $(G20_CHECKS)/pins_1_2.result
 # Layout picture
 # ----------------------------------------------------------------------------
 
-# Units in colour, the spare clusters white and the SLVT cells red
+# Units in colour, the spare clusters white and the SLVT cells cyan
 G20_PICTURE_MARKS := spare_=ffffff
 
 $(G20_PICTURE): $(G20_FLOW)/final.def $(FLOW_DIR)/picture_units.py
 	PICTURE_DEF=$(G20_FLOW)/final.def PICTURE_FILE=$(PROJECT_DIR)/$@ PICTURE_RESOLUTION=0.2 \
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_MACROS="$(GDS_BOXES)" PICTURE_MARKS="$(G20_PICTURE_MARKS)" \
-	PICTURE_MASTER_MARKS="_ASAP7_75t_SL=ff2020" \
+	PICTURE_MASTER_MARKS="_ASAP7_75t_SL=00ffff" \
 	python3 $(FLOW_DIR)/picture_units.py > $(G20_LOGS)/picture_runs.log 2>&1 || \
 	{ tail -20 $(G20_LOGS)/picture_runs.log; exit 1; }
 	@cat $(G20_LOGS)/picture_runs.log
