@@ -14,6 +14,8 @@
 #   REPORT_TREE    1 if the clock tree is built (propagated clocks)
 #   REPORT_EXTRACT 1 to extract routed wires, 0 to estimate from placement
 #   REPORT_OUTPUT  report file
+#   REPORT_SLACK   optional: list endpoints below this slack (ps) instead of
+#                  the failing ones, for the margins of each class
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/setup.tcl
@@ -74,7 +76,7 @@ proc is_macro {name} {
 }
 
 # The first class whose test holds
-proc path_class {start end start_is_port end_is_port} {
+proc path_class {start end start_is_port end_is_port from_clock to_clock} {
     if {$start_is_port && $start eq "scan_en"} {
         return "scan enable"
     }
@@ -90,6 +92,12 @@ proc path_class {start end start_is_port end_is_port} {
     }
     if {[string match */SI $end]} {
         return "scan data"
+    }
+    if {[regexp {u_cell/(ENA|SE)$} $end]} {
+        return "clock-gate enable"
+    }
+    if {$from_clock ne "" && $to_clock ne "" && $from_clock ne $to_clock} {
+        return "$from_clock to $to_clock"
     }
     if {[is_macro $start] || [is_macro $end]} {
         return "SRAM"
@@ -121,8 +129,12 @@ proc path_class {start end start_is_port end_is_port} {
 # ----------------------------------------------------------------------------
 
 set delay [expr {$kind eq "setup" ? "max" : "min"}]
+set below 0.0
+if {[info exists ::env(REPORT_SLACK)] && $::env(REPORT_SLACK) ne ""} {
+    set below $::env(REPORT_SLACK)
+}
 set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max 0.0 -corner $corner]
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max $below -corner $corner]
 
 set classes [dict create]
 foreach path $paths {
@@ -131,7 +143,12 @@ foreach path $paths {
     set start [get_full_name $start_pin]
     set end [get_full_name $end_pin]
     set slack [expr {[get_property $path slack]}]
-    set class [path_class $start $end [get_property $start_pin is_port] [get_property $end_pin is_port]]
+    set from_clock [get_property $path startpoint_clock]
+    set to_clock [get_property $path endpoint_clock]
+    set from_clock [expr {$from_clock eq "" ? "" : [get_name $from_clock]}]
+    set to_clock [expr {$to_clock eq "" ? "" : [get_name $to_clock]}]
+    set class [path_class $start $end [get_property $start_pin is_port] [get_property $end_pin is_port] \
+        $from_clock $to_clock]
     dict lappend classes $class [list $slack $start $end]
 }
 
@@ -142,7 +159,7 @@ puts $out "check      $kind at $corner, [expr {$::env(REPORT_EXTRACT) ? {extract
 puts $out "mode       $::env(FLOW_SDC)"
 puts $out [format "worst      %.1f ps" [worst_slack -$delay]]
 puts $out [format "total      %.1f ps" [expr {$kind eq "setup" ? [total_negative_slack -max] : [total_negative_slack -min]}]]
-puts $out "failing    [llength $paths] endpoints"
+puts $out [format "listed     %d endpoints below %.1f ps" [llength $paths] $below]
 puts $out ""
 puts $out [format "%-34s %9s %9s  %s" class endpoints "worst ps" "worst path"]
 set order {}

@@ -86,7 +86,7 @@ $(G20_CHECKS)/pins_1_2.result: $(G20_HANDOFF)/pins.csv views/release_1_2/pins.cs
 	    echo "FAIL pins-1.2 an empty pin table"; exit 1; \
 	fi
 	@if diff $(@:.result=.release_1_2) $(@:.result=.grade) > $(@:.result=.diff); then \
-	    echo "PASS pins-1.2 $$(($$(wc -l < $(@:.result=.grade)) - 2)) pins and the outline equal to release 1.2's" > $@; \
+	    echo "PASS pins-1.2 $$(($$(wc -l < $(@:.result=.grade)) - 2)) pin shapes and the outline equal to release 1.2's" > $@; \
 	    cat $@; \
 	else \
 	    echo "FAIL pins-1.2 $$(grep -c '^[<>]' $(@:.result=.diff)) lines differ from release 1.2's:"; \
