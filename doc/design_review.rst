@@ -367,3 +367,89 @@ are numbered on from section 3. Runs are named by their record in ``runs/``.
        section 2, and ``tb/mutants.rst``, section 4).
      - Run 17: ``regfile-1.2-mutant``, both mutants pass the bench and fail
        the test, passed; run 18 and CI run the test
+
+5 Review of the release 2.0 plan
+================================
+
+The plan of release 2.0, the 1.2 GHz grade (*masirah_bpd Design
+Specification*, section 13), was reviewed for what the faster clock breaks
+and for what 1.0's flow left untimed, and the plan was corrected for each
+finding. The findings are numbered on from section 4. Runs are named by
+their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, and outcome
+   * - 29
+     - The nominal insertion window was derived with a 5% derate. In 1.2 the
+       derates moved the tree's ends from 303.4 and 323.8 ps nominal to
+       281.5 and 347.0 ps, by 7.2%; a new tree at 296 to 332 ps nominal
+       meets section 5's figures but gives 274.6 to 355.8 ps with the
+       derates, outside 280 to 350 ps at both ends.
+     - Serious
+     - The grade's tree aims its nominal leaves at about 302 to 327 ps:
+       root buffers up to a target of mean arrival, and no further, then
+       turned to slower flavours in steps of a few ps (section 13.4). Every
+       tree trial is judged by the clock-tree check with the derates.
+     - Run 22: target 313 ps, 286.2 to 341.6 ps after the tree stage but
+       276.7 to 340.8 ps on the routed layout, failed at the early end;
+       run 23: target 319 ps, 283.8 to 348.0 ps with the derates, passed;
+       run 24: the clock-tree check at sign-off, passed
+   * - 30
+     - The scan enable's change between shift and capture is timed in no
+       mode: 1.0 to 1.2 hold ``scan_en`` at 0 in ``func`` and at 1 in
+       ``shift``. Timed at half the period in ``func`` it would take 334 ps
+       at 833 ps to reach every scan flop.
+     - Serious
+     - The grade holds ``scan_en`` at 0 in ``func`` with its reason and
+       times it live in ``shift`` against its 2.0 ns budget, with
+       ``test_mode`` at 1; a hold stage in ``shift`` repairs its paths at
+       FF. The released constraints of 1.0 to 1.2 stay, and the README
+       lists their untimed scan enable as open.
+     - Run 21: 1.2's layout in the grade's ``shift`` misses hold from
+       ``scan_en`` by 20.1 ps; run 23: worst setup +1,474.3 ps at SS and
+       hold +18.2 ps at FF from ``scan_en``, 19,897 endpoints; run 24:
+       ``slack`` and ``constrained`` of the grade in ``shift``, passed
+   * - 31
+     - An SLVT flop takes more hold slack than FF has: its clock-to-output
+       delay at FF falls by 9 to 12 ps against +9.6 ps of hold slack at FF,
+       so a path at +10 ps into a regfile data input fails once its start
+       flop is swapped.
+     - Minor
+     - A cell is swapped to SLVT only where every path through it keeps at
+       least its gain in hold slack at FF, and hold is repaired at FF after
+       every trial. The grade swapped no cell by hand: its SLVT cells are
+       synthesis's and the repairs', and both hold stages ran after them.
+     - Runs 22 and 23: hold at FF repaired in both modes, +11.2 ps in the
+       layout tool's extraction; run 24: hold at FF in ``slack``, passed
+   * - 32
+     - 52% starting utilization and a fixed outline can't both hold: each
+       1% of extra cell area from synthesis at 833 ps adds 0.35 points, so a
+       floorplan check at 52% would fail the grade on every landing.
+     - Minor
+     - The outline governs the grade. Its starting utilization is reported
+       beside 1.0's, and the floorplan and scan check holds it to outline,
+       keep-outs, pin sides, orientations, routing layers and chains.
+       Synthesis at 833 ps gave 12,994.6 um2 of cells with scan flops,
+       52.0% of the core with the macros, beside 1.0's 52.06%, so the
+       check's bound on utilization holds too.
+     - Run 24: the floorplan and scan check on the grade, passed;
+       ``[frozen]`` outline, passed
+   * - 33
+     - More paths fail at 833 ps than the four named in the plan: every
+       ``clk`` path with less than 166.7 ps of slack at 1.0 GHz, every
+       half-period pin path with less than 83.5 ps, and the AXI slave keeps
+       536 ps inside instead of 870 ps.
+     - Minor
+     - The first trial times 1.2's routed layout at 833 and 1,666 ps in both
+       modes and lists every failing path by class before any lever is
+       pulled (``make baseline-1200mhz``); the grade's placed, tree and
+       final layouts are listed by the same classes.
+     - Run 21: 734 failing endpoints in ten classes, worst -129.7 ps;
+       runs 22 and 23: 8 at placement, none after the tree

@@ -404,3 +404,63 @@ placement, base layers, the clock tree and the wires from V4 up.
   cluster ``datapath_2``; the clusters keep the rest.
 * The views of 1.2 are in ``views/release_1_2/`` and are built by ``make
   handoff-1.2 handoff-models-1.2`` into ``build/release_1_2/handoff``.
+
+13 Release 2.0, the 1.2 GHz grade
+=================================
+
+Release 2.0 is a second grade of the macro (*masirah_bpd Design
+Specification*, section 13), level ``masirah_bpd_1200mhz``, for a row whose
+DAC runs at 2.4 GS/s. It has release 1.2's function, registers, ID
+(0x4250_4403), streams and cycle counts, and release 1.2's outline, pins and
+pin order: its LEF equals 1.2's, and its pin table has the same shapes
+(``make check-pins-1200mhz``), so it takes 1.2's place in the row with the
+same abutment and the same supply pins. The placement, the clock tree and
+the chains are its own. Everything of sections 1 to 10 holds as for 1.0,
+except the following, whose figures are those of run 24.
+
+* **Clocks.** ``clk`` runs at 1.2 GHz (833 ps) and ``axi_clk`` at 600 MHz
+  (1,666 ps), divided from ``clk`` outside with the same fixed phase; scan
+  shift stays at 200 MHz on both pins. The budgets outside the ports stay
+  350 ps for the streams and 1.1 ns for AXI, and the test and reset pins
+  take half their clock's period, 416.5 and 833 ps. The insertion of the
+  grade is given in the following table (the leaves are the flops and the
+  SRAM clock pins; means and port registers from the sign-off run).
+
+  ===========  ======  ================  =================  ========  ==============
+  Clock        Corner  Leaves, nominal   Leaves, with the   Mean      Port register
+                       (ps)              5% derates (ps)    (ps)      from mean (ps)
+  ===========  ======  ================  =================  ========  ==============
+  ``clk``      SS      305.8 to 324.3    283.8 to 348.0     318.0     9.2
+  ``clk``      TT      229.7 to 245.9    213.6 to 263.5     240.0     7.9
+  ``clk``      FF      187.5 to 203.0    174.7 to 217.1     197.1     7.3
+  ``axi_clk``  SS      318.9 to 322.0    299.7 to 341.6     320.3     1.8
+  ``axi_clk``  TT      242.5 to 245.2    228.3 to 259.8     243.8     1.5
+  ``axi_clk``  FF      200.0 to 202.4    188.5 to 214.2     201.2     1.4
+  ===========  ======  ================  =================  ========  ==============
+
+  The grade's mean arrival of ``clk`` at SS is 318.0 ps, against 312.4 ps
+  in release 1.0 (run 09). A row takes eight instances of one grade, whose
+  insertions are equal; a row that mixed grades would have to balance the
+  pins of each grade apart by these means.
+* **Hold across an abutment.** The grade's Liberty models time two abutted
+  instances at 833 ps within 1.01 ps of flat timing for setup and 0.64 ps
+  for hold, over 732 paths at SS, TT and FF, and the hand-off netlist, SPEF
+  and SDC timed alone lie within 0.07 ps of sign-off. Hold inside the grade
+  is +10.2 ps at FF.
+* **Power.** 103.32 mW per instance at full load at TT (sign-off's
+  estimate on the workload at 1.2 GHz), 67.99 mW of it in the SRAM macros
+  taken at 2.4 and 3.6 mW each; the standard cells take 35.70 mW at full
+  load and 3.07 mW idle (8.6%).
+* **IR drop.** The macro takes 0.75% on VDD and 1.13% on VSS, which leaves
+  1.25% and 0.87% of the 2% for the chip's grid.
+* **Scan.** Eight chains by clock as in section 8, of 2,829 flops each on
+  chains 0 to 5, 2,827 on chain 6 (``clk``) and 89 on chain 7
+  (``axi_clk``); the 28 spare flops are in no chain. The grade's
+  constraints time ``scan_en`` live in mode ``shift`` against its 2.0 ns
+  budget, with ``test_mode`` at 1: its worst setup path at SS has
+  +1,503.7 ps and its hold at FF is met, so the chip's tester may move it
+  anywhere within 2.0 ns after the clock edge.
+* **Views.** ``views/grade_1200mhz/`` holds the grade's LEF, Liberty at SS,
+  TT and FF, SDC of both modes and pin table, built by ``make
+  handoff-1200mhz handoff-models-1200mhz`` into
+  ``build/grade_1200mhz/handoff`` with the GDS, netlists and SPEF.

@@ -46,6 +46,16 @@ Port           Dir    Width  Description
 ``axi_clk`` has a fixed phase to ``clk``: every rising edge of ``axi_clk``
 coincides with a rising edge of ``clk``.
 
+The 1.2 GHz grade (release 2.0, level ``masirah_bpd_1200mhz``) has the same
+ports, pins and behaviour as release 1.2, and ID reads 0x4250_4403 as in 1.2.
+Only its clocks are faster: ``clk`` runs at 1.2 GHz (833 ps), half a
+2.4 GS/s DAC clock, and ``axi_clk`` at 600 MHz (1,666 ps), ``clk`` divided
+by two outside, with the same fixed phase. Scan shift stays at 200 MHz on
+both clock pins, and the time budgets outside the ports stay 350 ps for the
+streams and 1.1 ns for AXI (*masirah_bpd Design Specification*, sections
+9.2 and 13.2), since the neighbour's and the fabric's delays don't scale
+with the clock. Counts in cycles, such as the window latency, are those of 1.2.
+
 2.2 Streams
 -----------
 

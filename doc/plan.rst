@@ -1442,3 +1442,278 @@ the stage, the mask list and the register file test. In run 18 sign-off
 found no change in any frozen item, 17 nets rerouted, setup +48.7 ps at SS
 (1.1's path, as in 1.1) and hold +9.6 ps at FF, and the mask list named M1
 to M4 and V1 to V3 alone.
+
+13 Release 2.0: the 1.2 GHz grade
+=================================
+
+Release 2.0 is a second grade of the macro, level ``masirah_bpd_1200mhz``,
+for a qubit controller whose DAC runs at 2.4 GS/s. Its core clock ``clk`` is
+half the DAC clock, 1.2 GHz (833 ps), and ``axi_clk`` is 600 MHz (1,666 ps),
+divided from ``clk`` outside the macro and timed as synchronous 2:1, as in
+section 7.2. The grade has release 1.2's function and cycle behaviour
+exactly: the same RTL, register map, ID (0x4250_4403), streams and window
+latency. The window of the workload takes 1,373 cycles, 1.14 us at
+1.2 GHz instead of 1.37 us, which shortens the controller's feedback loop;
+windows still arrive every 2 us, so the bound of 1,600 cycles stays, with
+more room in time. Releases 1.0, 1.1 and 1.2 stay buildable, and no input
+of their stages changes.
+
+13.1 What is kept
+-----------------
+
+The grade keeps every other target of the 1.0 GHz macro, as its locked
+limits give. The neighbour's and the fabric's delays don't scale with the
+clock, so uncertainty (30 ps setup, 8 ps hold), derates, corners and the
+port budgets (350 ps for the streams, 1.1 ns for AXI) stay, and scan shift
+stays at 200 MHz. The test and reset pins keep half the period of their
+clock, which is now 416.5 ps for ``clk`` and 833 ps for ``axi_clk``. The
+following stay as well:
+
+* the outline, the pins and their order, release 1.2's, so that the grade
+  takes 1.2's place in the row with the same abutment (``[frozen]`` keeps
+  ports, pins, pin order and outline against 1.2's final layout, and
+  nothing else);
+* the macros' placement and orientation of section 8.2, since no report of
+  the grade gave a reason to move them (section 13.5);
+* insertion of 280 to 350 ps and skew of at most 80 ps at SS with the
+  derates;
+* SLVT on at most 25% of the cells, and idle standard-cell power at most
+  15% of full load, both measured at 1.2 GHz;
+* static IR drop under 2% per rail, with the macros at 2.4 and 3.6 mW,
+  their 1.0 GHz figures scaled by the access rate;
+* Liberty models at SS, TT and FF that time two abutted instances within
+  5 ps of flat timing at 833 ps.
+
+13.2 Budgets at 833 ps
+----------------------
+
+The budgets of section 9.2 follow again from the period. Inside the macro
+each stream path keeps 453 ps instead of 620 ps, and each AXI path 536 ps
+instead of 870 ps. The derived budgets are given in the following table,
+each as the time that a path inside the macro has at SS after the
+uncertainty.
+
+==================================  =========  ==========  ==========  ==========
+Path                                1.0 GHz    1.2 GHz     Worst at    Class in
+                                                           1.2 GHz     section
+                                                                       13.6
+==================================  =========  ==========  ==========  ==========
+``clk`` register to register        970 ps     803 ps      +51.1 ps    lane stages
+Stream pin to west register, east   620 ps     453 ps      +191.9 ps   stream port
+register to pin
+AXI pin to channel register         870 ps     536 ps      +178.7 ps   AXI slave
+Test and reset pins, ``clk``        470 ps     386.5 ps    +102.1 ps   half-period
+                                                                       pin
+``clk`` to ``axi_clk`` (2:1)        970 ps     803 ps      +280.5 ps   clk to
+                                                                       axi_clk
+``axi_clk`` to ``clk`` (2:1)        970 ps     803 ps      +96.2 ps    axi_clk to
+                                                                       clk
+SRAM pins (typical view, 10%        970 ps     803 ps      +169.1 ps   SRAM
+derate)
+Clock-gate enables, launched at     about      about       +211.0 ps   clock-gate
+the leaves and captured at the      810 ps     640 ps                  enable
+gates, about 165 ps earlier
+Scan enable in ``shift``, against   2,970 ps   2,970 ps    +1,474.3    scan enable
+its 2.0 ns budget                                          ps
+==================================  =========  ==========  ==========  ==========
+
+The figures in the "Worst" column are the layout tool's extraction of the
+final layout at SS (``make paths-final-1200mhz``, with the margins listed by
+the same script); sign-off's own figures are those of section 13.8 (+55.0 ps setup at SS). Between
+``clk`` and ``axi_clk`` a path has one ``clk`` period, since each rising
+edge of ``axi_clk`` coincides with one of ``clk``. The SRAM access of 218 ps
+(typical view) is 240 ps with the derate, so a read into its pin register
+keeps some 560 ps of the 803 ps.
+
+The nominal insertion window is derived again as well. In 1.2 the derates
+moved the tree's ends by 7.2%, not the 5% of section 8.7: from 303.4 and
+323.8 ps nominal to 281.5 and 347.0 ps. So the grade's nominal leaves must
+lie within about 302 to 327 ps, and every tree trial is judged with the
+derates applied, by the clock-tree check (section 13.4).
+
+13.3 Stages
+-----------
+
+The grade is a new implementation in ``build/grade_1200mhz`` (``make
+final-1200mhz``), not an ECO: synthesis of 1.2's RTL at 833 ps with 1.0's
+script, then 1.0's floorplan, power grid, scan flops, global placement,
+chain stitching, routing, repair, fill and final stages, read from
+``flow/``. The grade's own scripts in ``flow/grade_1200mhz`` are copies of
+1.0's where the grade needs another step, and they read
+``flow/grade_1200mhz/settings.tcl`` after 1.0's settings:
+
+1. ``place.tcl`` (stage 3_3) places release 1.1's spare-cell clusters
+   (section 11.6: the same 14 clusters, mix and prefix) at their points
+   before the port buffers and design repair, ties every input low, sets
+   them dont_touch and legalizes them with the rest. The chains are
+   stitched already, so no spare flop is in one, and the floorplan and scan
+   check leaves them out by their prefix, so a later fix of the grade can be
+   metal-only. The stage also holds the net of every port, from its pin to
+   its one buffer, from later repair: at 833 ps the tree stage's setup
+   repair otherwise removed ``test_mode``'s port buffer and hung a scan
+   output gate on the port, which the limits stage rejects.
+2. ``clock_tree.tcl`` (stage 4_1) reaches the nominal target in finer
+   steps than one root buffer (section 13.4).
+3. ``hold_shift.tcl`` (stage 5_3_hold_shift) repairs hold in mode
+   ``shift`` at FF, after 1.0's hold stage in mode ``func``, since the
+   scan enable is timed in ``shift`` alone (section 13.7).
+
+Releases 1.0 to 1.2 read none of these files, and the grade writes nothing
+outside its folder. Each stage reruns when the content of an input changes.
+
+13.4 Clock tree
+---------------
+
+The tree is built anew with section 8.7's buffers, root, wire layer and
+skew bound. After each tree the root buffers are added up to the target and
+no further, because one ``BUFx4`` moves the mean arrival by about 16 ps, too
+coarse for a window of some 25 ps of nominal spread; the buffers are then
+turned from SLVT to LVT, then RVT, one at a time, each turn adding a few
+ps, until the mean lies within 2 ps of the target. The target is the mean
+arrival at the registers at SS estimated from placement. With 313 ps the
+tree stage gave nominal leaves of 307.6 to 320.2 ps, inside the window with
+the derates, but the routed leaves of the final layout came out 298.2 to
+317.5 ps nominal and 276.7 to 340.8 ps with the derates: 3.3 ps early at the
+early end (run 22). The routed tree of ``clk`` arrives some 6 ps earlier on
+average than its estimate and spreads by 19 ps instead of 13, so the target
+is 319 ps, which gives the results of the following table (run 23).
+
+================================================  ==========================================
+Figure                                            Value
+================================================  ==========================================
+Root buffers                                      4 on ``clk`` (4 turned slower), 12 on
+                                                  ``axi_clk`` (2 turned slower)
+Mean arrival of ``clk`` at SS, estimated          320.3 ps (target 319 ps)
+Leaves of ``clk`` at SS after the tree stage      315.2 to 327.8 ps nominal, 293.3 to
+                                                  349.7 ps with the derates
+Leaves of ``clk`` at SS, final, extracted         305.8 to 324.3 ps nominal, 283.8 to
+                                                  348.0 ps with the derates, skew 64.1 ps
+Leaves of ``axi_clk`` at SS, final, extracted     318.9 to 322.0 ps nominal, 299.7 to
+                                                  341.6 ps with the derates
+================================================  ==========================================
+
+The final window of ``clk`` leaves 3.8 ps at its early end and 2.0 ps at
+its late end. Useful skew beyond the window is not taken.
+
+13.5 Floorplan
+--------------
+
+The outline governs the grade (design review, finding 32). Synthesis at
+833 ps gave 75,888 cells and 19,894 registers, 12,994.6 um2 of cells with
+scan flops, against 1.0's 13,010.3 um2. In 1.2's core of 36,858.9 um2, with
+6,179.7 um2 of macros, that is a starting utilization of 52.0%, beside
+1.0's 52.06%. The floorplan and scan check holds the grade to its outline,
+keep-outs, pin sides, macro orientations, routing layers and chains, as it
+does 1.0. No placement or timing report of the grade named a path that a
+macro's place limits, so the macros stay where section 8.2 puts them.
+
+13.6 Closure at 833 ps
+----------------------
+
+Before any lever was pulled, release 1.2's routed layout was timed at 833
+and 1,666 ps in both modes, extracted, one corner a session (run 21, ``make
+baseline-1200mhz``). At SS in ``func`` it missed by 129.7 ps at 734
+endpoints, sorted by class in the following table (first class that
+holds); hold at FF held in
+``func`` (+10.0 ps), and in ``shift``, where the scan enable is now live, one
+path from ``scan_en`` missed hold by 20.1 ps.
+
+====================================  ==========  ==========  ================================================
+Class                                 Endpoints   Worst ps    Worst path
+====================================  ==========  ==========  ================================================
+AXI slave                             59          -129.7      FAILURES count of 1.1's ECO, bit 0 to bit 6
+Controller to post-stage              78          -127.5      Mask buffer to the observable flips
+Post-stage                            15          -127.4      Write data to the decision count
+Controller inside                     136         -113.4      Kind to the sequence start
+Controller to lanes                   167         -93.4       Damping to the lanes' stage 2
+Lane stages                           216         -86.5       ``min1_here`` to the weight product
+``axi_clk`` to ``clk`` (2:1)          26          -78.4       AXI access address to the controller's
+                                                              memory read data
+SRAM paths                            20          -39.7       Rotated posterior write to a regfile's
+                                                              write data
+Posterior pin registers to            14          -31.9       Regfile read data to the difference
+post-stage
+Read rotator to lanes                 3           -15.6       Rotator output to a lane's edge register
+Half-period pins                      0           none
+Scan enable (``shift``, hold at FF)   1           -20.1       ``scan_en`` to a scan flop's SE
+====================================  ==========  ==========  ================================================
+
+The levers were then taken in the plan's order, each trial judged at
+placement and after the tree, at SS with the derates, uncertainty, scan
+flops and clock gates in.
+
+Synthesis at 833 ps was the first. With 1.0's script, the period in the
+constraints and the leakage price of the fast flavours unchanged, it met
+833 ps by its own estimate with 4 ps to spare, on 75,888 cells, 3.1% of
+them SLVT and 6.7% LVT. At placement, with ideal clocks, eight endpoints
+missed, all in the lanes' stage 3 (``stage2_negative`` to
+``stage3_mixed[8]``), by up to 38.3 ps; every other class of the table
+above met. After the tree and its setup repair ``func`` met at +26.2 ps and
+the routed layout at +33.8 ps in the layout tool's extraction, and sign-off
+timed it at +44.7 ps setup and +10.4 ps hold (run 22). Its window missed
+at the early end, which the tree target of run 23 mended (section 13.4);
+setup then came to +51.1 ps in the layout tool's extraction.
+
+The threshold-voltage lever was taken only as far as synthesis and the
+repairs of the flow took it: SLVT rose from 2.5% of the cells at placement
+to 5.2% on the final layout, far under the 25% share, and no cell was
+swapped by hand, so the rule of finding 31 (a swap only where every path
+through the cell keeps, at FF, hold slack at least its gain) had no swap to
+judge; hold was repaired at FF in both modes and ended at +11.2 ps in the
+layout tool's extraction. Sizing and placement from the data flow and RTL
+restructuring were not needed, and no module of 1.2 was copied for timing:
+the grade's RTL is 1.2's, file for file. The margins of the final layout by
+class are those of section 13.2.
+
+13.7 Scan
+---------
+
+Eight chains by clock, as in 1.0, stitched by location after the first
+global placement: seven on ``clk`` and one on ``axi_clk``. The grade's
+constraints hold ``scan_en`` at 0 in ``func``, with the reason beside it:
+it is 0 whenever ``clk`` runs at speed, and the tester moves it only while
+shifting. In ``shift`` they leave it live, with ``test_mode`` at 1, so its
+change between shift and capture is timed from the pin to every scan flop
+and clock gate against the 2.0 ns budget of the test inputs (design review,
+finding 30). Its worst setup path at SS is +1,474.3 ps to a scan flop of
+the write rotator, and its worst hold path at FF +18.2 ps after the hold
+stage of ``shift`` (run 23); 19,897 endpoints are timed from it. The
+released constraints of 1.0 to 1.2 stay as they are.
+
+13.8 Sign-off
+-------------
+
+``signoff/masirah_bpd_1200mhz.toml`` includes the grade's locked limits,
+names its design description (``design_1200mhz.json``: 1.2's files, define
+and bench runs, the clocks at 0.833 and 1.666 ns), netlist, layout and
+views, and freezes ports, pins, pin order and outline against 1.2's final
+DEF. ``make signoff-1200mhz`` builds the layout, the hand-off views and the
+picture, runs the whole sign-off and every own check on the grade at its
+clocks, and the grade's path reports and pin comparison with 1.2.
+In run 24 sign-off gave SIGNOFF PASS with 30 checks passed, and every own
+check passed on the grade. The figures of the grade against release 1.2's
+(run 18) are given in the following table; SS is 0.63 V and 100 C with 5%
+OCV, and the power, IR drop and SRAM paths rest on the typical-only SRAM
+views.
+
+=========================================  ======================  ======================
+Figure                                     Release 1.2, 1.0 GHz    Release 2.0, 1.2 GHz
+=========================================  ======================  ======================
+Setup at SS, TT, FF (``func``)             +48.7, +286.8,          +55.0, +202.6,
+                                           +341.2 ps               +259.1 ps
+Hold at SS, TT, FF                         +29.9, +18.6, +9.6 ps   +30.4, +18.6, +10.2 ps
+Setup at SS in ``shift``                   +2,160.7 ps             +1,503.7 ps, from
+                                                                   ``scan_en``
+``clk`` leaves with the derates at SS      281.5 to 347.0 ps       283.8 to 348.0 ps
+Port skew of ``clk`` in ``shift``, SS      10.7 ps                 10.1 ps
+Cells placed; synthesis                    86,551; 76,067          85,968; 75,878
+RVT, LVT, SLVT share of cells              as 1.1, SLVT 2.70%      87.3%, 7.5%, 5.2%
+                                                                   (SLVT 5.18% in the
+                                                                   check)
+Full load at TT, of it the SRAM macros     86.29 mW, 56.91 mW      103.32 mW, 67.99 mW
+Standard cells idle against full load      2.594 against           3.068 against
+                                           29.701 mW, 8.7%         35.695 mW, 8.6%
+Static IR drop, VDD and VSS                0.74%, 0.94%            0.75%, 1.13%
+Liberty models against flat timing         0.96 ps setup,          1.01 ps setup,
+(worst of SS, TT, FF)                      0.62 ps hold            0.64 ps hold
+=========================================  ======================  ======================
