@@ -61,12 +61,30 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           again (PASS)
 20 1.0    1.0 signed off       +48.9     0         +9.6        0           0 deck       13,821.8
           again (PASS)
+21        1.2 at 833 ps        -129.7    -25,669   -20.1 FF    n/a         n/a          n/a
+          (baseline)                                 shift
+22 place  2.0 placement        -38.3     -183.4    -3.6 SS     n/a         n/a          53.8% utilized
+22 tree   2.0 clock trees      +26.2     0         -6.2 shift  n/a         n/a          n/r
+22 final  2.0 final (window    +33.8*    0         +11.0*      n/r         0 router     n/r
+          missed)
+23 tree   2.0 clock trees      +20.6     0         -6.1 shift  n/a         n/a          n/r
+23 final  2.0 final            +51.1*    0         +11.2*      2 tracks    0 router     n/r
+24        2.0 signed off       +55.0     0         +10.2       2 tracks    0 router,    13,870.6
+          (PASS)                                                           0 deck
+25        2.0 release run      +55.0     0         +10.2       n/a         0 deck       13,870.6
+          (PASS)
+26        1.0 to 1.2 rebuilt   n/a       n/a       n/a         n/a         n/a          DEFs equal to
+                                                                                        09, 13, 18
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
 of run 13 are the layout tool's own extraction in the ECO's repair stage,
 which reads 1.0's final layout at +39.6 ps as well; those of run 18 are the
-same extraction in ``make timing-1.2``. The ECO routes only
+same extraction in ``make timing-1.2``. Runs 21 to 23 are timed at the 1.2 GHz
+grade's clocks (833 and 1,666 ps); their starred figures are the layout
+tool's extraction of the grade's final layout (``make
+paths-final-1200mhz``), and run 21's hold is that of mode ``shift`` at FF,
+from the scan enable. Run 22's placement is run 23's as well. The ECO routes only
 the touched nets and runs no global route of the whole design, so no
 overflow figure is given for it. The overflow of a
 routed run is that of the last round of global routing. This table first
@@ -101,6 +119,12 @@ Record                     Decided
 ``19_release_1_2``         The release run of release 1.2: passed
 ``20_signoff_1_0_1_1``     Releases 1.1 and 1.0 signed off again with release 1.2 in
                            place, layouts and recorded figures unchanged: passed
+``21_baseline_1200mhz``    Release 1.2's layout at 833 ps: 734 failing endpoints by class
+``22_grade_1200mhz_a``     2.0, attempt 1: synthesis at 833 ps met; the window missed
+``23_grade_1200mhz_b``     2.0, attempt 2: the tree target at 319 ps; the layout
+``24_signoff_1200mhz``     Release 2.0, the 1.2 GHz grade: sign-off and own checks: passed
+``25_release_1200mhz``     The release run of release 2.0: passed
+``26_rebuild_1_0_to_1_2``  Releases 1.0 to 1.2 rebuilt beside the grade, DEFs unchanged
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by
@@ -111,4 +135,7 @@ Record                     Decided
 (``masirah_bpd_1_1``) and 18 (``masirah_bpd_1_2``) recorded (``signoff run
 --record``), to which later runs are held; runs 15, 16 and 20 recorded 1.0's and
 1.1's again, unchanged. ``release_1_2_layout.png`` is the picture of run 18,
-made within ``make signoff-1.2`` with the spares in use marked.
+made within ``make signoff-1.2`` with the spares in use marked. ``grade_1200mhz_layout.png`` is the picture of
+run 24's layout of release 2.0, made within ``make signoff-1200mhz`` with
+the SLVT cells cyan and the spare clusters white, and ``signoff.csv`` holds
+the figures that run 24 recorded under ``masirah_bpd_1200mhz``.
