@@ -1,0 +1,427 @@
+.. ==========================================================================
+.. releases.rst  Content and sign-off of each release
+.. ==========================================================================
+
+======================
+masirah_bpd Releases
+======================
+
+masirah_bpd is released as one full layout (1.0), as changes made on that
+layout (1.1 and 1.2), and as a second grade laid out anew at 1.2 GHz (2.0),
+and every release builds from committed files. This
+document gives the content, sign-off, release run, views and open items of
+each release, and the README keeps the summary.
+
+The releases are listed in the following table.
+
+=======  =======  ================================  ========  ===========  ================================  ========================
+Release  Commit   Layout                            Sign-off  Release run  Configuration                     Views
+=======  =======  ================================  ========  ===========  ================================  ========================
+1.0      4a6816a  Full flow                         Run 09    Run 10       ``signoff/masirah_bpd.toml``      ``views/``
+1.1      339bf10  Functional ECO on 1.0's layout    Run 13    Run 14       ``signoff/masirah_bpd_1_1.toml``  ``views/release_1_1/``
+1.2      ac077b0  Metal-only fix on 1.1's layout    Run 18    Run 19       ``signoff/masirah_bpd_1_2.toml``  ``views/release_1_2/``
+2.0      9d6e7f8  1.2's RTL laid out at 1.2 GHz     Run 24    Run 25       ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
+                                                                           ``.toml``
+=======  =======  ================================  ========  ===========  ================================  ========================
+
+The configurations of 1.0 to 1.2 include the specification's locked limits,
+``signoff/masirah_bpd.limits.toml``, and that of 2.0 the grade's,
+``signoff/masirah_bpd_1200mhz.limits.toml``.
+
+1 Release 1.0
+=============
+
+Release 1.0 is commit 4a6816a. Its RTL, testbench, constraints, flow,
+settings and committed views are those of commit 1844754. The commits
+between them add the recorded figures (``runs/signoff.csv``), the layout
+picture, the run records and the documents.
+
+1.1 Sign-off and release run
+----------------------------
+
+``make signoff`` on a clean checkout of commit 1844754 gave ``SIGNOFF PASS``
+in both modes, ``func`` and ``shift``, and every own check passed on the same
+layout, the insertion window with the 5% derates included (run 09,
+``runs/09_signoff.rst``). Every figure of the README for release 1.0 comes
+from that run unless its table names another.
+
+``signoff run signoff/masirah_bpd.toml --release`` (``make release``) on the
+layout of run 09 gave ``SIGNOFF PASS`` with 30 checks passed and nothing open
+(run 10, ``runs/10_release.rst``). The released layout is the final database
+of run 09.
+
+1.2 Views
+---------
+
+The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the routed netlist
+with and without supply pins, SPEF, the SDC of ``func`` and ``shift`` and the
+pin table. They are described in ``views/README.rst`` and in the *masirah_bpd
+Integration Notes*. The layout picture of run 09 is
+``runs/final_layout.png``.
+
+1.3 Closed
+----------
+
+Every target is met. The following items are closed for release 1.0, and
+what stays open is listed in section 4.
+
+* The full-size RTL passes its eleven testbench runs against the reference
+  model in Verilator and in the four-state simulator, on the RTL and on the
+  synthesized and final netlists.
+* Timing in both modes at SS, TT and FF with extracted parasitics, port
+  budgets, clock trees, electrical limits, equivalence, crossings, DRC, LVS,
+  IR drop and power, as sign-off judges them.
+* Clock insertion within 280 to 350 ps at SS with the derates, for both
+  clocks and the SRAM clock pins (run 08 found the miss of run 07 and its
+  fix).
+* Global routing ends with no overflow, and detailed routing starts from it
+  (run 08 traced the 3 tracks that the run table had given to an earlier
+  round).
+* The project's own checks: scan shift through all eight chains, the
+  four-state reset simulation, the clock-tree window, utilization and
+  floorplan, the SLVT share, idle power, the pin table against the LEF and
+  the GDS, the Liberty models against flat timing of two abutted instances,
+  and the hand-off SDC timed alone against sign-off.
+* The hand-off views. ``make handoff handoff-models`` builds GDS, LEF, the
+  three Liberty models, the netlists with and without supply pins, SPEF, the
+  SDC of both modes and the pin table. LEF, Liberty, SDC and the pin table
+  are committed in ``views/`` and held to the rebuilt ones.
+
+2 Release 1.1
+=============
+
+Release 1.1 is commit 339bf10. It is release 1.0 with the register FAILURES
+at 0x0028, a count of the windows whose correction beat did not converge, and
+ID 0x4250_4402 (*masirah_bpd Interface Specification*, sections 4.2 and
+4.3). Ports, pins, streams, budgets, the other registers and the decoding
+are 1.0's. Runs 13 and 14 signed off the layout that the flow of commit
+9a5e2cf builds, and commit cd455e7 adds its views, figures and picture.
+After that, the chain splice moved unchanged into a script of its own
+(commit 339bf10), and ``make eco-1.1`` then rebuilt a final DEF, GDS and
+chain list byte for byte those of runs 13 and 14. The other commits after
+cd455e7 add run records and documents only.
+
+2.1 What changed
+----------------
+
+The 1.1 RTL is ``rtl_1_1/bpd_axi_slave.sv`` beside the frozen ``rtl/``
+(``design_1_1.json``). The reference model and the bench take the change
+under the define ``BPD_RELEASE_1_1``. The layout is a functional ECO on
+1.0's final database (``flow/eco_1_1``, ``make eco-1.1``). It adds 141
+gates, 16 scan registers and their own clock leaf, written by hand as a
+change list and proved by sign-off's ``equiv`` and ``rtl``, and 266 spare
+cells in 14 clusters for later metal-only fixes. 1,849 of 1.0's fillers are
+taken out where new cells went, and no cell of 1.0 is moved, resized or
+removed. The *masirah_bpd Design Specification*, section 11, gives the
+choices and the trials that were dropped.
+
+The bench fails, as it must, on a copy of the 1.1 module that counts the
+converged windows (``make bench-1.1-bad``, run 12).
+
+2.2 Sign-off and release run
+----------------------------
+
+``make signoff-1.1`` on commit 9a5e2cf (run 13, ``runs/13_signoff_1_1.rst``)
+gave ``SIGNOFF PASS`` with 30 checks passed, ``[frozen]`` keeping ports,
+pins, pin order, outline, placement and clock tree against 1.0's final DEF
+with the named exceptions, and every own check passed on 1.1. The whole
+sign-off of release 1.0 ran again beside it and passed (run 15).
+
+``make release-1.1`` (``signoff run signoff/masirah_bpd_1_1.toml
+--release``) on the layout of run 13 gave ``SIGNOFF PASS`` with 31 checks
+passed and nothing open, the lock and the 19 recorded figures compared (run
+14, ``runs/14_release_1_1.rst``). The released layout of 1.1 is the final
+database of run 13.
+
+2.3 Views
+---------
+
+The views of 1.1 are in ``views/release_1_1/`` beside 1.0's ``views/``,
+built by ``make handoff-1.1 handoff-models-1.1`` and copied by ``make
+views-1.1``. The layout picture of run 13 is
+``runs/release_1_1_layout.png``.
+
+2.4 Closed
+----------
+
+The following items are closed for release 1.1 (run 13 unless named).
+
+* The change in both specifications, the reference model, the RTL and the
+  bench. The bench checks FAILURES in every run that queues beats, with
+  five unconverged windows in ``+test=random``, and the SLVERR boundary at
+  0x002C, and fails on the bad copy (run 12).
+* The ECO from 1.0's final database by make, in 1.0's order of repairs,
+  with 1.0's inputs byte-identical (run 11).
+* ``[frozen]``: 424 cells added, 0 removed, resized or moved, 430 nets
+  rerouted. 1,849 fillers are taken out, which the check does not count.
+* The clock window at SS with the derates: ``clk`` 281.5 to 346.9 ps against
+  281.4 to 346.7 ps in 1.0. 12 of 606 clock nets changed wiring, judged by
+  the window check.
+* Every own check on 1.1: the clock window, the scan shift through the new
+  chain lengths, the floorplan and scan targets before fill, the four-state
+  reset simulation, the SLVT share, idle power, the pin table, the models
+  and the hand-off SDC.
+
+3 Release 1.2
+=============
+
+Release 1.2 is commit ac077b0. It is release 1.1 with FAILURES held at
+0xFFFF and cleared by a read, a failing beat counted in the cycle of the read
+being the first of the new count, and ID 0x4250_4403 (*masirah_bpd Interface
+Specification*, sections 4.2 and 4.3). It is a metal-only fix. Only M1 to M4
+and the vias V1 to V3 differ from 1.1, so a wafer lot held before metal can
+take it.
+
+3.1 What changed
+----------------
+
+The 1.2 RTL is ``rtl_1_2/bpd_axi_slave.sv`` (``design_1_2.json``, bench
+define ``BPD_RELEASE_1_2``). The layout stage (``flow/eco_1_2``, ``make
+eco-1.2``) reads 1.1's final database and applies a hand-written change list
+(``flow/eco_1_2/change_list.txt``). Six spare cells of cluster
+``datapath_2`` take new inputs and outputs, and 18 pins of 1.1's cells move
+to new nets. No cell is added, removed, moved or resized, and every net
+outside the change keeps its wires. The *masirah_bpd Design Specification*,
+section 12, gives the list, how it was chosen and the routing method.
+
+``make mask-list-1.2`` compares 1.1's and 1.2's GDS layer by layer. M1, V1,
+M2, V2, M3, V3 and M4 differ (1,285 shapes), and the comparison fails on any
+other layer. On 1.0 against 1.1 it fails, as it must (run 17).
+
+A short test of the AXI slave alone, the register file test, drives over
+65,536 failing beats and windows, reads FAILURES in the cycle of a counted
+beat and checks both counters every cycle. It passes on 1.1 and 1.2 and
+fails on the 1.1 module with the 1.2 expectation (run 17). It runs in CI and
+in ``make signoff-1.2``.
+
+3.2 Sign-off and release run
+----------------------------
+
+``make signoff-1.2`` (run 18, ``runs/18_signoff_1_2.rst``) gave ``SIGNOFF
+PASS`` with 30 checks passed, ``[frozen]`` keeping ports, pins, pin order,
+outline, placement, base layers, clock tree and the wires of V4 and M5 to M9
+against 1.1's final DEF with no exception (cells added, removed, resized and
+moved 0, 17 nets rerouted), ``equiv`` and ``rtl`` proving the 1.2 RTL, and
+every own check passed on 1.2. Setup is +48.7 ps and hold +9.6 ps at SS and
+FF, as in 1.1, and no clock net changed.
+
+``make release-1.2`` (``signoff run signoff/masirah_bpd_1_2.toml
+--release``) on the layout of run 18 gave ``SIGNOFF PASS`` with 31 checks
+passed and nothing open, the lock and the 19 recorded figures compared (run
+19, ``runs/19_release_1_2.rst``). The released layout of 1.2 is the final
+database of run 18. Commit ac077b0 holds its design, flow, views,
+configuration and recorded figures, and the commits after it add records
+and documents only.
+
+3.3 Views
+---------
+
+The views of 1.2 are in ``views/release_1_2/``, built by ``make handoff-1.2
+handoff-models-1.2`` and copied by ``make views-1.2``. The LEF and the pin
+table equal 1.1's.
+
+The layout picture of run 18 is ``runs/release_1_2_layout.png``, drawn
+without filler cells. Registers are coloured by unit: lanes blue, rotators
+orange, post-stage magenta, controller red, syndrome buffer teal, AXI slave
+yellow, stream edge registers green and SRAM read registers brown. Gates that
+synthesis left without a unit name are grey, and the SRAM macros dark green
+along the north edge and the sides. The cells of release 1.1's ECO and its
+sixteen registers are cyan, the fourteen spare-cell clusters white, and the
+six spares that 1.2 uses red, in cluster ``datapath_2`` just above the
+control strip.
+
+3.4 Closed
+----------
+
+The following items are closed for release 1.2 (run 18 unless named).
+
+* The change in both specifications, the reference model, the RTL and the
+  bench, which fails on the 1.1 module (run 17).
+* The register file test: FAILURES held at 0xFFFF over 200 failing beats,
+  100 reads in the cycle of a counted beat, WINDOWS wrapped three times,
+  both counters checked every cycle. It fails on the 1.1 module with the
+  1.2 expectation, and catches two mutants of the new logic that the bench
+  passes (run 17). It closes the open item of 1.1 that the upper bits and
+  the wrap of the count were never reached. On the 1.1 module FAILURES wraps
+  twice.
+* The metal-only stage from 1.1's final database by make, with 1.0's and
+  1.1's inputs byte-identical (run 16).
+* ``[frozen]`` with base layers and the wires of V4 and M5 to M9: no change,
+  no exception. 0 cells added, removed, resized or moved, 17 nets rerouted,
+  and 0 of 606 clock nets changed.
+* The mask list: M1, V1, M2, V2, M3, V3 and M4 alone (1,285 shapes). It
+  fails on 1.0 against 1.1 (run 17).
+* Every own check on 1.2, the clock window with the derates (``clk`` 281.5
+  to 347.0 ps), the register file test and the mask list among them.
+
+4 Open items
+============
+
+The following items stay open, and are listed for releases 1.0 to 1.2.
+
+* The insertion window leaves 1.4 ps at its early end and 3.3 ps at its late
+  end in 1.0 (run 09), 1.5 and 3.1 ps in 1.1 (run 13), and 1.5 and 3.0 ps
+  in 1.2 (run 18). The data path's branch arrives about 8 ps earlier after
+  routing than the tree builder estimates, and the controller's registers
+  at the west end of the control strip, the most crowded corner of the core,
+  arrive last.
+* Six mutants survive the testbench (11, 20, 90, 100, 102 and 107), each
+  listed with its reason in ``tb/mutants.rst``. Mutant 11 changes only power,
+  which no port shows, and sign-off admits no probe inside the design. The
+  proofs of 100 and 107 by the equivalence tool ended without an answer, and
+  the others were not proved.
+* Power, IR drop and the paths at the SRAM macros rest on the kit's
+  typical-only fakeram views, so they are estimates.
+* The hand-off SDC check reads copies of the kit's flip-flop Liberty without
+  one clock-gate condition, which OpenSTA needs in mode ``shift``
+  (``views/README.rst``).
+* The top-level bench still keeps FAILURES below 8 and never reads it in
+  the cycle of a counted beat. The register file test covers both, but it
+  reads the slave's registers by name, so sign-off's mutant check does not
+  count its catches (``tb/mutants.rst``, section 4).
+* The bench's runs take 40 s together, at the edge of sign-off's aim of
+  40 s.
+* In release 1.2 the router placed new M2 to M4 wire closer to clock wires
+  than the clock nets' non-default spacing at 13 places. The clock wires
+  stay as they are, the kit's spacing rules hold, and the window check on
+  extracted wires moved by 0.1 ps.
+* The change's own path in 1.2 (bit 0 of FAILURES to bit 6 through the
+  saturation term) has 37.3 ps in the layout tool's extraction at SS, the
+  least of any path there. Sign-off's worst path is elsewhere at +48.7 ps.
+* Cluster ``datapath_2`` has no NAND3, AND2, OR2 or AO22 left. A later fix of
+  the register file takes them from ``control_m``, 20 um further away.
+
+5 RTL freeze
+============
+
+The RTL of release 1.0 is frozen at commit 0c3e220, the last commit that
+changed ``rtl/``, and ``rtl/`` is byte-identical since. Later changes to the
+RTL need a reason from a report, a review finding, a failing test or a
+change of the specifications. Release 1.1's one changed module,
+``rtl_1_1/bpd_axi_slave.sv`` (commit 422697b), has the last: the interface
+specification gained FAILURES and the new ID. Release 1.2's,
+``rtl_1_2/bpd_axi_slave.sv`` (commit 12ede54), has the same. FAILURES
+saturates and clears when read, and ID reads 0x4250_4403.
+
+6 Rebuilding
+============
+
+``make signoff`` rebuilds every result of release 1.0 from a clean checkout:
+synthesis, layout to GDS, the layout picture, the hand-off views, the whole
+``signoff run`` with its figures recorded in ``runs/signoff.csv``, the
+project's own checks (``check-floorplan``, ``reset-x``, ``scan-shift``,
+``checks-pd``) and the worst paths by class (``report-paths``). It takes
+about 110 minutes on 15 cores. ``make release`` runs ``signoff run
+--release`` on the layout that ``make signoff`` built, ``make views`` copies
+the rebuilt views into ``views/``, and ``make handoff handoff-models``
+builds the views alone from a built layout. ``make signoff-1.1``, ``make
+release-1.1`` and ``make views-1.1`` do the same for release 1.1 in
+``build/release_1_1`` and ``views/release_1_1``, and ``make signoff-1.2``,
+``make release-1.2`` and ``make views-1.2`` for release 1.2 in
+``build/release_1_2`` and ``views/release_1_2``. ``build/`` holds every
+built file and is not committed.
+
+The releases are rebuilt from a clean checkout as follows.
+
+* Release 1.0. ``make signoff`` rebuilds and signs off 1.0 in
+  ``build/flow``, ``build/handoff`` and ``build/checks``, and ``make
+  release`` runs its release bars. None of 1.1's files is an input of 1.0's
+  stages, so 1.0's stages do not rerun for 1.1. A clean checkout rebuilt 1.0
+  with a final DEF, GDS and netlist byte for byte those of run 09 (run 11),
+  and the whole sign-off of 1.0 ran again after 1.1's bench and model
+  changes, on that layout rebuilt in the project folder (run 15, ``SIGNOFF
+  PASS``, 29 passed, recorded figures unchanged).
+* Release 1.1. ``make signoff-1.1`` builds 1.0's final database if it is
+  missing, runs the ECO stages into ``build/release_1_1``, builds 1.1's
+  views and picture, runs the whole sign-off of 1.1 and its own checks.
+  ``make release-1.1`` runs its release bars.
+* Release 1.2. ``make signoff-1.2`` builds 1.1's final database if it is
+  missing, runs the metal-only stages into ``build/release_1_2``, builds
+  1.2's views and picture, runs the whole sign-off of 1.2, its own checks,
+  the timing of the stage, the mask list and the register file test.
+  ``make release-1.2`` runs its release bars.
+
+A clean checkout of commit 34081b6 rebuilt and signed off 1.0 (``make
+signoff``) and 1.1 (``make signoff-1.1``) with final DEFs byte for byte those
+of runs 09 and 13 (run 16). No input of the stages of 1.0 or 1.1 changed
+after that commit (``rtl/``, ``rtl_1_1/``, ``flow/eco.tcl``,
+``flow/setup.tcl``, ``flow/settings/``, ``flow/eco_1_1/``). With release 1.2
+in place, ``make -j4 eco-1.2`` on commit de82eca rebuilt both from an empty
+build folder with the same final DEFs (run 18), and on commit daaf32b both
+whole sign-offs passed again with signoff 1.6d, recorded figures and views
+unchanged (run 20).
+
+7 Continuous integration
+========================
+
+``make ci`` checks the committed test cases against their generator, runs
+the reference model's self-check, runs ``signoff run
+signoff/masirah_bpd.toml --only lock,design,bench,coverage,mutants`` and the
+same for releases 1.1 and 1.2 (``signoff/masirah_bpd_1_1.toml``,
+``signoff/masirah_bpd_1_2.toml``), and runs the register file test on the
+1.1 and 1.2 modules and on the bad input that must fail. It takes the flow
+through placement and fails on an unconstrained endpoint, an unmatched
+constraint, an illegal macro or an unconnected supply (seen to fail on a bad
+input). It holds the placed design to the floorplan and scan targets (seen
+to fail on a bad input), proves the placed netlist equal to the RTL, and
+runs ``signoff run --early`` on the placed DEF. The sign-off run of the RTL
+and the bench goes on beside the flow, and each part prints its output in
+one piece when it ends, with the time since the start. A failure of any part
+fails ``make ci``, after the other parts have finished. ``.ci/run`` installs
+what it needs and runs it.
+
+A clean clone of commit 81b88fb passed ``.ci/run`` with an empty HOME in
+8 min 42 s on an otherwise idle machine (14:38 to 14:47 on 2026-12-22). Its
+longest parts were the RTL and bench sign-off runs of the three releases
+(8 min 16 s, 8 min 42 s and 8 min 40 s for 1.0, 1.1 and 1.2).
+
+8 Release 2.0
+=============
+
+Release 2.0 is commit 9d6e7f8: release 1.2's RTL, function, ID and cycle
+counts, laid out anew as the level ``masirah_bpd_1200mhz`` for a DAC at
+2.4 GS/s, with ``clk`` at 1.2 GHz and ``axi_clk`` at 600 MHz, in 1.2's
+outline and with its pins and pin order (*masirah_bpd Design
+Specification*, section 13).
+
+8.1 What changed
+----------------
+
+* Constraints of both modes at 833 and 1,666 ps
+  (``constraints/masirah_bpd_1200mhz.*.sdc``). ``scan_en`` is held at 0 in
+  ``func`` with its reason, and timed live in ``shift`` against its 2.0 ns
+  budget, with ``test_mode`` at 1.
+* A flow of its own in ``build/grade_1200mhz`` (``flow/grade_1200mhz``,
+  ``make final-1200mhz``): synthesis at 833 ps with 1.0's script, 1.0's
+  stages, and copies of three of them: spare clusters of 1.1's mix at
+  placement with the port nets held, a clock tree whose root buffers reach
+  the target by flavour, and hold repair in mode ``shift``.
+* Design file ``design_1200mhz.json`` and sign-off configuration, whose
+  ``[frozen]`` keeps ports, pins, pin order and outline against 1.2's final
+  DEF.
+
+8.2 Closure, sign-off and release run
+-------------------------------------
+
+1.2's routed layout missed 833 ps by 129.7 ps at 734 endpoints (run 21).
+Synthesis at 833 ps met it on the first attempt, but the routed window of
+``clk`` came out 3.3 ps early (run 22); with the tree's target moved from
+313 to 319 ps it holds (run 23). ``make signoff-1200mhz`` (run 24) gave
+``SIGNOFF PASS`` with 30 checks passed, setup +55.0 ps and hold +10.2 ps,
+and every own check passed on the grade: the clock window with the
+derates, the chains, the floorplan and scan check, the reset simulation,
+the SLVT share, idle power at 1.2 GHz, the pin table, the pin shapes
+against 1.2's, the Liberty models at 833 ps and the hand-off SDC.
+``make release-1200mhz`` (run 25) gave ``SIGNOFF PASS`` with nothing open.
+Releases 1.0 to 1.2 rebuilt beside it with their final DEFs and GDS byte
+for byte (run 26).
+
+8.3 Views and open items
+------------------------
+
+The views are in ``views/grade_1200mhz/`` (``make views-1200mhz``); the
+LEF equals 1.2's. Open: the window of ``clk`` leaves 3.8 ps at its early
+end and 2.0 ps at its late end; no cell was swapped to a slower flavour for
+leakage; and the open items of section 4 on mutants, the typical-only SRAM
+views, the hand-off SDC check's Liberty copies and the bench's time hold
+for 2.0 as well.
