@@ -375,6 +375,12 @@ A clean clone of commit 81b88fb passed ``.ci/run`` with an empty HOME in
 longest parts were the RTL and bench sign-off runs of the three releases
 (8 min 16 s, 8 min 42 s and 8 min 40 s for 1.0, 1.1 and 1.2).
 
+A clean clone of commit f3a0ab5, with the grade's parts of CI (its RTL and
+bench at its clocks, its flow through the stitched placement with the
+endpoint and supply checks, its equivalence proof and its early run),
+passed ``.ci/run`` with an empty HOME in 9 min 25 s (19:55 to 20:04 on
+2026-12-22).
+
 8 Release 2.0
 =============
 
