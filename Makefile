@@ -17,6 +17,9 @@ include flow/eco_1_2/eco_1_2.mk
 include flow/eco_1_2/signoff_1_2.mk
 include flow/grade_1200mhz/grade.mk
 include flow/grade_1200mhz/signoff_1200mhz.mk
+include flow/release_1_3/release_1_3.mk
+-include scripts/power_groups.mk
+-include tests/mutants_1_3/mutants_1_3.mk
 
 SIGNOFF_CONFIG := signoff/masirah_bpd.toml
 SIGNOFF_JOBS   ?= 6
