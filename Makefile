@@ -18,6 +18,7 @@ include flow/eco_1_2/signoff_1_2.mk
 include flow/grade_1200mhz/grade.mk
 include flow/grade_1200mhz/signoff_1200mhz.mk
 include flow/release_1_3/release_1_3.mk
+include flow/release_1_3/signoff_1_3.mk
 -include scripts/power_groups.mk
 -include tests/mutants_1_3/mutants_1_3.mk
 
