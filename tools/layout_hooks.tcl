@@ -13,11 +13,3 @@ set hook(clock_tree_synthesis) {-max_skew 12}
 proc repair_on_routes {hold_margin rules} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
-
-# The same repair, which in its first round also sizes down cells on paths
-# whose setup slack is more than 1% of the period above the setup margin,
-# for release 1.3's power recovery
-proc recover_on_routes {setup_margin hold_margin rules} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -recover \
-        -extract_args [list -ext_model_file $rules]
-}
