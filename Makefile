@@ -53,17 +53,18 @@ bench:
 # layout and run beside the flow, one run for each release. For their first
 # minutes the sign-off runs build their simulations on two or three cores,
 # while the flow takes 8 and the early run times its six modes and corners at
-# once; their mutant runs then share the cores. The runs of the three
-# releases and the 1.2 GHz grade take four of make's jobs, and the two flows
-# and the short checks share the rest
+# once; their mutant runs then share the cores. The runs of the four
+# releases and the 1.2 GHz grade take five of make's jobs, and the three
+# flows and the short checks share the rest
 CI_SIGNOFF_JOBS ?= 8
 CI_EARLY_JOBS   ?= 6
-CI_MAKE_JOBS    ?= 8
+CI_MAKE_JOBS    ?= 9
 
 # Longest first, so that the sign-off run and synthesis start at once
-CI_PARTS := ci-signoff ci-signoff-1.1 ci-signoff-1.2 ci-signoff-1200mhz ci-early ci-early-1200mhz flow-ci \
-    flow-ci-1200mhz equiv equiv-1200mhz check-floorplan check-floorplan-bad flow-ci-bad cases model-check \
-    regfile-1.1 regfile-1.2 regfile-1.2-bad
+CI_PARTS := ci-signoff ci-signoff-1.1 ci-signoff-1.2 ci-signoff-1200mhz ci-signoff-1.3 ci-early ci-early-1200mhz \
+    ci-early-1.3 flow-ci flow-ci-1200mhz flow-ci-1.3 equiv equiv-1200mhz equiv-1.3 check-floorplan \
+    check-floorplan-bad flow-ci-bad cases model-check regfile-1.1 regfile-1.2 regfile-1.2-bad regfile-1.3 \
+    mutants-1.3 mutants-1.3-bad
 CI_TIMES := build/ci_times.txt
 
 ci-signoff:

@@ -27,8 +27,10 @@ set_propagated_clock [all_clocks]
 # Insertion delay
 # ----------------------------------------------------------------------------
 
-# Placement estimates of the trees agree with their extracted routes within
-# 1 ps at SS, so the root buffers are counted on estimates
+# The root buffers are counted on placement estimates of the trees. In 1.3
+# the routed leaves of clk come out 11 to 15 ps earlier than the estimate
+# at their early end and about 1 ps above it at their late end, which the
+# settings' targets allow for (design specification, section 14.5)
 estimate_parasitics -placement
 
 # Buffers between a clock pin and its tree up to the target, and no further:
@@ -37,7 +39,8 @@ estimate_parasitics -placement
 # specification, sections 13.4 and 14.5).
 # The buffers that reach the target's step are then turned, one at a time,
 # from the fastest flavour to slower ones, each turn adding a few ps, until
-# the mean lies within the settings' tolerance of the target
+# the mean lies within the settings' tolerance of the target; where it is
+# still short, one of them takes the cell that brings it nearest
 proc raise_latency {clock} {
     global settings
     set block [ord::get_db_block]
@@ -46,7 +49,7 @@ proc raise_latency {clock} {
     set units [$block getDefUnits]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
     set y [expr {[[$block getCoreArea] yMin] / double($units) + 1.0}]
-    set target $settings(latency_target)
+    set target [dict get $settings(latency_targets) $clock]
     set tolerance $settings(latency_tolerance)
     set added 0
     set step 0.0
@@ -93,7 +96,39 @@ proc raise_latency {clock} {
             }
         }
     }
-    puts [format "clock_tree: %s mean arrival %.1f ps after %d root buffers, %d of them turned slower (target %.1f)" \
+    # A turn of flavour moves the mean by some 5 ps. Where that leaves it
+    # short of the tolerance, one root buffer takes the cell of the
+    # settings' list that brings the mean nearest the target from below its
+    # upper bound; every buffer and cell is tried on its own
+    if {$mean < $target - $tolerance} {
+        set best ""
+        set best_mean $mean
+        foreach inst $buffers {
+            set master [[$inst getMaster] getName]
+            foreach cell $settings(delay_cells) {
+                if {$cell eq $master} {
+                    continue
+                }
+                replace_cell [$inst getName] $cell
+                estimate_parasitics -placement
+                set trial [mean_clock_arrival $clock $settings(latency_corner)]
+                if {$trial <= $target + $tolerance && abs($trial - $target) < abs($best_mean - $target)} {
+                    set best [list $inst $cell]
+                    set best_mean $trial
+                }
+                replace_cell [$inst getName] $master
+            }
+        }
+        estimate_parasitics -placement
+        if {$best ne ""} {
+            lassign $best inst cell
+            replace_cell [$inst getName] $cell
+            estimate_parasitics -placement
+            set mean [mean_clock_arrival $clock $settings(latency_corner)]
+            incr turned
+        }
+    }
+    puts [format "clock_tree: %s mean arrival %.1f ps after %d root buffers, %d of them turned (target %.1f)" \
         $clock $mean $added $turned $target]
 }
 
@@ -111,13 +146,11 @@ report_clock_skew -digits 1
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Logic keeps its form and pin order, so that equivalence stays provable
+# Logic keeps its form and pin order, so that equivalence stays provable.
+# Hold is repaired in the next stage with the fast corner alone: with both
+# corners loaded, hold repair here put 4,126 buffers into 1.3's third
+# layout for 3,720 endpoints (design specification, section 14.6)
 repair_timing -setup -setup_margin $settings(setup_margin) -skip_pin_swap
-
-# Hold cells are barred with the weak cells elsewhere
-unset_dont_use $settings(hold_buffers)
-repair_timing -hold -hold_margin $settings(hold_margin)
-set_dont_use $settings(dont_use)
 
 detailed_placement
 check_placement -verbose

@@ -66,43 +66,91 @@ foreach cluster $settings(spare_clusters) {
 puts "place: $spare_count spare cells in [llength $settings(spare_clusters)] clusters"
 
 # ----------------------------------------------------------------------------
-# Clock gates at the root
+# Clock gates
 # ----------------------------------------------------------------------------
 
-# Every integrated clock gate, found by its master, goes to a block of rows
-# just above the clk pin, in the order of its name: the 7 of release 1.2,
-# the 16 edge-store entry gates and the 17 macro clock gates. Each then sits
-# at depth one of the tree, and the tree builder gives it a subtree that
-# starts where the others' do, so that the gated branches are balanced
-# against each other from one point (design specification, section 14.5).
-# Detailed placement below legalizes them there
-set gates {}
+# Every integrated clock gate is found by its master and put at the root of
+# the part of the tree that it serves, in rows, in the order of its name;
+# detailed placement below legalizes them there (design specification,
+# section 14.5):
+# - the gates of the control strip's units, beside the clk pin, where the
+#   tree starts and their registers are;
+# - the datapath gate, the 16 edge-store entry gates and the 17 macro clock
+#   gates together, at the mean place of the datapath gate's registers, so
+#   that the trunk from the clk pin to them is common to their branches.
+#   With every gate beside the pin, the branches of the datapath and of
+#   the entry gates part at the pin, the derates' pessimism on hold then
+#   spans the whole tree, and hold repair put 10,646 buffers into the first
+#   layout of 1.3 against 2,069 in 1.2
+set units [$block getDefUnits]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($units)}]
+
+proc place_gates {gates x0 y0} {
+    global settings units row_height
+    set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+    set index 0
+    foreach inst $gates {
+        set column [expr {$index % $settings(gate_columns)}]
+        set row [expr {$index / $settings(gate_columns)}]
+        set x [expr {$x0 + ($column - ($settings(gate_columns) - 1) / 2.0) * $settings(gate_pitch)}]
+        set y [expr {$y0 + $row * $row_height}]
+        $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    puts [format "place: %d clock gates in %d rows from (%.2f, %.2f) um" [llength $gates] \
+        [expr {($index + $settings(gate_columns) - 1) / $settings(gate_columns)}] $x0 $y0]
+}
+
+set strip_gates {}
+set datapath_gates {}
 foreach inst [$block getInsts] {
-    if {[string match $settings(gate_master) [[$inst getMaster] getName]]} {
-        lappend gates $inst
+    if {![string match $settings(gate_master) [[$inst getMaster] getName]]} {
+        continue
+    }
+    set strip 0
+    foreach pattern $settings(strip_gate_units) {
+        if {[string match $pattern [$inst getName]]} {
+            set strip 1
+        }
+    }
+    if {$strip} {
+        lappend strip_gates $inst
+    } else {
+        lappend datapath_gates $inst
     }
 }
-if {[llength $gates] != $settings(gate_count)} {
-    error "place: [llength $gates] clock gates, $settings(gate_count) expected"
+if {[llength $strip_gates] + [llength $datapath_gates] != $settings(gate_count)} {
+    error "place: [expr {[llength $strip_gates] + [llength $datapath_gates]}] clock gates,\
+ $settings(gate_count) expected"
 }
-set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
-set units [$block getDefUnits]
+
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $units}]
-set core_y [expr {[[$block getCoreArea] yMin] / double($units)}]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($units)}]
-set index 0
-foreach inst $gates {
-    set column [expr {$index % $settings(gate_columns)}]
-    set row [expr {$index / $settings(gate_columns)}]
-    set x [expr {$clk_x + ($column - ($settings(gate_columns) - 1) / 2.0) * $settings(gate_pitch)}]
-    set y [expr {$core_y + $settings(gate_rise) + $row * $row_height}]
-    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus PLACED
-    incr index
+place_gates $strip_gates [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $units}] \
+    [expr {[[$block getCoreArea] yMin] / double($units) + $settings(gate_rise)}]
+
+# Mean place of the datapath gate's registers at global placement
+set datapath_gate [$block findInst $settings(datapath_gate)]
+if {$datapath_gate eq "NULL"} {
+    error "place: no datapath gate $settings(datapath_gate)"
 }
-puts [format "place: %d clock gates in %d rows from (%.2f, %.2f) um" [llength $gates] \
-    [expr {($index + $settings(gate_columns) - 1) / $settings(gate_columns)}] $clk_x $core_y]
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach iterm [[[$datapath_gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $datapath_gate} {
+        continue
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+}
+if {$sinks == 0} {
+    error "place: the datapath gate drives no register"
+}
+place_gates $datapath_gates [expr {$sum_x / $sinks / $units}] [expr {$sum_y / $sinks / $units}]
 
 set_routing_layers -signal $settings(route_layers) -clock $settings(clock_layers)
 estimate_parasitics -placement

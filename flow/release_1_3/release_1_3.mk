@@ -115,16 +115,22 @@ $(R13_FLOW)/4_1_clock_tree.inputs: $(R13_FLOW)/3_3_place.odb $(R13_FUNC_SDC) $(S
 $(R13_FLOW)/4_1_clock_tree.odb: $(R13_FLOW)/4_1_clock_tree.inputs
 	$(call r13_stage,$(R13_DIR)/clock_tree.tcl,$(R13_FLOW)/3_3_place.odb,$(R13_FUNC_SDC),clock_tree)
 
+# Hold behind the tree with the fast corner alone
+$(R13_FLOW)/4_2_tree_hold.inputs: $(R13_FLOW)/4_1_clock_tree.odb $(R13_FUNC_SDC) $(SETUP) \
+    $(R13_DIR)/tree_hold.tcl $(FLOW_DIR)/settings/clock_tree.tcl
+$(R13_FLOW)/4_2_tree_hold.odb: $(R13_FLOW)/4_2_tree_hold.inputs
+	$(call r13_stage,$(R13_DIR)/tree_hold.tcl,$(R13_FLOW)/4_1_clock_tree.odb,$(R13_FUNC_SDC),tree_hold,ff)
+
 # ----------------------------------------------------------------------------
 # Routing and repair on extracted wires
 # ----------------------------------------------------------------------------
 
 R13_ROUTE_SETTINGS := $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl
 
-$(R13_FLOW)/5_1_route.inputs: $(R13_FLOW)/4_1_clock_tree.odb $(R13_FUNC_SDC) $(SETUP) \
+$(R13_FLOW)/5_1_route.inputs: $(R13_FLOW)/4_2_tree_hold.odb $(R13_FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/route.tcl $(R13_ROUTE_SETTINGS)
 $(R13_FLOW)/5_1_route.odb: $(R13_FLOW)/5_1_route.inputs
-	$(call r13_stage,$(FLOW_DIR)/route.tcl,$(R13_FLOW)/4_1_clock_tree.odb,$(R13_FUNC_SDC),route)
+	$(call r13_stage,$(FLOW_DIR)/route.tcl,$(R13_FLOW)/4_2_tree_hold.odb,$(R13_FUNC_SDC),route)
 
 $(R13_FLOW)/5_2_eco.inputs: $(R13_FLOW)/5_1_route.odb $(R13_FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/eco.tcl $(R13_ROUTE_SETTINGS)

@@ -15,20 +15,34 @@ set settings(spare_clusters) $eco(spare_clusters)
 
 # Clock gates: every instance of the kit's integrated clock gate. Release
 # 1.2 has 7, release 1.3 adds 16 at the edge-store entries and 17 at the
-# macro clock pins. The placement stage moves all of them to a block of
-# rows just above the clk pin, so that each sits at depth one of the tree
-# and its subtree starts where the others' do (design specification,
-# section 14.5): gate_columns gates a row, gate_pitch um apart, from
-# gate_rise um above the core's lower edge
-set settings(gate_master)    ICG*
-set settings(gate_count)     40
-set settings(gate_columns)   10
-set settings(gate_pitch)     2.16
-set settings(gate_rise)      1.0
+# macro clock pins. The placement stage puts the gates of the control
+# strip's units in rows above the clk pin, gate_rise um above the core's
+# lower edge, and the other 34 in rows at the mean place of the datapath
+# gate's registers (design specification, section 14.5): gate_columns gates
+# a row, gate_pitch um apart
+set settings(gate_master)      ICG*
+set settings(gate_count)       40
+set settings(strip_gate_units) {u_controller.* u_syndrome_buffer.* u_axi_slave.*}
+set settings(datapath_gate)    u_datapath_gate.u_cell
+set settings(gate_columns)     10
+set settings(gate_pitch)       2.16
+set settings(gate_rise)        1.0
 
-# Clock trees: the nominal mean arrival at the registers at SS, estimated
-# from placement, within the tolerance. Root buffers start as SLVT and turn
-# LVT, then RVT, to reach the target, as in the 1.2 GHz grade
-set settings(latency_target)    316
-set settings(latency_tolerance) 2
+# Clock trees: the nominal mean arrival at the registers at SS of each
+# clock, estimated from placement, within the tolerance. clk's routed
+# leaves follow its estimated mean, their early end about 15 ps below it
+# and their late end about 1 ps above it, the earliest being the stream
+# registers and the latest the controller's (design specification, section
+# 14.5): targets of 316, 327, 323 and 320 ps gave 273.2 to 334.9, 287.8 to
+# 351.1, 286.0 to 350.6 and 280.8 to 343.6 ps with the derates. A turn of a
+# root buffer's flavour, SLVT to LVT to RVT as in the 1.2 GHz grade, moves
+# the mean by some 5 ps, and smaller sizes of BUFx4 gave no finer step
+# (smaller ones sped the tree up), so one root buffer then takes the cell of
+# this list that brings the mean nearest 320.5 ps, which puts both derated
+# ends some 3 ps inside 280 to 350 ps. axi_clk, whose tree has no gate, keeps
+# 1.0's target
+set settings(latency_targets)   {clk 320.5 axi_clk 316}
+set settings(latency_tolerance) 1
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
+set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}

@@ -17,7 +17,7 @@ R13_SIGNOFF_REPORT := $(PROJECT_DIR)/build/signoff/masirah_bpd_1_3/report.json
 # The layouts that every target below reads: 1.3's, and release 1.2's final
 # layout, whose place in the row [frozen] holds 1.3 to. The
 # targets depend on them, so that they are built once, before any sub-make
-R13_LAYOUT := $(R13_FLOW)/3_3_place.odb $(R13_FLOW)/final.odb $(R13_FLOW)/final.def $(R13_FLOW)/final.gds \
+R13_LAYOUT := $(R13_FLOW)/3_3_place.odb $(R13_FLOW)/5_1_route.odb $(R13_FLOW)/final.odb $(R13_FLOW)/final.def $(R13_FLOW)/final.gds \
     $(R13_FLOW)/scan_chains.txt
 R13_FROZEN := $(E12_FLOW)/final.def
 
@@ -28,8 +28,10 @@ R13_FROZEN := $(E12_FLOW)/final.def
 R13_HANDOFF_VARS = HANDOFF_DIR=$(R13_HANDOFF) HANDOFF_FLOW=$(R13_FLOW) HANDOFF_SDC_STEM=$(R13_SDC_STEM) \
     FUNC_SDC=$(R13_FUNC_SDC) SHIFT_SDC=$(R13_SHIFT_SDC)
 
-# The clock trees are judged after the tree stage and on the final layout;
-# the workload and the pair run at 1.0's clocks
+# The clock trees are judged on extracted wires once the tree is routed and
+# on the final layout: in 1.3 the tree stage's estimate of clk's leaves runs
+# 9 to 15 ps later than their routed arrivals (design specification, section
+# 14.6). The workload and the pair run at 1.0's clocks
 R13_CHECK_VARS = $(R13_HANDOFF_VARS) \
     FLOORPLAN_DATABASE=$(R13_FLOW)/3_3_place.odb \
     FLOORPLAN_REPORT=$(R13_CHECKS)/check_floorplan.rpt \
@@ -42,7 +44,7 @@ R13_CHECK_VARS = $(R13_HANDOFF_VARS) \
     PD_FLOW=$(R13_FLOW) \
     PD_BUILD=$(R13_CHECKS) \
     PD_HANDOFF=$(R13_HANDOFF) \
-    PD_TREE_STAGES="4_1_clock_tree final" \
+    PD_TREE_STAGES="5_1_route final" \
     PD_DESIGN=$(PROJECT_DIR)/design_1_3.json \
     PD_RTL_FILES="$(R13_RTL_SOURCES)" \
     PD_SDC_STEM=$(R13_SDC_STEM) \
@@ -168,3 +170,10 @@ release-1.3:
 
 .PHONY: handoff-1.3 handoff-models-1.3 views-1.3 own-checks-1.3 report-paths-1.3 \
     signoff-1.3 release-1.3 check-pins-1.3 check-pins-1.3-bad
+
+# The checks that judge an attempt: the clock window after the tree and on
+# the final layout, the flavour shares and the power at full load and idle
+attempt-checks-1.3: $(R13_LAYOUT) $(R13_NETLIST)
+	$(MAKE) -k check-clock-tree check-vt-share check-idle-power $(R13_CHECK_VARS)
+
+.PHONY: attempt-checks-1.3

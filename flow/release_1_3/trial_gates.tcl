@@ -2,13 +2,13 @@
 # trial_gates.tcl  Release 1.3's planned clock gates on release 1.2's placement
 # ============================================================================
 
-# The trial tree of the design specification, section 14.4: release 1.2's
-# placed database (1.0's placement stage, which 1.1 and 1.2 changed only by
-# metal-only edits) gets the 16 edge-store entry gates and the 17 macro
-# clock gates that 1.3 plans, each an ICGx2 fed from clk, and the sinks
-# they clock move from the datapath clock to them. The gates then go to the
-# rows above the clk pin as in 1.3's placement stage, and 1.3's clock tree
-# stage builds the tree on this database. Only the tree is judged here:
+# The trial tree of the design specification, section 14.4: release 1.0's
+# placed database, whose cells keep their places in 1.2 (1.1 added its
+# cells in free sites, and 1.2 changed metal only), gets the 16 edge-store
+# entry gates and the 17 macro clock gates that 1.3 plans, each an ICGx2
+# fed from clk, and the sinks they clock move from the datapath clock to
+# them. All 40 gates then go to rows above the clk pin, where the plan first
+# put them, and 1.3's clock tree stage builds the tree on this database. Only the tree is judged here:
 # the hold multiplexers stay, and each gate's enable is tied to a net that
 # is already there (the entry gates to the datapath gate's enable, the
 # macro gates to their port's enable), since the clock-gating checks of
