@@ -146,14 +146,20 @@ module bpd_lane (
   // Entry i loads on every edge of its own clock, which a gate at the top
   // level opens in the cycles in which fold_valid is set and the store's
   // write address is i, so that the gate's enable carries the function and
-  // no hold multiplexer is needed (design specification, section 14)
-  logic [13:0] store [16];
-  logic [13:0] store_entry;
+  // no hold multiplexer is needed (design specification, section 14). Each
+  // entry is a register of its own, and the store a packed vector of them,
+  // so that no tool takes the store for a memory written by 16 clocks
+  logic [15:0][13:0] store;
+  logic [13:0]       store_entry;
 
   for (genvar entry = 0; entry < 16; entry++) begin : entry_store
+    logic [13:0] data;
+
     always_ff @(posedge entry_clock[entry]) begin
-      store[entry] <= {edge_q, edge_message};
+      data <= {edge_q, edge_message};
     end
+
+    assign store[entry] = data;
   end
 
   assign store_entry = store[store_read_address];

@@ -319,7 +319,8 @@ proc sink_unit {name} {
 }
 
 proc edge_store {unit name} {
-    expr {$unit eq {lane[*]} && [string match {*.store\[*} [string map {\\ {}} $name]]}
+    set name [string map {\\ {}} $name]
+    expr {$unit eq {lane[*]} && ([string match {*.store\[*} $name] || [string match {*.entry_store\[*} $name])}
 }
 
 set charged {}

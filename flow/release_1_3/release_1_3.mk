@@ -154,14 +154,20 @@ $(R13_FLOW)/5_4_limits.inputs: $(R13_FLOW)/5_3_hold_shift.odb $(R13_FUNC_SDC) $(
 $(R13_FLOW)/5_4_limits.odb: $(R13_FLOW)/5_4_limits.inputs
 	$(call r13_stage,$(FLOW_DIR)/limits.tcl,$(R13_FLOW)/5_3_hold_shift.odb,$(R13_FUNC_SDC),limits)
 
+# Hold mended by delay cells at FF after the limits stage
+$(R13_FLOW)/5_5_hold_eco.inputs: $(R13_FLOW)/5_4_limits.odb $(R13_FUNC_SDC) $(SETUP) \
+    $(R13_DIR)/hold_eco.tcl $(R13_ROUTE_SETTINGS) $(R13_SETTINGS)
+$(R13_FLOW)/5_5_hold_eco.odb: $(R13_FLOW)/5_5_hold_eco.inputs
+	$(call r13_stage,$(R13_DIR)/hold_eco.tcl,$(R13_FLOW)/5_4_limits.odb,$(R13_FUNC_SDC),hold_eco,ff)
+
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(R13_FLOW)/6_1_fill.inputs: $(R13_FLOW)/5_4_limits.odb $(R13_FUNC_SDC) $(SETUP) \
+$(R13_FLOW)/6_1_fill.inputs: $(R13_FLOW)/5_5_hold_eco.odb $(R13_FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/settings/route.tcl
 $(R13_FLOW)/6_1_fill.odb: $(R13_FLOW)/6_1_fill.inputs
-	$(call r13_stage,$(FLOW_DIR)/fill.tcl,$(R13_FLOW)/5_4_limits.odb,$(R13_FUNC_SDC),fill)
+	$(call r13_stage,$(FLOW_DIR)/fill.tcl,$(R13_FLOW)/5_5_hold_eco.odb,$(R13_FUNC_SDC),fill)
 
 $(R13_FLOW)/final.inputs: $(R13_FLOW)/6_1_fill.odb $(R13_FUNC_SDC) $(SETUP) $(FLOW_DIR)/final.tcl
 $(R13_FLOW)/final.odb $(R13_FLOW)/final.def &: $(R13_FLOW)/final.inputs

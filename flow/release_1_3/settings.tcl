@@ -46,3 +46,10 @@ set settings(latency_tolerance) 1
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
     BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# Hold mended after the limits stage: each endpoint under this hold slack at
+# FF in ps, some 3 ps over the gap between the layout tool's extraction and
+# sign-off's seen at scan_in[5] (1.6 ps), takes this delay cell in front of
+# its pin (design specification, section 14.6)
+set settings(eco_hold_bound) 5
+set settings(eco_hold_cell)  HB3xp67_ASAP7_75t_R

@@ -177,3 +177,9 @@ attempt-checks-1.3: $(R13_LAYOUT) $(R13_NETLIST)
 	$(MAKE) -k check-clock-tree check-vt-share check-idle-power $(R13_CHECK_VARS)
 
 .PHONY: attempt-checks-1.3
+
+# The clock window alone, on the routed tree and the final layout
+window-1.3: $(R13_LAYOUT)
+	$(MAKE) check-clock-tree $(R13_CHECK_VARS)
+
+.PHONY: window-1.3
