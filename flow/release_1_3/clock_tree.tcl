@@ -112,6 +112,7 @@ proc raise_latency {clock} {
                 replace_cell [$inst getName] $cell
                 estimate_parasitics -placement
                 set trial [mean_clock_arrival $clock $settings(latency_corner)]
+                puts [format "clock_tree: %s %s as %s gives %.1f ps" $clock [$inst getName] $cell $trial]
                 if {$trial <= $target + $tolerance && abs($trial - $target) < abs($best_mean - $target)} {
                     set best [list $inst $cell]
                     set best_mean $trial

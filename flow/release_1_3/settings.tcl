@@ -30,18 +30,19 @@ set settings(gate_rise)        1.0
 
 # Clock trees: the nominal mean arrival at the registers at SS of each
 # clock, estimated from placement, within the tolerance. clk's routed
-# leaves follow its estimated mean, their early end about 15 ps below it
-# and their late end about 1 ps above it, the earliest being the stream
-# registers and the latest the controller's (design specification, section
-# 14.5): targets of 316, 327, 323 and 320 ps gave 273.2 to 334.9, 287.8 to
-# 351.1, 286.0 to 350.6 and 280.8 to 343.6 ps with the derates. A turn of a
-# root buffer's flavour, SLVT to LVT to RVT as in the 1.2 GHz grade, moves
-# the mean by some 5 ps, and smaller sizes of BUFx4 gave no finer step
-# (smaller ones sped the tree up), so one root buffer then takes the cell of
-# this list that brings the mean nearest 320.5 ps, which puts both derated
-# ends some 3 ps inside 280 to 350 ps. axi_clk, whose tree has no gate, keeps
-# 1.0's target
-set settings(latency_targets)   {clk 320.5 axi_clk 316}
+# leaves follow its estimated mean, their early end some 15 to 18 ps below
+# it and their late end about 1 to 2 ps above it (design specification,
+# section 14.5): targets of 316, 327, 323, 320 and 320.5 ps gave 273.2 to
+# 334.9, 287.8 to 351.1, 286.0 to 350.6, 280.8 to 343.6 and 281.9 to
+# 346.2 ps with the derates, and with each entry of the edge store a
+# register of its own the tree's spread grew from 16 to 20 ps, which put
+# the early end at 279.7 ps with 320.5 ps. A turn of a root buffer's
+# flavour, SLVT to LVT to RVT as in the 1.2 GHz grade, moves the mean by
+# some 5 ps; where the turns leave it short, one root buffer takes the cell
+# of this list that brings it nearest the target. 322 ps puts both derated
+# ends 2 to 3 ps inside 280 to 350 ps. axi_clk, whose tree has no gate,
+# keeps 1.0's target
+set settings(latency_targets)   {clk 322 axi_clk 316}
 set settings(latency_tolerance) 1
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
