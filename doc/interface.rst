@@ -56,6 +56,11 @@ streams and 1.1 ns for AXI (*masirah_bpd Design Specification*, sections
 9.2 and 13.2), since the neighbour's and the fabric's delays don't scale
 with the clock. Counts in cycles, such as the window latency, are those of 1.2.
 
+Release 1.3 (level ``masirah_bpd_1_3``), a lower-power implementation of
+1.2 at 1.0 GHz, has 1.2's ports, pins, clocks, budgets and behaviour at
+every port cycle for cycle, and ID reads 0x4250_4403 as in 1.2, so software
+can't tell the two apart (*masirah_bpd Design Specification*, section 14).
+
 2.2 Streams
 -----------
 
@@ -287,7 +292,8 @@ leaves them unchanged. The fields are given in the following table.
 Register            Bits    Type   Description
 ==================  ======  =====  ===============================================
 ID                  31:0    RO     0x4250_4401 in release 1.0, 0x4250_4402 in
-                                   release 1.1, 0x4250_4403 in release 1.2
+                                   release 1.1, 0x4250_4403 in releases 1.2,
+                                   1.3 and 2.0
 CONTROL             0       RW     ENABLE, 1 to capture and decode windows
 CONTROL             1       RW     EARLY_STOP, 1 to stop at the first iteration
                                    whose decision satisfies the syndrome

@@ -112,11 +112,11 @@ check-pins-1.3: $(R13_CHECKS)/pins_1_2.result
 # ----------------------------------------------------------------------------
 
 # Units in colour, the spare clusters white, the SLVT cells cyan and the 33
-# new clock gates red: the 16 edge-store entry gates and the gate of each
-# macro clock pin
+# new clock gates bright green: the 16 edge-store entry gates and the gate
+# of each macro clock pin
 R13_NEW_GATES := entry_gate $(foreach unit,posterior_0 posterior_1 posterior_2 posterior_3 message_0 message_1 \
     message_2,u_$(unit).u_read_gate u_$(unit).u_write_gate) $(foreach unit,weight_0 weight_1 weight_2,u_$(unit).u_macro_gate)
-R13_PICTURE_MARKS := spare_=ffffff $(foreach gate,$(R13_NEW_GATES),$(gate)=ff2020)
+R13_PICTURE_MARKS := spare_=ffffff $(foreach gate,$(R13_NEW_GATES),$(gate)=00ff00)
 
 $(R13_PICTURE): $(R13_FLOW)/final.def $(FLOW_DIR)/picture_units.py
 	PICTURE_DEF=$(R13_FLOW)/final.def PICTURE_FILE=$(PROJECT_DIR)/$@ PICTURE_RESOLUTION=0.2 \
