@@ -279,9 +279,10 @@ flow-ci-1.3: $(R13_REPORTS)/ci_check_func.rpt $(R13_REPORTS)/ci_check_shift.rpt
 # clock window check before any other lever is pulled (design
 # specification, section 14.4)
 R13_TRIAL := $(R13_BUILD)/trial
+R13_TRIAL_SETTINGS := $(R13_DIR)/trial_settings.tcl
 
 $(R13_TRIAL)/3_3_place.inputs: $(FLOW_BUILD)/3_3_place.odb $(FUNC_SDC) $(SETUP) \
-    $(R13_DIR)/trial_gates.tcl $(FLOW_DIR)/settings/place.tcl $(R13_SETTINGS)
+    $(R13_DIR)/trial_gates.tcl $(FLOW_DIR)/settings/place.tcl $(R13_SETTINGS) $(R13_TRIAL_SETTINGS)
 	@mkdir -p $(@D)/logs
 	@sha256sum $^ > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -289,20 +290,20 @@ $(R13_TRIAL)/3_3_place.odb: $(R13_TRIAL)/3_3_place.inputs
 	cd $(R13_TRIAL) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(R13_TRIAL) FLOW_THREADS=$(LAYOUT_THREADS) \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(FLOW_BUILD)/3_3_place.odb FLOW_SDC=$(FUNC_SDC) \
-	R13_SETTINGS=$(R13_SETTINGS) \
+	R13_SETTINGS=$(R13_TRIAL_SETTINGS) \
 	$(LAYOUT_RUN) $(R13_DIR)/trial_gates.tcl > $(R13_TRIAL)/logs/trial_gates.log 2>&1 || \
 	{ tail -20 $(R13_TRIAL)/logs/trial_gates.log; exit 1; }
 	@grep "^trial_gates:" $(R13_TRIAL)/logs/trial_gates.log
 
 $(R13_TRIAL)/4_1_clock_tree.inputs: $(R13_TRIAL)/3_3_place.odb $(FUNC_SDC) $(SETUP) \
-    $(R13_DIR)/clock_tree.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(R13_SETTINGS)
+    $(R13_DIR)/clock_tree.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(R13_SETTINGS) $(R13_TRIAL_SETTINGS)
 	@sha256sum $^ > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(R13_TRIAL)/4_1_clock_tree.odb: $(R13_TRIAL)/4_1_clock_tree.inputs
 	cd $(R13_TRIAL) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(R13_TRIAL) FLOW_THREADS=$(LAYOUT_THREADS) \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(R13_TRIAL)/3_3_place.odb FLOW_SDC=$(FUNC_SDC) \
-	R13_SETTINGS=$(R13_SETTINGS) \
+	R13_SETTINGS=$(R13_TRIAL_SETTINGS) \
 	$(LAYOUT_RUN) $(R13_DIR)/clock_tree.tcl > $(R13_TRIAL)/logs/clock_tree.log 2>&1 || \
 	{ tail -20 $(R13_TRIAL)/logs/clock_tree.log; exit 1; }
 	@grep "^clock_tree:" $(R13_TRIAL)/logs/clock_tree.log

@@ -143,13 +143,16 @@ regfile-1.3:
 	@$(REGFILE_RUN) pass regfile_1_3 $(REGFILE_SLAVE_1_2) BPD_RELEASE_1_2
 
 # The trial tree's window, judged by the clock window check on its estimate
-R13_TRIAL_CHECK := $(R13_TRIAL)/checks/clock_tree/4_1_clock_tree.result
-$(R13_TRIAL_CHECK): $(R13_TRIAL)/4_1_clock_tree.odb
-	$(MAKE) $@ PD_FLOW=$(R13_TRIAL) PD_BUILD=$(R13_TRIAL)/checks FUNC_SDC=$(R13_FUNC_SDC)
-	@cat $@
+# in a sub-make given the trial's folder and stage. The trial stands on
+# 1.2's placement and runs with 1.0's constraints (the clocks are 1.3's),
+# so the sub-make keeps 1.0's FUNC_SDC: given 1.3's, it would take 1.0's
+# synthesis, on which the trial's placement rests, for stale
+trial-tree-check-1.3: $(R13_TRIAL)/4_1_clock_tree.odb
+	$(MAKE) check-clock-tree PD_FLOW=$(R13_TRIAL) PD_BUILD=$(R13_TRIAL)/checks \
+	    PD_TREE_STAGES=4_1_clock_tree
+	@cat $(R13_TRIAL)/checks/clock_tree/4_1_clock_tree.result
 
 .PHONY: regfile-1.3 trial-tree-check-1.3
-trial-tree-check-1.3: $(R13_TRIAL_CHECK)
 
 # The own checks run even where sign-off fails, and either failure fails
 # the target, as for 1.0. Release 1.3 adds the pin shapes against release
