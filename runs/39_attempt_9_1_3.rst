@@ -29,7 +29,9 @@ repeats exactly.
    synthesis   62,104 cells, 19,894 registers, R 90.7%, L 8.7%, SL 0.7%
    clock_tree  clk mean arrival 322.2 ps after 4 root buffers, 4 of them turned (target 322.0)
                axi_clk mean arrival 316.6 ps after 12 root buffers, 1 of them turned (target 316.0)
-   hold_eco    0 endpoints under 5 ps of hold slack at FF; hold slack at FF 5.2 ps
+   hold_eco    3 endpoints under 5 ps of hold slack at FF, each given a HB3xp67 delay cell:
+               u_posterior_2.u_macro/wdata_in[28] 3.5 ps, [52] 3.6 ps, [20] 4.7 ps;
+               hold slack at FF then 5.1 ps
    window      5_1_route  clk 283.0 to 348.1 ps with derates (nominal 304.2 to 324.0, skew 19.8)
                final      clk 283.0 to 348.2 ps with derates (nominal 304.2 to 324.1, skew 65.2 derated)
                           axi_clk 299.5 to 341.0 ps with derates (nominal 318.5 to 321.5)
