@@ -229,6 +229,8 @@ set block [ord::get_db_block]
 set kind {}
 set unit {}
 set master_of {}
+set master_area {}
+set dbu [$block getDbUnitsPerMicron]
 set physical 0
 set macro_count {}
 foreach inst [$block getInsts] {
@@ -248,6 +250,7 @@ foreach inst [$block getInsts] {
         stop "$name ($master_name) has no Liberty cell"
     }
     dict set master_of $name $master_name
+    dict set master_area $master_name [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         if {$master_name ni $design_macros} {
             stop "macro $name is a $master_name, which the design file does not list"
@@ -386,11 +389,12 @@ dict for {name what} $kind {
 # Power of each instance into its group
 # ----------------------------------------------------------------------------
 
-# Group key: kind, unit. Sums: cells, internal, switching, leakage, total
+# Group key: kind, unit. Sums: cells, internal, switching, leakage, total,
+# cell area
 proc add {sums key parts} {
     upvar $sums table
     if {![dict exists $table $key]} {
-        dict set table $key {0 0.0 0.0 0.0 0.0}
+        dict set table $key {0 0.0 0.0 0.0 0.0 0.0}
     }
     set old [dict get $table $key]
     set new [list [expr {[lindex $old 0] + 1}]]
@@ -404,8 +408,9 @@ set groups {}
 set flavours {}
 set fixed_total 0.0
 dict for {name what} $kind {
-    set parts [lrange [sta::instance_power [sta::find_instance $name] $scene] 0 3]
     set master_name [dict get $master_of $name]
+    set parts [lrange [sta::instance_power [sta::find_instance $name] $scene] 0 3]
+    lappend parts [dict get $master_area $master_name]
     switch $what {
         macro {
             add groups [list macro $name] $parts
@@ -522,10 +527,10 @@ proc group_lines {out kinds} {
         if {[lindex $key 0] ni $kinds} {
             continue
         }
-        lassign [dict get $::groups $key] number internal switching leakage total
+        lassign [dict get $::groups $key] number internal switching leakage total area
         set share [expr {[lindex $key 0] eq "macro" ? "" : [format %5.1f%% [expr {100.0 * $total / $::cells}]]}]
-        set line [format "%-28s %6d %s %s %s %s %6s" [lindex $key 1] $number [mw $internal] [mw $switching] \
-            [mw $leakage] [mw $total] $share]
+        set line [format "%-28s %6d %s %s %s %s %6s %9.1f" [lindex $key 1] $number [mw $internal] [mw $switching] \
+            [mw $leakage] [mw $total] $share $area]
         if {[lindex $key 0] eq "logic"} {
             set fanout 0
             if {[dict exists $::by_fanout [lindex $key 1]]} {
@@ -536,10 +541,10 @@ proc group_lines {out kinds} {
         puts $out $line
     }
 }
-set heading [format "%-28s %6s %8s %8s %8s %8s %6s" Group Cells Internal Switch Leakage Total Share]
+set heading [format "%-28s %6s %8s %8s %8s %8s %6s %9s" Group Cells Internal Switch Leakage Total Share "Area um2"]
 
 puts $out ""
-puts $out "2 Groups (mW, share of the standard cells)"
+puts $out "2 Groups (mW, share of the standard cells, cell area)"
 puts $out ""
 puts $out "2.1 Macro instances, by their views"
 puts $out ""
@@ -593,11 +598,11 @@ close $out
 
 # Table of the groups
 set out [open $table w]
-puts $out "kind,group,cells,internal_mw,switching_mw,leakage_mw,total_mw"
+puts $out "kind,group,cells,internal_mw,switching_mw,leakage_mw,total_mw,area_um2"
 foreach key [lsort [dict keys $groups]] {
-    lassign [dict get $groups $key] number internal switching leakage total
-    puts $out [format "%s,%s,%d,%.4f,%.4f,%.4f,%.4f" [lindex $key 0] [lindex $key 1] $number \
-        [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
+    lassign [dict get $groups $key] number internal switching leakage total area
+    puts $out [format "%s,%s,%d,%.4f,%.4f,%.4f,%.4f,%.2f" [lindex $key 0] [lindex $key 1] $number \
+        [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}] $area]
 }
 close $out
 
