@@ -275,6 +275,22 @@ check-models-bad: $(PD_PAIR)/flat_ss.txt $(PD_PAIR)/liberty_ff.txt $(PD_MODELS)/
 	    $(MODEL_DIFFERENCE_MAX_PS) $(PD_MODELS)/masirah_bpd_ff.lib > $(PD_BUILD)/bad/models.log 2>&1; \
 	$(call pd_must_fail,$(PD_BUILD)/bad/models.log,the fast model at the slow corner)
 
+# Hold inside each instance of the flat pair at FF, a report beside the
+# models' check: the block's own hold margin with its clock pin driven as in
+# a row
+$(PD_PAIR)/hold_%.rpt: $(PD_EXPORT)/masirah_bpd.v $(PD_MODEL_SPEF) $(PD_EXPORT)/masirah_pair.v \
+    $(PD_PAIR)/masirah_pair.spef $(PD_DIR)/time_pair.tcl $(PD_DIR)/report_pair_hold.tcl $(PD_PAIR_SDC) \
+    $(PD_SESSION)
+	@mkdir -p $(@D)
+	@$(call pd_session,report_pair_hold,$*,$(PD_PAIR_COMMON) PAIR_VIEW=flat PAIR_BLOCK=$(PD_EXPORT)/masirah_bpd.v \
+	    PAIR_SPEF=$(PD_MODEL_SPEF) PAIR_JOINT=$(PD_PAIR)/masirah_pair.spef PAIR_RESULTS=$(@D)/hold_$*.txt \
+	    PAIR_HOLD_REPORT=$@.new) > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); rm -f $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+report-pair-hold: $(PD_PAIR)/hold_ff.rpt
+
+.PHONY: report-pair-hold
+
 # Hand-off views beside the flow's abstract
 $(PD_HANDOFF)/masirah_bpd_%.lib: $(PD_MODELS)/masirah_bpd_%.lib
 	@mkdir -p $(@D)

@@ -186,3 +186,9 @@ window-1.3: $(R13_LAYOUT)
 	$(MAKE) check-clock-tree $(R13_CHECK_VARS)
 
 .PHONY: window-1.3
+
+# Hold inside each instance of two abutted 1.3 instances at FF
+pair-hold-1.3: $(R13_LAYOUT)
+	$(MAKE) report-pair-hold $(R13_CHECK_VARS)
+
+.PHONY: pair-hold-1.3
