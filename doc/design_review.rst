@@ -453,3 +453,120 @@ their record in ``runs/``.
        final layouts are listed by the same classes.
      - Run 21: 734 failing endpoints in ten classes, worst -129.7 ps;
        runs 22 and 23: 8 at placement, none after the tree
+
+6 Review of the release 1.3 plan
+================================
+
+The plan of release 1.3, power recovery (*masirah_bpd Design
+Specification*, section 14), was reviewed for what breaks when the released
+design moves to lower power while its function, cycles, pins and every
+other target stay. The plan and the draft limits were corrected for each
+finding. The findings are numbered on from section 5. Runs are named by
+their record in ``runs/``, and run 40 is the sign-off of 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, and outcome
+   * - 34
+     - The power goal's interval and mode were not locked. The draft limits
+       held only ``power_mw`` at most 75.0 mW, and the run, interval and
+       mode came from the project's own configuration. An interval running
+       on to the idle interval's end adds 4,200 ns at about 26.9 mW, so
+       1.2's unchanged layout averages (86.29 x 10,000 + 26.9 x 4,200) /
+       14,200 = 68.7 mW and passes.
+     - Serious
+     - The limits of 1.3 lock mode ``func``, the run ``workload`` and the
+       interval from ``full_load_start_ns`` to ``full_load_end_ns``, 1.2's
+       own (section 14.2).
+     - Run 40: ``power`` and ``goals`` of 1.3's sign-off, passed: 64.55 mW
+       on the locked interval in mode ``func`` at TT, at most 75.0 mW
+   * - 35
+     - The goal could be met from the SRAM views alone. Of 1.2's 86.29 mW,
+       29.38 mW are standard cells, 33.91 mW the views and 23.00 mW the
+       fixed figures, so 63.29 mW can be reduced. A gate per macro clock pin
+       brings the views' clock part from 32.6 to 18.9 mW and the total to
+       72.6 mW with no standard cell changed, on views that charge an idle
+       clock edge as much as an access.
+     - Serious
+     - The specification gives sign-off's three parts, and a second locked
+       goal holds the standard cells (``power_mw - macro_power_mw``) to at
+       most 25.0 mW, 15% under 1.2. The macro saving is reported apart, as
+       an estimate (section 14.2).
+     - Standard cells and macro views by the project's estimate: run 27
+       (1.2) 29.701 and 33.912 mW; runs 30, 31, 33, 34, 36 and 37 21.877 to
+       22.231 mW against 20.046 mW (runs 32 and 35 not measured). Sign-off:
+       run 38 21.96 mW and 20.04 mW, ``goals`` passed; run 40 21.49 mW in
+       the standard cells (at most 25.0) and 43.06 mW in the macros (views
+       20.06 mW, fixed figures 23.00 mW), ``goals`` passed
+   * - 36
+     - A leaf clock gate costs more than the insertion window leaves. The
+       derates moved 1.2's ends by 0.928 and 1.072, so the nominal leaves
+       must lie within 301.8 to 326.6 ps, of which 1.2 uses 20.4 ps. An
+       ``ICGx2`` driving 14 clock pins takes 29.7 to 33.5 ps at SS, so 512
+       gates at the edge-store entries push those flops to 357 to 372 ps
+       with the derates, with about 90 ps of skew.
+     - Serious
+     - One gate per entry index, 16 in all, near the root with a subtree
+       each, and the 17 macro gates fed from ``clk`` at the same depth. A
+       trial tree on 1.2's placement with the gates in is judged with the
+       derates before any other lever, and the window on the routed tree
+       (sections 14.4 to 14.6).
+     - Run 28: trial tree, ``clk`` 286.1 to 345.8 ps with the derates on
+       the estimate, passed; runs 30 to 32 and 34: missed by 6.8, 1.1, 0.6
+       and 0.5 ps; runs 33 and 35 to 37: passed with 0.7 to 1.9 ps at the
+       early end; run 39: 283.0 to 348.2 ps, passed; run 40: the clock-tree
+       check at sign-off, ``clk`` 283.0 to 348.2 ps and ``axi_clk`` 299.5 to
+       341.0 ps with the derates on the final layout, passed
+   * - 37
+     - The idle ratio tightens as full load falls. The new gates sit behind
+       gates already closed in idle, so idle standard-cell power stays at
+       about 2.59 mW, and the 15% limit fails below 17.3 mW of full-load
+       standard-cell power.
+     - Minor
+     - The specification states the bound, and the ratio is checked after
+       each attempt. 1.3's layouts measured 2.750 to 2.879 mW idle, which
+       moves the bound to 18.3 to 19.2 mW (section 14.2).
+     - Idle-power check: 12.6% to 13.0% in runs 30, 31, 33, 34, 36 and 37,
+       passed (runs 32 and 35 not measured); run 40 2.699 mW against 21.731
+       mW, 12.4%, passed
+   * - 38
+     - The new gates' test enable was misstated. The plan said
+       ``test_mode`` opens them, but every released gate takes
+       ``scan_en``, and the specification's section on clock gating said
+       ``test_mode`` too. Gates on ``test_mode`` would stay open in capture
+       and hide the clock from the hold repair of mode ``shift``.
+     - Minor
+     - The new gates take ``scan_en`` like the released ones, and the
+       specification's sentence is corrected (section 7.5): ``scan_en``
+       opens every gate, and ``test_mode`` opens none.
+     - ``rtl_1_3/masirah_bpd.sv`` ties every gate's test enable, the units'
+       and the 33 new ones, to ``scan_en``. Run 40: scan shift check
+       through every chain, passed, 19,890 flops in eight chains
+   * - 39
+     - Enables that only save power make mutants that no test can catch.
+       1.2 scores 28 of 30 and 16 of 20 against bars of 26 and 14, and two
+       of its survivors are enables of this kind.
+     - Minor
+     - Each gate is driven by the registered signal that also drives the
+       function, and the mutant check runs on the first 1.3 RTL. A survivor
+       gets a better test outside the locked files, the gate test of
+       ``tests/mutants_1_3`` (section 14.7).
+     - Run 29: 27 of 30 and 14 of 20, passed, with mutant 9 (a write
+       gate's SE at 1) surviving the bench; ``mutants-1.3-bad``: the gate
+       test fails on six mutants of the gating, of which the bench fails
+       only one, passed
+   * - 40
+     - The bench can't give each macro port's duty. It is locked and
+       reaches the design only through its ports.
+     - Minor
+     - The duty is counted from the workload's activity on the netlist, per
+       macro port (section 14.3).
+     - Run 27: 1,272 posterior reads, 1,008 posterior writes, 600 message
+       reads, 720 message writes and 768 weight reads a window, and 1,421
+       edges at every macro clock pin of 1.2

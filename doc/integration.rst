@@ -464,3 +464,73 @@ except the following, whose figures are those of run 24.
   TT and FF, SDC of both modes and pin table, built by ``make
   handoff-1200mhz handoff-models-1200mhz`` into
   ``build/grade_1200mhz/handoff`` with the GDS, netlists and SPEF.
+
+14 Release 1.3
+==============
+
+Release 1.3 is a lower-power implementation of release 1.2's function at
+1.0 GHz (*masirah_bpd Design Specification*, section 14), level
+``masirah_bpd_1_3``, and a drop-in for 1.2. Its function, registers, ID
+(0x4250_4403), streams, cycle counts, clocks and budgets are 1.2's, and so
+are its outline, pins, pin order and LEF. ``[frozen]`` of its sign-off holds
+ports, pins, pin order and outline against 1.2's final layout, and ``make
+check-pins-1.3`` compares every pin shape and the outline with 1.2's pin
+table, so it takes 1.2's place in the row with the same abutment and supply
+pins. Both passed on the final layout (run 40): ``frozen`` found no change
+of ports, pins, pin order or outline, and all 661 pin shapes and the
+outline equal 1.2's. The
+placement, the clock tree and the chains are its own. Everything of
+sections 1 to 12 holds as for 1.2, except the following.
+
+* **Identity.** ID reads 0x4250_4403 in 1.2 and 1.3 alike, so software
+  can't tell the two releases apart by ID.
+* **Clocks.** The insertion window stays 280 to 350 ps at SS with the
+  derates, on a tree of 1.3's own with clock gates at every SRAM clock pin
+  and at the lanes' edge stores. Its mean arrival of ``clk`` at SS is
+  315.9 ps (241.1 ps at TT, 200.4 ps at FF; sign-off, run 40), against
+  312.4 ps in releases 1.0 to 1.2 (run 09), and its leaves lie within 283.0
+  to 348.2 ps with the derates; its port registers lie within 9.3 ps of
+  the mean at SS. ``axi_clk``'s mean at SS is 319.7 ps. A row that mixes
+  1.2 and 1.3 instances must balance each instance's ``clk`` pin by its own release's mean, within the bounds of
+  section 4.
+* **Power.** Sign-off counts the parts of section 6.2 in the same way, on
+  the same full-load interval in mode ``func``, and 1.3's locked limits
+  hold the total to at most 75.0 mW and the standard cells to at most
+  25.0 mW. The chip should size each instance's supply at sign-off's figure
+  of run 40, given in the following table beside 1.2's.
+
+  =====================================  ============  ============  ==========================================
+  Part                                   1.2, run 18   1.3, run 40   Basis
+                                         (mW)          (mW)
+  =====================================  ============  ============  ==========================================
+  Standard cells                         29.38         21.49         Kit's Liberty
+  SRAM macros, Liberty views             33.91         20.06         Typical-only fakeram views, an estimate
+  SRAM macros, specification's figures   23.00         23.00         7 x 2.0 + 3 x 3.0 mW
+  Total                                  86.29         64.55
+  =====================================  ============  ============  ==========================================
+
+  Every SRAM clock pin of 1.3 sees an edge only in a cycle of its own
+  access. The views charge an idle clock edge as much as an access, so the
+  fall of their part, some 13.9 mW, is an estimate and rests on no real
+  memory. The standard-cell part rests on no SRAM view. By the
+  project's estimate on the signed-off layout (run 40) the standard cells
+  take 21.731 mW and the views 20.063 mW at full load.
+* **Idle.** Between windows, with the row passing other patches' beats,
+  the standard cells of the signed-off layout (run 40) take 2.699 mW,
+  12.4% of their full load of 21.731 mW by the same estimate, against
+  2.594 mW and 8.7% in 1.2.
+* **IR drop.** The drop is computed as in section 7, at 1.3's sign-off
+  power. The macro's share on VDD and VSS is 0.58% and 0.82% (run 40), against
+  0.74% and 0.94% in 1.2, and the chip's grid keeps the rest of the 2%.
+* **Scan.** Eight chains by clock, as in section 8, with 1.3's lengths in
+  its pin table. ``scan_en`` opens every clock gate, the new ones too,
+  through its test enable, so the chains shift through gated flops, and
+  ``test_mode`` opens no gate. The released constraints of 1.0 to 1.2 hold
+  ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so its change between
+  shift and capture stays untimed in those releases. The constraints of
+  1.3, like those of 2.0, time it live in mode ``shift`` against its 2.0 ns
+  budget, with ``test_mode`` at 1.
+* **Views.** ``make views-1.3`` builds the LEF, the Liberty models at SS, TT
+  and FF, the SDC of both modes and the pin table into
+  ``build/release_1_3/handoff``, with the GDS, netlists and SPEF, and
+  copies them to ``views/release_1_3/``.

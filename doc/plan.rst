@@ -623,8 +623,10 @@ Gate                  Branch                          Open while
 ====================  ==============================  ================================================
 
 Every gate is open while its domain's synchronized reset is asserted, so
-that the synchronous reset reaches every flop behind it, and ``test_mode``
-opens all of them. The datapath gate stays open during loads so that writes
+that the synchronous reset reaches every flop behind it, and ``scan_en``
+opens all of them through their test enable, so that the chains shift
+through gated flops and capture runs the enables. ``test_mode`` takes the
+resets past their synchronizers and opens no gate. The datapath gate stays open during loads so that writes
 land, and is closed between windows. Only the stream registers and queue and
 the reset synchronizers stay on the free clock of ``clk``.
 
@@ -1717,3 +1719,422 @@ Static IR drop, VDD and VSS                0.74%, 0.94%            0.75%, 1.13%
 Liberty models against flat timing         0.96 ps setup,          1.01 ps setup,
 (worst of SS, TT, FF)                      0.62 ps hold            0.64 ps hold
 =========================================  ======================  ======================
+
+14 Release 1.3: power recovery
+==============================
+
+Release 1.3 is a lower-power implementation of release 1.2's function at
+1.0 GHz, level ``masirah_bpd_1_3``, since the rack budget counts all eight
+instances of the row. Clock gates at the lanes' edge stores and at every
+SRAM clock pin cut its workload power. It is a new layout, not an ECO, with
+its own RTL modules (``rtl_1_3/``), netlist, placement and clock tree,
+built by ``flow/release_1_3`` in ``build/release_1_3``. Releases 1.0 to 1.2
+and 2.0 stay buildable, and no input of their stages changes.
+
+14.1 What is kept
+-----------------
+
+Release 1.3 has release 1.2's function and cycle behaviour exactly: the
+register map, ID 0x4250_4403 (software sees no difference), the streams and
+the window latency, 1,373 cycles on the workload. The locked testbench,
+register-file test, reference model and test tables are used unchanged, and
+the bench, which holds every window latency cycle for cycle, passes on the
+1.3 RTL in both simulators (11 runs). Release 1.3 is a drop-in for 1.2 with
+1.2's ports, pins, pin order, outline and LEF, and ``[frozen]`` of its
+sign-off holds the first four against 1.2's final DEF.
+
+Every other target of 1.2 stays, as 1.3's locked limits give: 1.0 ns on
+``clk`` and 2.0 ns on ``axi_clk`` at SS 0.63 V 100 C with 5% OCV, hold also
+at FF, 30 ps of setup and 8 ps of hold uncertainty, port budgets of 350 ps
+for the streams and 1.1 ns for AXI, scan shift at 200 MHz, insertion of 280
+to 350 ps with skew at most 80 ps at SS with the derates, SLVT on at most
+25% of the cells, idle standard-cell power at most 15% of full load, static
+IR drop under 2% per rail with the macros at 2.0 and 3.0 mW, matched stream
+pins, Liberty models within 5 ps of flat timing, at most 1,600 cycles a
+window and a die area of 38,500 to 38,600 um2.
+
+The constraints (``constraints/masirah_bpd_1_3.*.sdc``) are 1.0's with one
+difference, that of the 1.2 GHz grade (section 13.7 and design review,
+finding 30). ``scan_en`` is held at 0 in ``func`` with its reason, and left
+live in ``shift`` with ``test_mode`` at 1, so its change between shift and
+capture is timed to every scan flop and clock gate against its 2.0 ns
+budget. The released constraints of 1.0 to 1.2 stay as they are.
+
+14.2 Power budget by part
+-------------------------
+
+Sign-off gives the workload power at TT in three parts, and adds the
+specification's fixed figure of each macro to every instance whatever its
+activity. Release 1.2's parts and what bears on each are given in the
+following table, as sign-off's figures (run 18) and the project's own
+estimate on the same interval (run 27).
+
+=====================  ========  ========  ============================================================
+Part                   Sign-off  Own       What bears on it
+                       (mW)      (mW)
+=====================  ========  ========  ============================================================
+Standard cells         29.38     29.701    Registers and the clock tree, the edge store's 7,168 flops
+                                           clocked in every cycle though one entry of 16 loads
+Macros, Liberty views  33.91     33.912    1.345 pJ on each edge of every clock pin, whatever the
+                                           enables, and 0.129 mW of leakage a macro
+Macros, fixed figures  23.00     23.000    7 x 2.0 + 3 x 3.0 mW
+Total                  86.29     86.613
+=====================  ========  ========  ============================================================
+
+The locked limits of 1.3 set two goals, at most 75.0 mW in all
+(``power_mw``) and at most 25.0 mW in the standard cells (``power_mw -
+macro_power_mw``), both on the run ``+test=workload`` in mode ``func`` over
+the bench's full-load interval (``full_load_start_ns`` to
+``full_load_end_ns``), as for 1.2. The limits lock mode, run and interval,
+since an interval running on into idle would pass 1.2's own layout at
+68.7 mW (design review, finding 34). Gates at the macro clock pins alone
+would meet 75.0 mW on the views' figures, so the second goal holds the part
+that rests on no SRAM view (finding 35). The plan aims at about 68 mW.
+
+The macro saving follows from the port duties of section 14.3. By the views
+a clock pin that sees every cycle takes 2 x 1.345 pJ x 1 GHz = 2.69 mW, or
+45.7 mW for the 17 clock pins of the ten macros (a read and a write clock
+on each regfile, one clock on each RAM). In 1.2 every pin sees the 1,421
+cycles of a 2,000-cycle window in which the datapath gate is open, which
+gives 32.5 mW, against the views' 33.91 mW less 1.29 mW of leakage. With a
+gate per pin, a pin sees an edge only in a cycle of its own access. A
+posterior word spans four regfiles, a message word three and a weight read
+one RAM, so the measured duties give 13,848 pin cycles a window against
+24,157, a clock part of about 18.6 mW and a saving of about 13.9 mW (18.9 mW
+on the plan's duties). The saving is real in kind, since an idle SRAM clock
+edge costs power, but its size is an estimate resting on views that charge
+an idle edge as much as an access.
+
+The idle ratio tightens as full load falls, since the new gates sit behind
+gates that are already closed between windows and don't lower idle
+standard-cell power. With 1.2's idle 2.594 mW (run 18), full-load
+standard-cell power under 17.3 mW would fail the 15% limit, and with the
+2.750 to 2.879 mW of 1.3's measured layouts (runs 30 to 37), under 18.3 to
+19.2 mW. The ratio is checked after each attempt (finding 37).
+
+The power of 1.2's final layout on the workload by group (``make
+power-baseline-1.3``, run 27) set the order of the work, and is given in
+the following table. The groups follow the timer's split into clock
+(7.397 mW), registers (17.158 mW) and logic (5.145 mW). Other registers
+include the rotators (1.287 mW), the memory wrappers' read registers
+(0.880 mW) and the stream (0.664 mW), and other logic the syndrome buffer
+(0.720 mW) and the post-stage (0.582 mW).
+
+==================================================  ============  ==========  ======
+Group                                               Cells         Power (mW)  Share
+==================================================  ============  ==========  ======
+Clock tree buffers and inverters, 7 clock gates     604           7.397       24.9%
+Edge-store registers, 32 lanes                      7,168 flops   5.928       20.0%
+Other lane registers                                4,640 flops   4.791       16.1%
+Post-stage registers                                2,553 flops   2.277       7.7%
+Controller registers                                1,709 flops   1.177       4.0%
+Other registers                                                   2.985       10.1%
+Lane logic                                                        1.632       5.5%
+Edge store's hold multiplexers and decode           16,662        0.518       1.7%
+Other logic                                                       2.995       10.1%
+Total                                               86,551        29.701      100%
+==================================================  ============  ==========  ======
+
+Only 0.033 mW of the edge store's 5.928 mW is switching. The rest is
+internal power of flops clocked in every cycle, of which one entry in 16
+loads in a fold cycle. Leakage is 0.063 mW in all, 0.048 mW of it in the
+2,340 SLVT cells, so the flavour mix has little power to give.
+
+14.3 Port duties
+----------------
+
+The locked bench reaches the design only through its ports, so each macro
+port's duty is counted from the netlist's dump of the workload run
+(``scripts/port_duty.py``, design review, finding 40). The count covers
+the 10,000 cycles of the full-load interval, five windows 2,000 cycles
+apart, each with one posterior initialization. The duties are given in the
+following table, beside the plan's estimates.
+
+===================  ===========  ===========  ==============
+Port                 Plan, a      Run 27, a    Share of
+                     window       window       cycles
+===================  ===========  ===========  ==============
+Posterior read       1,320        1,272        63.6%
+Posterior write      1,008        1,008        50.4%
+Message read         600          600          30.0%
+Message write        720          720          36.0%
+Weight read          768          768, 256     12.8% a RAM
+                                  a RAM
+Weight write         none         0            0
+===================  ===========  ===========  ==============
+
+In 1.2 every macro clock pin sees 1,421 edges a window (71.0% of the
+cycles, the datapath gate's open share) whatever its enable.
+
+14.4 Gates
+----------
+
+The seven gates of section 7.5 stay, and release 1.3 adds 33, each a
+``bpd_clock_gate`` instance (``ICGx2_ASAP7_75t_SL``), 40 in all. The new
+gates are given in the following table. Each enable is the datapath gate's
+own enable (``datapath_enable | !core_reset_n``) and the term given.
+
+=========================  =====  ==================================  ==============================
+Gate                       Count  Clocks                              Term of the enable
+=========================  =====  ==================================  ==============================
+``entry_gate[i].u_gate``   16     Entry ``i`` of the edge store in    ``fold_valid &
+                                  every lane, 448 flops               (store_write_address == i)``
+``u_read_gate``            7      A regfile's ``rclk``                ``read_enable``
+``u_write_gate``           7      A regfile's ``wclk``                ``write_enable``
+``u_macro_gate``           3      A weight RAM's ``clk``              ``enable``, the chip enable
+=========================  =====  ==================================  ==============================
+
+The edge store has one gate per entry index, not one per lane and entry,
+because of the insertion window. The derates moved 1.2's ends by factors of
+0.928 and 1.072, so the nominal leaves must lie within 301.8 to 326.6 ps, a
+spread of 24.8 ps, of which 1.2 uses 20.4 ps. An ``ICGx2`` driving 14 clock
+pins takes 29.7 to 33.5 ps at SS, so 512 gates at the lanes' entries would
+put those flops at 357 to 372 ps with the derates (design review, finding
+36). ``fold_valid`` and ``store_write_address`` are common to all lanes, so
+gate ``i`` clocks entry ``i`` of every lane, and the 16 gates sit near the
+root with a subtree each. The entries load on every edge of their gated
+clock, so the hold multiplexers and write decode go, and an enable that
+opens in a wrong cycle overwrites an entry. The power report by group,
+with a cell-area column (run 43), costs what went and what replaces it:
+the logic charged to the edge store is 16,662 cells of 1,344.8 um2 on 1.2's
+final layout and 8,282 cells of 493.2 um2 on 1.3's, so the hold
+multiplexers and write decode took about 8,380 cells and 851.6 um2. In
+their place stand the 16 entry gates, 4.8 um2 once repair had sized them
+(one ``ICGx2``, eight ``ICGx3``, one ``ICGx4`` and six ``ICGx5``), and 37
+cells of 3.7 um2 that form their enables. The report charges a logic cell
+without hierarchy in its name to the unit whose inputs it reaches most
+(section 14.2), so the split is that rule's, not a count by function. The
+edge store's registers stay at 7,168 flops, 2,612.8 um2 in 1.2 and
+2,621.2 um2 in 1.3. The 17 macro gates are fed from
+``clk`` at the same depth, not beside the pins, since the north macros'
+pins are the far end of the tree.
+
+Every enable is made from registered signals that also drive the function
+(``fold_valid``, ``store_write_address``, the port enables and
+``datapath_enable``), so that a fault in it changes a result wherever the
+function allows (finding 39). Every new gate's test enable is ``scan_en``,
+as in the released gates (section 7.5 and finding 38). The enables are
+timed as clock-gating checks at SS. No other register group was gated.
+
+A gate adds about 30 ps at SS, more than the window's nominal spread, so a
+trial tree was judged with the derates before any other lever (``make
+trial-tree-check-1.3``, run 28). Release 1.0's placed database, which holds
+1.2's place for every cell of 1.0, took the 33 gates by script
+(``flow/release_1_3/trial_gates.tcl``), with 7,185 sinks moved off the
+datapath clock and all 40 gates above the ``clk`` pin. 1.3's tree stage at
+316 ps then gave, on its estimate at SS with the derates, ``clk`` leaves of
+286.1 to 345.8 ps (308.3 to 323.3 ps nominal), SRAM clock pins of 295.5 to
+345.5 ps and ``axi_clk`` leaves of 298.6 to 339.3 ps, all within the
+window, so the gate plan was kept.
+
+14.5 Gate placement and clock tree
+----------------------------------
+
+The placement stage (``flow/release_1_3/place.tcl``) finds every clock gate
+by its master and puts it at the root of the part of the tree that it
+serves, ten to a row. The six gates of the control strip (controller,
+syndrome buffer and AXI slave) stand 1.0 um above the core's lower edge at
+the ``clk`` pin, where the tree starts and their registers lie. The datapath
+gate, the 16 entry gates and the 17 macro gates stand together at the mean
+place of the datapath gate's registers after global placement (85.2,
+106.2 um in run 31), so that the trunk from the pin is common to all their
+branches. In the first layout (run 30) all 40 gates stood at the pin, so
+the datapath's branches parted there and the derates acted on each of them
+from the pin down. Hold repair put in 10,646 buffers, against 1.2's 2,069. The count did
+not fall with the move (10,768 in run 33), for the reason of section 14.6.
+
+After each tree, root buffers are added up to a target of mean arrival at SS
+and turned to slower flavours, as in section 13.4, until the mean lies
+within 1 ps of the target. Each clock has its own target. ``axi_clk`` has no
+new gate and keeps 1.0's 316 ps, since at 327 ps its late end reached
+352.4 ps (run 31). The target of ``clk`` was found over the attempts of
+section 14.8. ``clk``'s routed leaves follow the estimated mean: their
+early end some 15 ps below it, the stream registers first, then the
+syndrome buffer and the edge store, and their late end about 1 ps above
+it, the controller's registers. At 316 ps the window came out 6.8 ps early,
+at 327, 323 and 322 ps 1.1, 0.6 and 0.5 ps late, and at 320 ps it passed
+with 0.8 ps left at the early end. A turn of flavour moves the mean by some
+5 ps, and smaller sizes of the root buffer gave no finer step, since they
+sped the tree up. So where the turns leave the mean short of the target,
+one root buffer takes the cell of a short list (``settings(delay_cells)``)
+that brings the mean nearest it. With 320.5 ps that gave a mean of
+319.3 ps and leaves of 281.9 to 346.2 ps with the derates (runs 36 and 37).
+With each entry of the edge store a register of its own (section 14.6) the
+placement and the tree came out otherwise, and the routed leaves spread
+over 20 ps instead of 16: 320.5 ps then left the early end at 279.7 ps,
+and 322 ps, the target of sign-off, gives 283.0 to 348.2 ps with the
+derates (run 39), 3.0 ps inside at the early end and 1.8 ps at the late
+end.
+
+The nominal window of 301.8 to 326.6 ps comes from 1.2's two end leaves,
+and the derates move each leaf by its own factor. In runs 31 and 32 the late
+end failed with every nominal leaf under 326.6 ps, and in run 32 the latest
+leaves with the derates were the controller's registers. Every tree is
+therefore judged with the derates, and the nominal figures only set the
+target.
+
+14.6 Closure
+------------
+
+The stages are 1.0's, with 1.3's own copies of placement (release 1.1's
+spare clusters, the gates, port buffers and repair), clock tree (4_1, with
+setup repair alone) and hold in ``shift`` (5_3_hold_shift, the grade's),
+and two stages of its own: hold behind the tree (4_2_tree_hold) and hold
+mended after the limits stage (5_5_hold_eco).
+Synthesis runs at 1.0 ns and no faster, with 1.0's script and leakage
+price, so RVT comes first.
+
+Hold behind the tree is a stage of its own with the fast corner alone, from
+run 33 on. In run 32 the tree stage's hold repair with both corners loaded
+found 3,720 endpoints under the 10 ps margin and put in 4,126 buffers. Of
+those endpoints 3,373 are scan-data inputs (SI) whose chain hop runs from a
+flop of one gated branch to a flop of another. A hop has no logic between
+its flops, so the difference between the two branches' arrivals falls on
+its hold slack. With FF alone the same repair still found 3,694 endpoints
+(run 33), so the mixed corners were not the cause. Run 33's 10,768 hold
+buffers take 0.171 mW at full load (measured), and they were left.
+
+Hold is repaired at FF alone in both modes after the repair on extracted
+wires, as in the 1.2 GHz grade. Runs 32 to 36 ran that repair with the
+slow corner alone, and runs 34 to 36 let it also size down cells on paths
+with more setup slack than 1% of the period above a margin, since a
+smaller cell switches less capacitance. With no margin it saved 0.35 mW
+(1.6% of the standard cells) and took the setup slack at SS from +49.8 to
++12.0 ps (run 34); above a 20 ps margin it saved 0.02 mW (run 36). The
+saving doesn't pay for the setup margin that a chip team needs, so run 37,
+the layout of the first sign-off, repairs on extracted wires with 1.0's
+stage, both corners loaded, and ends at +65.7 ps of setup at SS on the
+layout tool's extraction.
+
+The first whole sign-off (run 38) failed on two counts of the design. Its
+reading of the RTL kept each lane's edge store, one array whose entries 16
+clocks write, as a memory that it can't model; each entry is now a
+register of its own (``entry_store[i].data``), and the store a packed
+vector of them for the read multiplexer, with the same function, cells and
+area. And release 1.0's limits stage, which runs after the hold stages,
+sized up the hold buffer that drives the long wire from ``scan_in[5]`` to
+the first flop of chain 5 to mend its slew at SS, which left hold at FF
+at -5.1 ps in sign-off. A stage after it (``5_5_hold_eco``) puts a delay
+cell (``HB3xp67``) in front of each endpoint under 5 ps of hold slack at
+FF, beside its pin, so that the sized-up driver keeps the wire; on run
+37's database it took three endpoints to +5.2 ps. On the final layout (run
+39) it took three data pins of ``u_posterior_2``'s memory from 3.5 to 4.7
+ps to +5.1 ps on the layout tool's extraction; sign-off reads the worst
+hold at FF at +3.4 ps, at another data pin of that memory, whose view is
+typical only (run 40).
+
+In 1.3 the tree stage's estimate of the ``clk`` leaves runs 11 to 15 ps
+later than their routed arrivals at the early end (run 33 estimated 316.6
+to 329.4 ps nominal and ended at 302.7 to 318.6 ps), so the clock-tree
+check judges the window on extracted wires once the tree is routed
+(5_1_route) and on the final layout.
+
+Synthesis gave 62,104 cells (1.2: 76,067), 19,894 of them registers, in
+11,815.2 um2 with scan flops, with 90.7% RVT, 8.7% LVT and 0.7% SLVT. With
+the macros that is 48.8% of 1.2's core at the start, beside 1.0's 52.06%,
+and the outline governs, as for the grade (finding 32). Run 37 holds 79,693
+cells in 13,189.9 um2, and the signed-off layout (run 39, sign-off run 40)
+79,120 cells in 13,143.9 um2 (1.2: 86,551 cells, 13,873.8 um2); the
+floorplan check reads 50.4% utilization after placement. The shares of the
+final cells in runs 30 to 37 are given with each attempt in section 14.8
+(1.2: RVT 92.63%, LVT 4.67%, SLVT 2.70%). No cell was swapped by hand.
+
+14.7 Scan
+---------
+
+The chains are eight by clock, stitched by location after the first global
+placement, as in 1.0. The flops behind the new gates are in the ``clk``
+chains, and every gated clock comes from ``clk``, so no lockup latch is
+needed. ``scan_en`` opens every gate through its test enable, so the chains
+shift through gated flops, and in capture the enables run as in function.
+``test_mode`` takes the resets past their synchronizers and opens no gate
+(section 7.5). A gate opened by ``test_mode`` would stay open in capture and
+hide its clock from the hold repair of mode ``shift`` (finding 38). The scan
+shift simulation through every chain is one of 1.3's own checks.
+
+The mutant check of the first 1.3 RTL (run 29) caught 27 of 30 and 14 of 20,
+against bars of 26 and 14 (*masirah_bpd Release 1.3 Mutant Check*, section
+1). Five survivors are 1.2's. Three that 1.2's proof showed equivalent stand
+unproved, since the proof can't model a store written by 16 clocks. Mutant
+9, a regfile write gate's SE held at 1, is new and costs power only. The
+whole sign-off of the final RTL, whose store is registers (run 40), caught
+28 of 30 and 16 of 20: the proof settled the three that run 29 left
+unproved, and mutant 9 still survives the bench.
+
+The gate test (``tests/mutants_1_3``, ``make mutants-1.3``) binds a check
+to each of 34 gates (the datapath gate, the 16 entry gates and the 17 macro
+gates) in every bench run. A gated clock must rise exactly once in a cycle
+whose enable was 1 and never in one whose enable was 0. The test passes on
+1.3 and fails on each of six mutants of the gating (``make
+mutants-1.3-bad``), of which the top-level bench catches only a shifted
+entry decode. The bench passes on ``entry_fold_valid``, an entry gate that
+opens without a fold, in all 11 runs. The write address then names the
+entry that the next fold loads, and in none of the runs did an output read
+an extra load. That holds for the test tables, not for every table, so
+this enable rests on the gate test. Sign-off's mutant score doesn't count the gate test, which
+reaches inside the design, and it checks the test enables only for staying
+closed.
+
+14.8 Sign-off and outcome
+-------------------------
+
+``signoff/masirah_bpd_1_3.toml`` includes 1.3's locked limits and freezes
+ports, pins, pin order and outline against 1.2's final DEF. ``make
+signoff-1.3`` runs the whole sign-off and every own check on 1.3, with the
+pin shapes against 1.2's, the register-file test, the trial tree's window,
+the gate test and its mutants, the paths by class and the power by group.
+
+The attempts are given in the following table, with the final window of
+``clk`` at SS with the derates, the project's power estimate at TT on the
+full-load interval, and the flavour shares of the final cells (runs 30 to
+37, ``runs/30_attempts_1_3.rst``). The macro views gave 20.05 mW in every
+measured attempt.
+
+=====  =========================================  ==============  ======  ==========  ============  ==================
+Run    Change                                     ``clk`` (ps)    Window  Standard    Idle (mW,     RVT, LVT, SLVT
+                                                                          cells (mW)  ratio)        (%)
+=====  =========================================  ==============  ======  ==========  ============  ==================
+30     All 40 gates above the ``clk`` pin,        273.2 to 334.9  Fail    22.105      2.879, 13.0%  92.38, 4.65, 2.98
+       target 316 ps
+31     34 gates at the datapath's centre,         287.8 to 351.1  Fail    22.023      2.815, 12.8%  92.33, 4.77, 2.90
+       327 ps on both clocks
+32     Targets 323 and 316 ps, repair after       286.0 to 350.6  Fail    not         not           93.22, 3.61, 3.17
+       routing at SS alone                                                measured    measured
+33     Hold behind the tree at FF alone,          280.8 to 343.6  Pass    22.231      2.842, 12.8%  94.08, 3.28, 2.64
+       target 320 ps
+34     Target 322 ps, sizing down after           287.0 to 350.5  Fail    21.877      2.750, 12.6%  95.71, 2.47, 1.82
+       routing with no margin
+35     Target 320.5 ps within 1 ps, sizing        280.7 to 343.6  Pass    not         not           95.27, 2.91, 1.82
+       down above 20 ps                                                   measured    measured
+36     One root buffer takes the nearest cell     281.9 to 346.2  Pass    22.212      2.840, 12.8%  93.83, 3.38, 2.79
+37     1.0's repair after routing, no sizing      281.9 to 346.2  Pass    22.208      2.838, 12.8%  93.85, 3.38, 2.76
+       down
+39     Store entries as registers, hold after     283.0 to 348.2  Pass    21.731      2.699, 12.4%  93.41, 3.77, 2.82
+       the limits stage, target 322 ps
+=====  =========================================  ==============  ======  ==========  ============  ==================
+
+Run 38, the first whole sign-off, on run 37's layout, is given in section
+14.6. On run 37's figures the standard cells take 7.49 mW less than in run 27
+(registers 12.202 against 17.158 mW, clock 5.205 against 7.397 mW, logic
+4.801 against 5.145 mW) and the macro views 13.87 mW less, as section 14.2
+estimated, 65.25 mW in all by the project's estimate.
+
+Sign-off's figures of 1.3 (run 40, on run 39's layout) are given in the following table beside
+release 1.2's (run 18). The power and IR drop rest on the typical-only SRAM
+views.
+
+=========================================  ======================  ======================
+Figure                                     Release 1.2             Release 1.3
+=========================================  ======================  ======================
+Sign-off result                            SIGNOFF PASS            SIGNOFF PASS
+Setup at SS, hold at FF (``func``)         +48.7 ps, +9.6 ps       +49.9 ps, +3.4 ps
+``clk`` leaves with the derates at SS      281.5 to 347.0 ps       283.0 to 348.2 ps
+Full load at TT, standard cells, views     86.29, 29.38, 33.91 mW  64.55, 21.49, 20.06 mW
+Standard cells, idle against full load     8.7%                    12.4%
+SLVT share of cells                        2.70%                   2.82%
+Static IR drop, VDD and VSS                0.74%, 0.94%            0.58%, 0.82%
+=========================================  ======================  ======================
+
+If three different, well-founded attempts miss a goal, the best figure
+stands in the pending list with what limits it, and the hand-off and the
+release run go on from the best routed database.

@@ -431,3 +431,128 @@ end and 2.0 ps at its late end; no cell was swapped to a slower flavour for
 leakage; and the open items of section 4 on mutants, the typical-only SRAM
 views, the hand-off SDC check's Liberty copies and the bench's time hold
 for 2.0 as well.
+
+9 Release 1.3
+=============
+
+Release 1.3 is commit b750c01: release 1.2's function at 1.0 GHz, laid out
+anew as the level ``masirah_bpd_1_3`` with clock gates at the edge-store
+entries and at every macro clock pin, in 1.2's outline and with its pins,
+pin order and LEF, at lower power on the workload (*masirah_bpd Design
+Specification*, section 14).
+
+9.1 What changed
+----------------
+
+* The RTL of ``rtl_1_3/``: 16 gates at the top level, one per edge-store
+  entry index, each clocking that entry of all 32 lanes, in place of the
+  lanes' hold multiplexers; a gate per macro clock pin in the memory
+  wrappers, fed from ``clk`` and enabled by the port's registered enable
+  with the datapath gate's. Every new gate's test enable is ``scan_en``.
+  ID, register map and cycles are 1.2's.
+* Constraints of both modes (``constraints/masirah_bpd_1_3.*.sdc``): 1.0's,
+  with ``scan_en`` held at 0 in ``func`` with its reason and timed live in
+  ``shift``, as in release 2.0.
+* A flow of its own in ``build/release_1_3`` (``flow/release_1_3``,
+  ``make final-1.3``): synthesis at 1.0 ns with 1.0's script, 1.0's stages,
+  and 1.3's placement with the gates put by query, its clock tree with a
+  target per clock, hold behind the tree at FF alone, the grade's hold in
+  ``shift`` and a hold stage after the limits stage.
+* Design file ``design_1_3.json`` and sign-off configuration, which
+  includes 1.3's locked limits with their power interval and goals, and
+  whose ``[frozen]`` keeps ports, pins, pin order and outline against
+  1.2's final DEF.
+* Own checks of 1.3 beyond 1.0's: the pin shapes against 1.2's, the
+  register file test, the trial tree's window, the gate test of
+  ``tests/mutants_1_3`` with its six mutants, the failing paths by class
+  and the power by group with the macro ports' duty.
+
+9.2 Power
+---------
+
+The power of 1.2's final layout by group (run 27) showed the edge store's
+7,168 flops at 5.93 mW, nearly all of it the clock, and every macro clock
+pin seeing 71% of the cycles whatever its enable. The trial tree of the
+planned gates on 1.2's placement held the window (run 28). The levers and
+their measured gains, the project's estimate at TT on the workload's
+full-load interval, are given in the following table.
+
+==========================================  ================  ================
+Lever                                       Standard cells    Macro views
+==========================================  ================  ================
+Entry gates and macro gates (run 30         29.70 to 22.11    33.91 to 20.05
+against run 27)                             mW                mW
+Sizing down after routing, no margin (run   -0.35 mW, setup   none
+34 against run 33)                          +49.8 to +12.0
+                                            ps; not kept
+Sizing down above a 20 ps margin (run 36)   -0.02 mW; not     none
+                                            kept
+==========================================  ================  ================
+
+Sign-off's figures of 1.3 (run 40) against 1.2's (run 18): 64.55 mW in
+all against 86.29 mW (goal at most 75.0), 21.49 mW in the standard cells
+against 29.38 mW (goal at most 25.0), and 43.06 mW in the macros against
+56.91 mW, of which the views 20.06 mW against 33.91 mW and the
+specification's figures 23.00 mW in both. Idle standard-cell power is
+2.699 mW, 12.4% of full load, against 2.594 mW and 8.7% (own check, at
+most 15%). By the project's estimate on the signed-off layout (run 40
+against run 27), the entry gates took 5.31 mW from the edge store's
+registers and logic, the clock tree's buffers took 2.65 mW less, the 33
+new gates cost 0.16 mW, and the macro gates took 13.85 mW from the views,
+an estimate on views that charge an idle edge as much as an access. The
+layout holds 79,120 cells in 13,143.9 um2 (1.2: 86,551 cells in 13,873.8
+um2), RVT 93.41%, LVT 3.77% and SLVT 2.82% of the cells (1.2: 92.63%,
+4.67% and 2.70%). The edge store's hold multiplexers and write decode took
+about 8,380 cells and 851.6 um2 of 1.2's layout; the 16 entry gates
+(4.8 um2) and the 37 cells of their enables (3.7 um2) replace them (run 43,
+by the power report's rule that charges unnamed logic to a unit).
+
+9.3 Closure, sign-off and release run
+-------------------------------------
+
+Nine attempts found the gates' placement and the tree's target (runs 30
+to 37 and 39): the window of ``clk`` holds only within some 3 ps of mean
+arrival, since the routed leaves spread over 16 to 20 ps nominal. The first
+whole sign-off (run 38) failed on the RTL check, which could not model the
+edge store written by 16 clocks, and on one hold path at FF that release
+1.0's limits stage had left; both were mended (run 39). ``make
+signoff-1.3`` from an empty build folder (run 40) gave ``SIGNOFF PASS``
+with 30 checks passed: setup at SS +49.9 ps (TT +255.7, FF +321.6), hold
++32.6, +21.3 and +3.4 ps at SS, TT and FF, shift setup +1,720.5 ps from the
+live ``scan_en``, IR drop 0.58% on VDD and 0.82% on VSS, mutants 28 of 30
+and 16 of 20. Every own check passed on 1.3: the clock window with the
+derates (``clk`` 283.0 to 348.2 ps, ``axi_clk`` 299.5 to 341.0 ps), the
+chains, the floorplan and scan check (50.4% after placement), the reset
+simulation, the SLVT share, idle power, the pin table, the pin shapes
+against 1.2's, the Liberty models (1.02 ps worst), the hand-off SDC, the
+register file test, the trial tree, the gate test and its mutants.
+``make release-1.3`` (run 41) gave ``SIGNOFF PASS`` with nothing open.
+Releases 1.0 to 1.2 and 2.0 rebuilt beside it with their final DEFs and
+GDS byte for byte (run 42).
+
+9.4 Views and open items
+------------------------
+
+The views are in ``views/release_1_3/`` (``make views-1.3``); the LEF
+equals 1.2's. The layout picture of run 40 is
+``runs/release_1_3_layout.png``, with the 33 new gates bright green, the
+SLVT cells cyan and the spare clusters white. Open:
+
+* The window of ``clk`` leaves 3.0 ps at its early end and 1.8 ps at its
+  late end, and the tree's target (322 ps) is set from the routed leaves'
+  spread of attempt 9; a change that moves the registers can move the
+  spread by a few ps (run 39).
+* Hold at FF is +3.4 ps in sign-off, at a data pin of a posterior memory
+  whose view is typical only, against +9.6 ps in 1.2. Two abutted
+  instances read flat keep it in both (+3.98 ps in the router's timer, run
+  43); a top that drives the clock pin otherwise was not timed.
+* About 10,800 hold buffers sit on scan hops between gated branches
+  (0.171 mW measured on run 33's layout).
+* Mutant 9 (a write gate's test enable held at 1) survives the bench; the
+  gate test of ``tests/mutants_1_3`` fails on it. The bench passes on an
+  entry gate that opens without a fold, which rests on the gate test.
+* The macro saving rests on the kit's typical-only views, which charge an
+  idle clock edge as much as an access, and is an estimate.
+* The open items of section 4 on mutants, the typical-only SRAM views, the
+  hand-off SDC check's Liberty copies and the bench's time hold for 1.3 as
+  well.

@@ -75,6 +75,34 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (PASS)
 26        1.0 to 1.2 rebuilt   n/a       n/a       n/a         n/a         n/a          DEFs equal to
                                                                                         09, 13, 18
+27        1.2's power by       n/a       n/a       n/a         n/a         n/a          13,873.8
+          group (baseline)
+28        1.3 trial tree on    n/a       n/a       n/a         n/a         n/a          n/r
+          1.2's placement
+29        1.3 mutant check     n/a       n/a       n/a         n/a         n/a          n/a
+30        1.3 attempt 1        +51.4*    0         +10.1*      n/r         0 router     13,166.8
+          (window missed)
+31        1.3 attempt 2        +33.4*    0         +10.2*      n/r         0 router     13,133.6
+          (window missed)
+32        1.3 attempt 3        +90.2*    0         +10.9*      n/r         0 router     13,191.4
+          (window missed)
+33        1.3 attempt 4        +49.6*    0         +10.2*      n/r         0 router     13,197.2
+34        1.3 attempt 5        +12.0*    0         +10.2*      n/r         0 router     13,095.5
+          (window missed)
+35        1.3 attempt 6        +22.6*    0         +10.2*      n/r         0 router     13,097.4
+36        1.3 attempt 7        +65.7*    0         +10.9*      n/r         0 router     13,189.7
+37        1.3 attempt 8        +65.7*    0         +10.9*      n/r         0 router     13,189.9
+38        1.3 signed off       +73.2     0         -5.1 FF     n/r         0 router,    13,189.9
+          (FAIL)                                                           0 deck
+39        1.3 attempt 9        +43.0*    0         +5.1*       n/r         0 router     13,143.9
+40        1.3 signed off       +49.9     0         +3.4        n/r         0 router,    13,143.9
+          (PASS)                                                           0 deck
+41        1.3 release run      +49.9     0         +3.4        n/a         0 deck       13,143.9
+          (PASS)
+42        1.0 to 1.2 and 2.0   n/a       n/a       n/a         n/a         n/a          DEFs equal to
+          rebuilt                                                                       09, 13, 18, 24
+43        1.2 and 1.3 power    n/a       n/a       n/a         n/a         n/a          n/a
+          by group, with area
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -84,7 +112,10 @@ same extraction in ``make timing-1.2``. Runs 21 to 23 are timed at the 1.2 GHz
 grade's clocks (833 and 1,666 ps); their starred figures are the layout
 tool's extraction of the grade's final layout (``make
 paths-final-1200mhz``), and run 21's hold is that of mode ``shift`` at FF,
-from the scan enable. Run 22's placement is run 23's as well. The ECO routes only
+from the scan enable. Run 22's placement is run 23's as well. The starred
+figures of runs 30 to 39 are the layout tool's extraction at SS after its
+repair on extracted wires and at FF after the hold stage, in mode ``func``;
+run 32 repaired with the slow corner alone. The ECO routes only
 the touched nets and runs no global route of the whole design, so no
 overflow figure is given for it. The overflow of a
 routed run is that of the last round of global routing. This table first
@@ -125,6 +156,19 @@ Record                     Decided
 ``24_signoff_1200mhz``     Release 2.0, the 1.2 GHz grade: sign-off and own checks: passed
 ``25_release_1200mhz``     The release run of release 2.0: passed
 ``26_rebuild_1_0_to_1_2``  Releases 1.0 to 1.2 rebuilt beside the grade, DEFs unchanged
+``27_power_baseline_1_3``  Release 1.2's workload power by group and the macro ports' duty
+``28_trial_tree_1_3``      1.3's planned gates on 1.2's placement: the window held
+``29_mutants_1_3``         The mutant check of 1.3's first RTL and the gate test: passed
+``30_attempts_1_3``        1.3, attempts 1 to 8 (runs 30 to 37): gates, tree targets, hold,
+                           sizing down
+``38_signoff_1_3_a``       1.3's first whole sign-off: failed on the RTL check and one hold
+                           path
+``39_attempt_9_1_3``       1.3, attempt 9: the store's registers, hold after the limits stage
+``40_signoff_1_3``         Release 1.3: sign-off and own checks: passed
+``41_release_1_3``         The release run of release 1.3: passed
+``42_rebuild_1_0_to_2_0``  Releases 1.0 to 1.2 and 2.0 rebuilt beside 1.3, DEFs unchanged
+``43_power_area_1_3``      Power by group with cell area: the edge store's hold
+                           multiplexers took 8,380 cells and 851.6 um2
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by
@@ -139,3 +183,9 @@ made within ``make signoff-1.2`` with the spares in use marked. ``grade_1200mhz_
 run 24's layout of release 2.0, made within ``make signoff-1200mhz`` with
 the SLVT cells cyan and the spare clusters white, and ``signoff.csv`` holds
 the figures that run 24 recorded under ``masirah_bpd_1200mhz``.
+``release_1_3_layout.png`` is the picture of run 40's layout of release
+1.3, made by ``make runs/release_1_3_layout.png`` (``make signoff-1.3``
+makes it too), with the 33 new clock gates bright green at the datapath's
+centre, the SLVT cells cyan and the spare clusters white, and
+``signoff.csv`` holds the figures that run 40 recorded under
+``masirah_bpd_1_3``.

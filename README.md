@@ -9,19 +9,23 @@ pass from the west edge to the east edge of every instance, and AXI4-Lite,
 clocks, resets and scan use the south edge. A window arrives every 2,000
 cycles and is decoded in at most 1,600.
 
-Four releases are signed off. Releases 1.0, 1.1 and 1.2 run at 1.0 GHz;
+Five releases are signed off. Releases 1.0, 1.1 and 1.2 run at 1.0 GHz;
 release 2.0 (commit 9d6e7f8, runs 24 and 25) is a 1.2 GHz grade of release
 1.2, for a DAC at 2.4 GS/s: the same RTL, function and cycle counts, the
 same outline, pins and pin order, laid out anew and closed at 833 ps
 (`clk`) and 1,666 ps (`axi_clk`), *masirah_bpd Design Specification*,
-section 13.
+section 13. Release 1.3 (commit b750c01, runs 40 and 41) is release 1.2's
+function at 1.0 GHz at lower power, a drop-in for 1.2 with its outline,
+pins, pin order and LEF: clock gates at the lanes' edge-store entries and
+at every SRAM clock pin, laid out anew (section 14).
 
-![Final layout of release 1.2](runs/release_1_2_layout.png)
+![Final layout of release 1.3](runs/release_1_3_layout.png)
 
-*Final layout of release 1.2 (run 18), without filler cells. Registers are
+*Final layout of release 1.3 (run 40), without filler cells. Registers are
 coloured by unit, the SRAM macros are dark green along the north edge and the
-sides, and the six spare cells that 1.2 uses are red. The full key and the
-pictures of releases 1.0 and 1.1 are given in
+sides, the 33 new clock gates are bright green near the clock root, the SLVT
+cells cyan and the spare clusters white. The full key and the pictures of
+releases 1.0 to 1.2 and 2.0 are given in
 [doc/releases.rst](doc/releases.rst).*
 
 ## Documents
@@ -47,29 +51,31 @@ a clean checkout of commit 1844754), 13 (`make signoff-1.1`) and 18
 100 C, with 5% OCV. Paths at the SRAM macros, power and IR drop rest on the
 kit's typical-only SRAM views and are estimates.
 Those of release 2.0 are from run 24 (`make signoff-1200mhz`, layout of
-commit a94ba9a, figures in commit 9d6e7f8).
+commit a94ba9a, figures in commit 9d6e7f8), and those of release 1.3 from
+run 40 (`make signoff-1.3` from an empty build folder, layout of commit
+d59372d's flow, figures in commit b750c01).
 
-| Target (specification) | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Run |
-|---|---|---|---|---|---|
-| `clk` 1.0 GHz (2.0: 1.2 GHz), setup at SS, 30 ps uncertainty | +48.9 ps worst slack at SS (TNS 0); +286.9 ps at TT, +341.5 ps at FF | +48.7 ps at SS; +287.1 ps at TT, +341.1 ps at FF | +48.7 ps at SS; +286.8 ps at TT, +341.2 ps at FF | +55.0 ps at SS at 833 ps (1.2 GHz); +202.6 ps at TT, +259.1 ps at FF | 09, 13, 18, 24 |
-| Hold at SS and FF, 8 ps uncertainty | +29.9 ps at SS, +18.6 ps at TT, +9.6 ps at FF (TNS 0) | +29.9, +18.6, +9.6 ps | +29.9, +18.6, +9.6 ps | +30.4, +18.6, +10.2 ps | 09, 13, 18, 24 |
-| `axi_clk` 500 MHz, synchronous to `clk` | timed with `clk` in mode `func`, met | as 1.0 | as 1.0 | 600 MHz, timed with `clk` in mode `func`, met | 09, 13, 18, 24 |
-| Scan shift at 200 MHz (mode `shift`) | setup +2,191.4 ps at SS, hold +9.6 ps at FF | setup +2,160.9 ps at SS, hold +9.6 ps at FF | setup +2,160.7 ps at SS, hold +9.6 ps at FF | setup +1,503.7 ps at SS from the live `scan_en`, hold +10.2 ps at FF | 09, 13, 18, 24 |
-| Port budgets: streams 350 ps, AXI 1.1 ns | constraints accepted by sign-off (`sdc`), port skew 10.6 ps | port skew 10.7 ps | port skew 10.7 ps | the same budgets at 833 ps, accepted by `sdc`; port skew 10.1 ps | 09, 13, 18, 24 |
-| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV | `clk` leaves 281.4 to 346.7 ps with the derates, skew 65.3 ps (nominal 303.3 to 323.5 ps); `axi_clk` 290.9 to 330.6 ps (nominal 309.4 to 311.6 ps); extracted | `clk` 281.5 to 346.9 ps with the derates, skew 65.4 ps (nominal 303.4 to 323.7 ps); `axi_clk` 291.0 to 330.6 ps | `clk` 281.5 to 347.0 ps with the derates, skew 65.4 ps (nominal 303.4 to 323.8 ps); `axi_clk` 291.1 to 330.7 ps; no clock net changed | `clk` 283.8 to 348.0 ps with the derates, skew 64.1 ps (nominal 305.8 to 324.3 ps); `axi_clk` 299.7 to 341.6 ps | 09, 13, 18, own check, 24 |
-| Outline 1.4 times as tall as wide, 52% starting utilization | core 162.324 x 227.070 um (1.399), die 166.644 x 231.390 um (38,560 um2, goal 38,500 to 38,600); 52% by derivation, 54.6% final | the same outline ([frozen]); 54.8% before fill | the same outline and placement ([frozen]); 54.8% | 1.2's outline, pins and pin order ([frozen]); 52.0% at the start beside 1.0's 52.06%, 53.8% placed | 01, 09, 13, 18, 24 |
-| Signals on M1 to M7, supplies on M8 and M9 | sign-off `routing` and `grid` pass | as 1.0 | as 1.0; the fix changes M1 to M4 and V1 to V3 alone (mask list) | as 1.0 | 09, 13, 18, 24 |
-| Static IR drop at most 2% per rail | 0.72% on VDD, 0.94% on VSS (estimate) | 0.94% on the worst rail (estimate) | 0.74% on VDD, 0.94% on VSS (estimate) | 0.75% on VDD, 1.13% on VSS, macros at 2.4 and 3.6 mW (estimate) | 09, 13, 18, 24 |
-| SLVT at most 25% of cells | 2.72% of 86,127 cells | 2.70% of 86,551 cells | as 1.1 | 5.18% of 85,968 cells (RVT 87.3%, LVT 7.5%) | 09, 13, 18, own check, 24 |
-| Idle standard-cell power at most 15% of full load | 2.593 mW against 29.698 mW, 8.7% | 2.594 mW against 29.700 mW, 8.7% | 2.594 mW against 29.701 mW, 8.7% | 3.068 mW against 35.695 mW at 1.2 GHz, 8.6% | 09, 13, 18, own check, 24 |
-| West and east stream pins matched | 122 pairs at the same offsets and layers; the pin table equals the LEF and the GDS pins | as 1.0 | as 1.0; LEF and pin table equal 1.1's | as 1.0; LEF and pin shapes equal 1.2's | 09, 13, 18, own check, 24 |
-| Liberty models within 5 ps of flat timing of two abutted instances | worst setup 0.86, 0.79 and 0.96 ps, hold 0.62, 0.58 and 0.61 ps at SS, TT and FF over 732 paths; the hand-off netlist, SPEF and SDC timed alone lie within 0.09 ps of sign-off | worst setup 0.87, 0.80 and 0.97 ps, hold 0.62, 0.59 and 0.62 ps; hand-off SDC within 0.10 ps | worst setup 0.87, 0.80 and 0.96 ps, hold 0.61, 0.58 and 0.62 ps; hand-off SDC within 0.10 ps | worst setup 1.01, 1.00 and 1.00 ps, hold 0.61, 0.64 and 0.63 ps at 833 ps; hand-off SDC within 0.07 ps | 09, 13, 18, own check, 24 |
-| Window decoded in at most 1,600 cycles | 1,373 cycles (workload bench run) | as 1.0 | as 1.0 | 1,373 cycles, 1.14 us at 1.2 GHz | 09, 13, 18, 24 |
-| Cells (49,000 estimated; planned at 76,656 from the first synthesis) | 76,518 after synthesis, 86,127 placed with scan, tree and repair buffers; sign-off's size check passes (at most 147,000) | 76,173 after synthesis of the 1.1 RTL, 86,551 placed with 266 spare and tie cells | 76,067 after synthesis of the 1.2 RTL, 86,551 placed, no cell added; 6 spares in use | 75,878 after synthesis at 833 ps, 85,968 placed with 266 spare and tie cells | 01, 09, 13, 18, 24 |
-| DRC and LVS | 0 DRC violations beyond the stock markers, LVS passed, router 0 violations | as 1.0 | as 1.0 | as 1.0 | 09, 13, 18, 24 |
-| Power at full load (no target) | 86.29 mW at TT, 56.91 mW of it in the SRAM macros (estimate) | 86.29 mW at TT (estimate) | 86.29 mW at TT (estimate) | 103.32 mW at TT, 67.99 mW of it in the SRAM macros (estimate) | 09, 13, 18, 24 |
-| Coverage at least 90% of lines and branches | 100% of lines, 99.38% of branches | as 1.0 | as 1.0 | as 1.0 | 09, 13, 18, 24 |
-| Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 in control logic; six survivors listed with reasons in `tb/mutants.rst` | 28 of 30, 16 of 20; the same six survivors | 28 of 30, 16 of 20; the same six surviving mutations, numbered 11, 20, 90, 101, 103 and 108 in this draw; two mutants of the new logic pass the bench and fail the register file test (run 17) | 28 of 30, 16 of 20; the same six survivors | 09, 13, 17, 18, 24 |
+| Target (specification) | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 1.3 | Run |
+|---|---|---|---|---|---|---|
+| `clk` 1.0 GHz (2.0: 1.2 GHz), setup at SS, 30 ps uncertainty | +48.9 ps worst slack at SS (TNS 0); +286.9 ps at TT, +341.5 ps at FF | +48.7 ps at SS; +287.1 ps at TT, +341.1 ps at FF | +48.7 ps at SS; +286.8 ps at TT, +341.2 ps at FF | +55.0 ps at SS at 833 ps (1.2 GHz); +202.6 ps at TT, +259.1 ps at FF | +49.9 ps at SS; +255.7 ps at TT, +321.6 ps at FF | 09, 13, 18, 24, 40 |
+| Hold at SS and FF, 8 ps uncertainty | +29.9 ps at SS, +18.6 ps at TT, +9.6 ps at FF (TNS 0) | +29.9, +18.6, +9.6 ps | +29.9, +18.6, +9.6 ps | +30.4, +18.6, +10.2 ps | +32.6, +21.3, +3.4 ps (at FF at an SRAM data pin, estimate) | 09, 13, 18, 24, 40 |
+| `axi_clk` 500 MHz, synchronous to `clk` | timed with `clk` in mode `func`, met | as 1.0 | as 1.0 | 600 MHz, timed with `clk` in mode `func`, met | as 1.0 | 09, 13, 18, 24, 40 |
+| Scan shift at 200 MHz (mode `shift`) | setup +2,191.4 ps at SS, hold +9.6 ps at FF | setup +2,160.9 ps at SS, hold +9.6 ps at FF | setup +2,160.7 ps at SS, hold +9.6 ps at FF | setup +1,503.7 ps at SS from the live `scan_en`, hold +10.2 ps at FF | setup +1,720.5 ps at SS from the live `scan_en`, hold +3.4 ps at FF | 09, 13, 18, 24, 40 |
+| Port budgets: streams 350 ps, AXI 1.1 ns | constraints accepted by sign-off (`sdc`), port skew 10.6 ps | port skew 10.7 ps | port skew 10.7 ps | the same budgets at 833 ps, accepted by `sdc`; port skew 10.1 ps | port skew 9.3 ps | 09, 13, 18, 24, 40 |
+| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV | `clk` leaves 281.4 to 346.7 ps with the derates, skew 65.3 ps (nominal 303.3 to 323.5 ps); `axi_clk` 290.9 to 330.6 ps (nominal 309.4 to 311.6 ps); extracted | `clk` 281.5 to 346.9 ps with the derates, skew 65.4 ps (nominal 303.4 to 323.7 ps); `axi_clk` 291.0 to 330.6 ps | `clk` 281.5 to 347.0 ps with the derates, skew 65.4 ps (nominal 303.4 to 323.8 ps); `axi_clk` 291.1 to 330.7 ps; no clock net changed | `clk` 283.8 to 348.0 ps with the derates, skew 64.1 ps (nominal 305.8 to 324.3 ps); `axi_clk` 299.7 to 341.6 ps | `clk` 283.0 to 348.2 ps with the derates, skew 65.2 ps (nominal 304.2 to 324.1 ps); `axi_clk` 299.5 to 341.0 ps | 09, 13, 18, own check, 24, 40 |
+| Outline 1.4 times as tall as wide, 52% starting utilization | core 162.324 x 227.070 um (1.399), die 166.644 x 231.390 um (38,560 um2, goal 38,500 to 38,600); 52% by derivation, 54.6% final | the same outline ([frozen]); 54.8% before fill | the same outline and placement ([frozen]); 54.8% | 1.2's outline, pins and pin order ([frozen]); 52.0% at the start beside 1.0's 52.06%, 53.8% placed | 1.2's outline, pins and pin order ([frozen]); 48.8% at synthesis beside 1.0's 52.06%, 50.4% placed | 01, 09, 13, 18, 24, 40 |
+| Signals on M1 to M7, supplies on M8 and M9 | sign-off `routing` and `grid` pass | as 1.0 | as 1.0; the fix changes M1 to M4 and V1 to V3 alone (mask list) | as 1.0 | as 1.0 | 09, 13, 18, 24, 40 |
+| Static IR drop at most 2% per rail | 0.72% on VDD, 0.94% on VSS (estimate) | 0.94% on the worst rail (estimate) | 0.74% on VDD, 0.94% on VSS (estimate) | 0.75% on VDD, 1.13% on VSS, macros at 2.4 and 3.6 mW (estimate) | 0.58% on VDD, 0.82% on VSS (estimate) | 09, 13, 18, 24, 40 |
+| SLVT at most 25% of cells | 2.72% of 86,127 cells | 2.70% of 86,551 cells | as 1.1 | 5.18% of 85,968 cells (RVT 87.3%, LVT 7.5%) | 2.82% of 79,120 cells (RVT 93.41%, LVT 3.77%) | 09, 13, 18, own check, 24, 40 |
+| Idle standard-cell power at most 15% of full load | 2.593 mW against 29.698 mW, 8.7% | 2.594 mW against 29.700 mW, 8.7% | 2.594 mW against 29.701 mW, 8.7% | 3.068 mW against 35.695 mW at 1.2 GHz, 8.6% | 2.699 mW against 21.731 mW, 12.4% | 09, 13, 18, own check, 24, 40 |
+| West and east stream pins matched | 122 pairs at the same offsets and layers; the pin table equals the LEF and the GDS pins | as 1.0 | as 1.0; LEF and pin table equal 1.1's | as 1.0; LEF and pin shapes equal 1.2's | as 1.0; LEF and pin shapes equal 1.2's | 09, 13, 18, own check, 24, 40 |
+| Liberty models within 5 ps of flat timing of two abutted instances | worst setup 0.86, 0.79 and 0.96 ps, hold 0.62, 0.58 and 0.61 ps at SS, TT and FF over 732 paths; the hand-off netlist, SPEF and SDC timed alone lie within 0.09 ps of sign-off | worst setup 0.87, 0.80 and 0.97 ps, hold 0.62, 0.59 and 0.62 ps; hand-off SDC within 0.10 ps | worst setup 0.87, 0.80 and 0.96 ps, hold 0.61, 0.58 and 0.62 ps; hand-off SDC within 0.10 ps | worst setup 1.01, 1.00 and 1.00 ps, hold 0.61, 0.64 and 0.63 ps at 833 ps; hand-off SDC within 0.07 ps | worst setup 0.88, 0.99 and 1.02 ps, hold 0.61, 0.65 and 0.64 ps; hand-off SDC within 0.72 ps | 09, 13, 18, own check, 24, 40 |
+| Window decoded in at most 1,600 cycles | 1,373 cycles (workload bench run) | as 1.0 | as 1.0 | 1,373 cycles, 1.14 us at 1.2 GHz | as 1.0 | 09, 13, 18, 24, 40 |
+| Cells (49,000 estimated; planned at 76,656 from the first synthesis) | 76,518 after synthesis, 86,127 placed with scan, tree and repair buffers; sign-off's size check passes (at most 147,000) | 76,173 after synthesis of the 1.1 RTL, 86,551 placed with 266 spare and tie cells | 76,067 after synthesis of the 1.2 RTL, 86,551 placed, no cell added; 6 spares in use | 75,878 after synthesis at 833 ps, 85,968 placed with 266 spare and tie cells | 62,094 after synthesis at 1.0 ns, 79,120 placed with 266 spare and tie cells | 01, 09, 13, 18, 24, 40 |
+| DRC and LVS | 0 DRC violations beyond the stock markers, LVS passed, router 0 violations | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 09, 13, 18, 24, 40 |
+| Power at full load (no target; 1.3: at most 75.0 mW, and 25.0 mW in the standard cells) | 86.29 mW at TT, 56.91 mW of it in the SRAM macros (estimate) | 86.29 mW at TT (estimate) | 86.29 mW at TT (estimate) | 103.32 mW at TT, 67.99 mW of it in the SRAM macros (estimate) | 64.55 mW at TT (goal at most 75.0 mW), 21.49 mW in the standard cells (goal at most 25.0 mW), 43.06 mW in the SRAM macros (views 20.06, fixed 23.00; estimate) | 09, 13, 18, 24, 40 |
+| Coverage at least 90% of lines and branches | 100% of lines, 99.38% of branches | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 09, 13, 18, 24, 40 |
+| Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 in control logic; six survivors listed with reasons in `tb/mutants.rst` | 28 of 30, 16 of 20; the same six survivors | 28 of 30, 16 of 20; the same six surviving mutations, numbered 11, 20, 90, 101, 103 and 108 in this draw; two mutants of the new logic pass the bench and fail the register file test (run 17) | 28 of 30, 16 of 20; the same six survivors | 28 of 30, 16 of 20; survivors 20, 90, 101, 103 and 108 as 1.2's, and 9 (a write gate's test enable held at 1), which the gate test kills | 09, 13, 17, 18, 24, 29, 40 |
 
 ## Rebuilding
 
@@ -83,6 +89,9 @@ Each release rebuilds from a clean checkout into `build/`, which is not committe
   database and signs it off, and `make release-1.2` runs its release bars.
 - Release 2.0: `make signoff-1200mhz` builds and signs off the 1.2 GHz grade,
   and `make release-1200mhz` runs its release bars.
+- Release 1.3: `make signoff-1.3` builds 1.3 from synthesis to GDS, its
+  views and picture, runs the whole sign-off and every own check on it,
+  and `make release-1.3` runs its release bars.
 
 The project needs these installed tools: `signoff` (1.6d), the project's
 sign-off, whose `SIGNOFF PASS` verdict alone signs a design off; the
@@ -143,4 +152,21 @@ rebuild beside it byte for byte (run 26). Open for 2.0:
 - The insertion window of `clk` leaves 3.8 ps at its early end and 2.0 ps at its late end, and the tree's target (319 ps) is set from the offset of run 22 between the estimated and the routed tree.
 - SLVT is 5.18% of the cells; no cell was swapped to another flavour for leakage where slack is to spare.
 - The items above on mutants, the typical-only SRAM views, the hand-off SDC check's Liberty copies and the bench's time hold for 2.0 as well.
+
+Release 1.3 is signed off by run 40 (`make signoff-1.3` from an empty
+build folder: `SIGNOFF PASS`, 30 checks, and every own check on 1.3 passed)
+on the layout that the flow of commit d59372d builds; commit b750c01 holds
+its figures and picture, and its views are those of commit 828650c. Its
+release run (41) gave `SIGNOFF PASS` with nothing open. It meets both power
+goals: 64.55 mW on the workload (86.29 mW in 1.2) and 21.49 mW in the
+standard cells (29.38 mW). Releases 1.0 to 1.2 and 2.0 rebuild beside it
+byte for byte (runs 40 and 42). Open for 1.3 (detail in
+[doc/releases.rst](doc/releases.rst), section 9):
+
+- The insertion window of `clk` leaves 3.0 ps at its early end and 1.8 ps at its late end; the tree's target (322 ps) is set from the routed spread of attempt 9.
+- Hold at FF is +3.4 ps in sign-off (1.2: +9.6 ps), at an SRAM data pin whose view is typical only.
+- About 10,800 hold buffers sit on scan hops between gated clock branches.
+- Mutant 9 (a write gate's test enable held at 1) survives the bench and is killed by the gate test of `tests/mutants_1_3`; an entry gate that opens without a fold rests on that test alone.
+- The macro part of the saving (13.85 mW by the project's estimate) rests on typical-only SRAM views that charge an idle clock edge as much as an access.
+- The items above on the typical-only SRAM views, the hand-off SDC check's Liberty copies and the bench's time hold for 1.3 as well.
 
