@@ -1914,7 +1914,13 @@ Every enable is made from registered signals that also drive the function
 ``datapath_enable``), so that a fault in it changes a result wherever the
 function allows (finding 39). Every new gate's test enable is ``scan_en``,
 as in the released gates (section 7.5 and finding 38). The enables are
-timed as clock-gating checks at SS. No other register group was gated.
+timed as clock-gating checks at SS. No other register group was gated,
+and the load duty of the other groups was not measured, so the plan's third
+lever was not taken. The reasons are the window and the idle limit: a gate
+placed at a lane's registers costs the 30 ps at SS that the window does not
+leave (3.0 and 1.8 ps of margin in run 40), and with 1.3's idle power of
+2.699 mW a full-load standard-cell power under 18.0 mW would break the 15%
+limit unless idle power fell with it. Both power goals were met without it.
 
 A gate adds about 30 ps at SS, more than the window's nominal spread, so a
 trial tree was judged with the derates before any other lever (``make

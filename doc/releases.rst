@@ -528,7 +528,11 @@ against 1.2's, the Liberty models (1.02 ps worst), the hand-off SDC, the
 register file test, the trial tree, the gate test and its mutants.
 ``make release-1.3`` (run 41) gave ``SIGNOFF PASS`` with nothing open.
 Releases 1.0 to 1.2 and 2.0 rebuilt beside it with their final DEFs and
-GDS byte for byte (run 42).
+GDS byte for byte (run 42). CI checks 1.3's RTL and bench (``--only
+lock,design,bench``), its flow through global placement with the endpoint
+and supply checks, the equivalence proof, ``--early`` on its placed DEF,
+the register file test and the gate test with its mutants; a clean clone of
+commit 92146e4 passed ``.ci/run`` with an empty HOME in 11 min 32 s.
 
 9.4 Views and open items
 ------------------------
@@ -553,6 +557,11 @@ SLVT cells cyan and the spare clusters white. Open:
   entry gate that opens without a fold, which rests on the gate test.
 * The macro saving rests on the kit's typical-only views, which charge an
   idle clock edge as much as an access, and is an estimate.
+* No register group beyond the edge store was gated, and the load duty of
+  the others (the lanes' other registers take 4.77 mW, the post-stage 2.28
+  mW) was not measured; the window's margins and the idle limit, which
+  full-load standard-cell power under 18.0 mW would break, are the reasons
+  (design specification, section 14.4).
 * The open items of section 4 on mutants, the typical-only SRAM views, the
   hand-off SDC check's Liberty copies and the bench's time hold for 1.3 as
   well.

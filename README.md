@@ -108,18 +108,20 @@ make ci
 
 It checks the test cases and the reference model, runs `signoff run --only
 lock,design,bench,coverage,mutants` for releases 1.0, 1.1 and 1.2 and the
-register file test, takes the flow through placement with its constraint,
+register file tests, takes the flow through placement with its constraint,
 floorplan and scan checks, proves the placed netlist equal to the RTL and runs
-`signoff run --early` on the placed DEF. For the 1.2 GHz grade it runs
-`signoff run --only lock,design,bench` at its clocks, takes the grade's
-flow through the stitched global placement with the endpoint and supply
-checks, proves that netlist equal to the RTL and runs `signoff run --early`
-on the grade's placed DEF. A failure of any part fails
-`make ci` after the other parts have finished. A clean clone of commit f3a0ab5 passed
-`.ci/run` with an empty HOME in 9 min 25 s, the grade's parts among them
-(its RTL and bench 2 min 45 s, its early run 4 min 51 s after the start);
-the lock check is N/A there, since a clone outside the project folder has
-no locked copy to compare, and `signoff lock` passes in the project.
+`signoff run --early` on the placed DEF. For the 1.2 GHz grade and for
+release 1.3 it runs `signoff run --only lock,design,bench`, takes each
+flow through global placement with the endpoint and supply checks, proves
+that netlist equal to the RTL and runs `signoff run --early` on the placed
+DEF; for 1.3 it also runs the register file test and the gate test of
+`tests/mutants_1_3` with its mutants. A failure of any part fails `make ci`
+after the other parts have finished. A clean clone of commit 92146e4
+passed `.ci/run` with an empty HOME in 11 min 32 s; 1.3's parts ended 2 min
+40 s (flow), 3 min 2 s (equivalence), 3 min 28 s (RTL and bench) and 6 min
+24 s (early run) after the start. The lock check is N/A there, since a
+clone outside the project folder has no locked copy to compare, and
+`signoff lock` passes in the project.
 
 ## Closed and open
 
@@ -168,5 +170,6 @@ byte for byte (runs 40 and 42). Open for 1.3 (detail in
 - About 10,800 hold buffers sit on scan hops between gated clock branches.
 - Mutant 9 (a write gate's test enable held at 1) survives the bench and is killed by the gate test of `tests/mutants_1_3`; an entry gate that opens without a fold rests on that test alone.
 - The macro part of the saving (13.85 mW by the project's estimate) rests on typical-only SRAM views that charge an idle clock edge as much as an access.
+- No register group beyond the edge store was gated, and the others' load duty was not measured: the window's margins and the idle limit are the reasons.
 - The items above on the typical-only SRAM views, the hand-off SDC check's Liberty copies and the bench's time hold for 1.3 as well.
 
