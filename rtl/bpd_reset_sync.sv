@@ -12,15 +12,12 @@ module bpd_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Asynchronous assertion, release after two edges
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // The pin may fall at any time, so both edges of the reset are sampled.
+  // The synchronized reset then asserts and releases only at a clock edge,
+  // and the other domain can read it as a plain synchronous path.
+  always_ff @(posedge clk) begin
+    first_stage <= reset_in_n;
+    second_stage <= first_stage;
   end
 
   // Scan controls the reset pin directly

@@ -70,6 +70,7 @@ module bpd_axi_slave (
   logic        accept;
   logic        respond;
   logic        respond_write;
+  logic        channel_live;
 
   // Core side signals read across the 2:1 path
   logic        acknowledge;
@@ -82,7 +83,8 @@ module bpd_axi_slave (
   assign open = !(write_ready | read_ready | waiting | s_axi_bvalid | s_axi_rvalid) & core_reset_n & !mem_pending;
   assign accept = write_ready | read_ready;
 
-  // An access that rst_n cuts off is answered at once with SLVERR
+  // An access that rst_n cuts off is answered at once with SLVERR. One that
+  // a reset of the clk domain alone closes returns with SLVERR as a reply.
   assign respond = ((accept | waiting) & !core_reset_n) | (waiting & (request == acknowledge));
   assign respond_write = accept ? write_ready : access_write;
 
@@ -92,6 +94,7 @@ module bpd_axi_slave (
       read_ready <= 1'b0;
       waiting <= 1'b0;
       request <= 1'b0;
+      channel_live <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
       response_error <= 1'b0;
@@ -100,7 +103,10 @@ module bpd_axi_slave (
       write_ready <= open & s_axi_awvalid & s_axi_wvalid;
       read_ready <= open & s_axi_arvalid & !(s_axi_awvalid & s_axi_wvalid);
       waiting <= (accept | waiting) & !respond;
-      request <= core_reset_n & (request ^ accept);
+      // An access accepted at an edge that sees rst_n is answered here and
+      // never passed on; rst_n leaves the toggle as it is
+      request <= request ^ (accept & core_reset_n);
+      channel_live <= 1'b1;
       s_axi_bvalid <= (s_axi_bvalid & !s_axi_bready) | (respond & respond_write);
       s_axi_rvalid <= (s_axi_rvalid & !s_axi_rready) | (respond & !respond_write);
       if (respond) begin
@@ -177,8 +183,10 @@ module bpd_axi_slave (
                & !(window_space & (cfg_enable | status_busy))
                & !(graph_space & access_write & access_data[10] & access_data[9]);
 
-  // No access starts while either reset is asserted
-  assign start = (request ^ acknowledge) & axi_reset_n & core_reset_n & !mem_pending;
+  // No access starts while either reset is asserted. The AXI reset is read
+  // through channel_live, a register of its own domain, so this domain sees
+  // it exactly when the toggle and the channel state see it.
+  assign start = (request ^ acknowledge) & channel_live & core_reset_n & !mem_pending;
   assign forward = legal & window_space & !staged;
   assign finish = (start & !forward) | mem_done;
   assign register_write = start & legal & register_space & access_write;
@@ -211,12 +219,14 @@ module bpd_axi_slave (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      acknowledge <= 1'b0;
+      // An open access is closed, not cleared, so that it is never carried
+      // out again after a reset that the AXI side did not see
+      acknowledge <= request;
       mem_pending <= 1'b0;
       mem_request <= 1'b0;
       errors <= 4'b0;
     end else begin
-      if (!axi_reset_n) begin
+      if (!channel_live) begin
         acknowledge <= 1'b0;
       end else if (finish) begin
         acknowledge <= request;
@@ -289,9 +299,13 @@ module bpd_axi_slave (
     endcase
   end
 
-  // Response to the AXI side
+  // Response to the AXI side, SLVERR with zero data for an access that
+  // rst_n closed
   always_ff @(posedge register_clock) begin
-    if (finish) begin
+    if (!core_reset_n) begin
+      reply_error <= 1'b1;
+      reply_data <= 32'b0;
+    end else if (finish) begin
       reply_error <= !legal;
       reply_data <= mem_pending ? mem_rdata : (register_value & {32{legal & register_space & !access_write}});
     end
