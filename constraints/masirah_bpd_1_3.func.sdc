@@ -101,3 +101,13 @@ set_input_delay {*}$axi_reference -max 1000 $axi_test_inputs
 set_input_delay {*}$axi_reference -min 0 $axi_test_inputs
 set_output_delay {*}$axi_reference -max 1000 $axi_test_outputs
 set_output_delay {*}$axi_reference -min 0 $axi_test_outputs
+
+# The reset pins are asynchronous. In this mode each reaches only the first
+# stage of its synchronizer, which may go metastable and is resolved by the
+# second, so its path keeps a bound of one period of its clock, half of it
+# outside the macro, and no hold check. Each synchronized reset changes only
+# at an edge of its own clock and is timed with the other clock as a
+# synchronous path (design specification, section 7.3)
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -62,7 +62,7 @@ model = ["model/fakeram_256x128.v"]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
-reason = "outside reset pins, released through two-flop synchronizers"
+reason = "outside reset pins that may fall at any time; each is sampled, on both edges of the reset, by a two-flop synchronizer of plain registers in its own clock, so the synchronized reset asserts and releases only at an edge of that clock; the other domain reads core_reset_n as a timed synchronous path between the related clocks, and the AXI reset only through the AXI register channel_live"
 
 # ----------------------------------------------------------------------------
 # Structure
