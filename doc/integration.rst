@@ -81,8 +81,8 @@ and the M8 sides of a ring in the outline margin run out to both side edges
 at the same offsets, so they join across each abutment into lines along the
 row. These lines are thin and only join neighbours, so the chip feeds each
 instance through its supply pins, the vertical M9 straps, which run every
-10.8 um for each net (section 7). Signals use M1 to M7, and the chip routes
-no signal over the macro.
+5.4 um for each net with the two nets 2.7 um apart (section 7). Signals use
+M1 to M7, and the chip routes no signal over the macro.
 
 3 Clocks
 ========

@@ -817,8 +817,8 @@ is given in the following table.
 Layer            Width      Placement                        Connection
 ===============  =========  ===============================  ================================
 M1, M2 rails     0.018 um   Every row boundary               Cell supply pins
-M9 straps        0.8 um     VDD and VSS alternating, one     Stacks of two cut columns to
-                            net every 10.8 um                every same-net rail and macro
+M9 straps        0.8 um     VDD and VSS alternating 2.7 um   Stacks of two cut columns to
+                            apart, each net every 5.4 um     every same-net rail and macro
                                                              M4 supply pin below
 M8 straps        0.144 um   Centred between two rails,       Stacks to M9 only
                             nets alternating every 5.4 um,
@@ -837,10 +837,8 @@ are continued by the macro's own grid, so each one is a single strap from
 edge to edge.
 
 Every macro must be crossed by at least one M9 strap of each net. A regfile is
-8.36 um wide, less than the 10.8 um between two straps of one net, so the grid
-adds a strap of the missing net over any macro that the regular straps miss.
-In the floorplan of the first placement run this adds VSS straps over
-message regfiles 1 and 2.
+8.36 um wide, more than the 5.4 um between two straps of one net, so both nets
+cross every macro.
 
 The static drop is held to 2% of the supply on each rail, measured from the M9
 pins. The chip's own grid up to those pins adds its drop to the macro's, so
@@ -858,7 +856,7 @@ Current per rail at 0.7 V                      about 76 mA
 Rail current, data path at twice the average   1.5 uA per um of VDD rail (estimate)
 M1 and M2 rails in parallel                    about 28 ohm per um (estimate)
 Via stack from M9 to M2, single cuts           about 81 ohm
-Rail drop between stacks 10.8 um apart         1.5 uA x 28 x 10.8\ :sup:`2` / 8 = 0.6 mV
+Rail drop between stacks 5.4 um apart          1.5 uA x 28 x 5.4\ :sup:`2` / 8 = 0.15 mV
 Stack drop, 16 uA per stack                    1.3 mV
 Standard-cell drop                             1.9 mV, 0.28% (estimate)
 RAM feed, 4.3 mA over about 50 stacks          under 1 mV (estimate)
