@@ -152,8 +152,12 @@ order for each captured beat:
 
 1. If no buffer is free to fill (one is being decoded or waits and the other
    holds a complete window that waits), the beat is dropped and
-   ERRORS.OVERRUN is set. A beat in the cycle in which a decoded buffer is
-   freed is still dropped.
+   ERRORS.OVERRUN is set. A decoded buffer is freed in the cycle in which its
+   correction beat is queued or dropped for a full queue, and a beat in the
+   west register in that cycle is still dropped. If the queue is empty and
+   the next slot is free, a beat at the west pins three cycles before that
+   correction beat is at the east pins is dropped, and one two cycles before
+   is captured.
 2. If the filling buffer holds beats of another sequence number, those beats
    are discarded, ERRORS.INCOMPLETE is set, and the beat starts a new window.
 3. If the filling buffer already holds a beat with the same beat number, the
@@ -167,8 +171,8 @@ starts a new window, which is later discarded as incomplete.
 A window is complete when all eight beat numbers have been stored. Complete
 windows are decoded in the order in which they completed, each as soon as the
 decoder is free and the posteriors are initialized (section 5.3). The buffer being decoded is never written.
-Clearing ENABLE discards a partly filled or waiting window. A reset of
-``rst_n`` empties both buffers.
+Clearing ENABLE discards a partly filled or waiting window and sets no
+ERRORS flag. A reset of ``rst_n`` empties both buffers.
 
 3.4 Correction beat
 -------------------
@@ -221,10 +225,13 @@ The slave accepts one access at a time. A write waits when both
 ``s_axi_arvalid`` is high. ``s_axi_awvalid`` alone does not hold off a read.
 When a write and a read are both waiting, the write is taken first. The ready
 outputs are registered, so ``s_axi_awready`` and ``s_axi_wready`` (or
-``s_axi_arready``) are raised together for one cycle, in the ``axi_clk`` cycle
-after the one in which the valid inputs are first sampled. The response follows
-after the access has been carried out in the ``clk`` domain, and the next
-access is accepted after the response has been taken.
+``s_axi_arready``) rise together at the ``axi_clk`` edge that first samples
+the valid inputs high, and the handshake is made at the next edge, where they
+fall. The response follows after the access has been carried out in the
+``clk`` domain, and the next access is accepted after the response has been
+taken. For a valid that waited while another access was open, the ready
+outputs rise at the ``axi_clk`` edge after the one at which that response is
+taken.
 
 The responses are OKAY (0) and SLVERR (2). SLVERR is given, and a write has no
 effect, in the following cases:
@@ -297,8 +304,9 @@ ID                  31:0    RO     0x4250_4401 in release 1.0, 0x4250_4402 in
 CONTROL             0       RW     ENABLE, 1 to capture and decode windows
 CONTROL             1       RW     EARLY_STOP, 1 to stop at the first iteration
                                    whose decision satisfies the syndrome
-STATUS              0       RO     BUSY, a window is being decoded or waits,
-                                   or the posteriors are being initialized
+STATUS              0       RO     BUSY, a complete window is being decoded or
+                                   waits, or the posteriors are being
+                                   initialized
 STATUS              1       RO     INITIALIZED, the posteriors hold the priors
                                    for the next window
 STATUS              2       RO     QUEUE, a correction beat waits for a slot
@@ -341,9 +349,9 @@ windows since the last read, and 0xFFFF means 65,535 or more.
 
 A register write takes effect in the ``clk`` domain before its response is
 given. Changing DAMPING, STATE_FACTOR or CONTROL.EARLY_STOP while a window is
-being decoded gives a result for that window that may use the old or the new
-value for any iteration. The order is free. PATCH must be changed only while
-CONTROL.ENABLE is 0.
+being decoded gives a result for that window that uses the new value from one
+cycle on, which can fall within an iteration. The order is free. PATCH must be
+changed only while CONTROL.ENABLE is 0.
 
 4.4 Graph table
 ---------------
@@ -433,9 +441,10 @@ are not specified.
 Each reset pin is asserted asynchronously and released through a two-flop
 synchronizer in its own clock domain. With ``test_mode`` at 1 and ``scan_en``
 at 0 the synchronizers are bypassed, so each reset pin acts directly and its
-release is seen at the next edge of its clock. All else then works as in
-functional mode, except that ``scan_out`` is not specified. The following
-table gives what each reset does when it is asserted alone.
+release is seen at the next edge of its clock. In test mode each reset pin is
+held low across at least one rising edge of its own clock. All else then
+works as in functional mode, except that ``scan_out`` is not specified. The
+following table gives what each reset does when it is asserted alone.
 
 ================  ============================================================
 Reset             Effect

@@ -512,8 +512,8 @@ time plus initialization stays under the spacing.
 -----------------------------
 
 Clearing CONTROL.ENABLE lets a window in flight finish and queue its
-correction beat, and starts no other. STATUS.BUSY is 1 while a syndrome buffer
-is busy, a window is in flight, or initialization is requested or runs. Table
+correction beat, and starts no other. STATUS.BUSY is 1 while a complete window
+is being decoded or waits, or while initialization is requested or runs. Table
 and memory accesses are answered with SLVERR while CONTROL.ENABLE or
 STATUS.BUSY is 1, so loads never meet a decode. A legal access is served by
 the controller in its idle phase, through the same SRAM ports as the decoder.
