@@ -857,8 +857,8 @@ Rail current, data path at twice the average   1.5 uA per um of VDD rail (estima
 M1 and M2 rails in parallel                    about 28 ohm per um (estimate)
 Via stack from M9 to M2, single cuts           about 81 ohm
 Rail drop between stacks 5.4 um apart          1.5 uA x 28 x 5.4\ :sup:`2` / 8 = 0.15 mV
-Stack drop, 16 uA per stack                    1.3 mV
-Standard-cell drop                             1.9 mV, 0.28% (estimate)
+Stack drop, 8.1 uA per stack                   8.1 uA x 81 ohm = 0.66 mV
+Standard-cell drop                             0.8 mV, 0.12% (estimate)
 RAM feed, 4.3 mA over about 50 stacks          under 1 mV (estimate)
 =============================================  =========================================
 
