@@ -158,9 +158,11 @@ these bounds, less its own margins.
 5 Resets
 ========
 
-``rst_n`` and ``axi_rst_n`` are active low. Each may be asserted
-asynchronously, and each is released inside the macro through a two-flop
-synchronizer on its own clock, so the chip need not synchronize them. What a
+``rst_n`` and ``axi_rst_n`` are active low. Each may fall and rise at any
+time, and each is sampled inside the macro by a two-flop synchronizer on its
+own clock, so the chip need not synchronize them. A pin must stay low for at
+least two periods of its clock, and the reset takes effect two to three
+edges after the pin falls. What a
 reset of one domain alone does at the ports is summarized in the following
 table. The *masirah_bpd Interface Specification* (section 6) gives the
 complete rules.

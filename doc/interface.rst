@@ -34,9 +34,9 @@ south edge.
 Port           Dir    Width  Description
 =============  =====  =====  ===================================================
 ``clk``        in     1      Core clock, 1.0 GHz
-``rst_n``      in     1      Core reset, active low, asynchronous assertion
+``rst_n``      in     1      Core reset, active low, asynchronous
 ``axi_clk``    in     1      AXI clock, 500 MHz, ``clk`` divided by two outside
-``axi_rst_n``  in     1      AXI reset, active low, asynchronous assertion
+``axi_rst_n``  in     1      AXI reset, active low, asynchronous
 ``scan_en``    in     1      Scan shift enable, 0 in functional mode
 ``test_mode``  in     1      Test mode, 0 in functional mode
 ``scan_in``    in     8      Scan chain inputs, chain 7 on ``axi_clk``
@@ -438,8 +438,11 @@ are not specified.
 6 Resets
 ========
 
-Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer in its own clock domain. With ``test_mode`` at 1 and ``scan_en``
+Each reset pin may fall and rise at any time, independently of the clocks.
+It is sampled by a two-flop synchronizer in its own clock domain, so the
+reset takes effect at the second or third rising edge of that clock after
+the pin falls and ends likewise after it rises. A pin must be held low for
+at least two periods of its clock. With ``test_mode`` at 1 and ``scan_en``
 at 0 the synchronizers are bypassed, so each reset pin acts directly and its
 release is seen at the next edge of its clock. In test mode each reset pin is
 held low across at least one rising edge of its own clock. All else then
@@ -451,7 +454,8 @@ Reset             Effect
 ================  ============================================================
 ``rst_n``         Clears the decoder, the registers, the syndrome buffers and
                   the correction queue. An AXI access in flight answers
-                  SLVERR. Stream beats keep passing from west to east.
+                  SLVERR and is not carried out after the reset. Stream
+                  beats keep passing from west to east.
 ``axi_rst_n``     Drops the AXI channel state. An access in flight gets no
                   response, and may or may not have taken effect. Decoding,
                   registers and memories are unchanged.

@@ -570,16 +570,27 @@ The ``axi_clk`` domain holds only the AXI channel state.
 
 The slave passes each access to the ``clk`` domain by a request toggle and
 answers it when an acknowledge toggle returns. Both toggles are plain
-synchronous paths between the two clocks, with no synchronizer. Both clear
-while either synchronized reset is asserted, so a reset of one domain never
-replays an access. The slave holds AWREADY, WREADY and ARREADY low until both
-resets are released, and answers SLVERR to an access that ``rst_n`` cuts off.
+synchronous paths between the two clocks, with no synchronizer. The AXI
+reset clears the request toggle, and the ``clk`` domain clears the
+acknowledge at the same edges, since it reads that reset only through
+``channel_live``, a register of the AXI domain. ``rst_n`` leaves the request
+toggle as it is. The ``clk`` domain then closes an open access by copying
+the request into the acknowledge, and replies SLVERR with zero data. The AXI
+side answers an access accepted at an edge that samples ``rst_n`` low itself,
+and does not toggle for it. A reset of one domain, of any length, therefore
+never replays an access. The slave holds AWREADY, WREADY and ARREADY low while
+it samples either reset, and answers SLVERR to an access that ``rst_n`` cuts
+off.
 
 7.3 Resets
 ----------
 
-Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. All other flops use the synchronized reset
+Each reset pin may change at any time and is sampled by a two-flop
+synchronizer of plain registers in its own domain, on its fall as on its
+rise. Each synchronized reset therefore changes only at an edge of its own
+clock, and the other domain reads it as a timed synchronous path
+(``core_reset_n`` at the AXI registers) or through a register of its own
+domain (``channel_live``, section 7.2). All other flops use the synchronized reset
 synchronously, because ASAP7 has no scan flop with an asynchronous reset, and
 data path flops that need no reset get none. A reset of ``rst_n`` alone clears
 the decoder, configuration, syndrome capture and correction queue. A reset of
@@ -962,7 +973,10 @@ Uncertainty                            30 ps setup, 8 ps hold
 Stream ports                           350 ps outside each register, against
                                        ``clk`` (abutted neighbour)
 AXI ports                              1.1 ns against ``axi_clk`` (distant fabric)
-Test and reset pins in ``func``        half the period of their clock
+Test pins in ``func``                  half the period of their clock
+Reset pins in ``func``                 asynchronous, to the synchronizer's first
+                                       stage within one period of their clock,
+                                       half of it outside; no hold check
 Every port in ``shift``                2.0 ns
 Input drivers                          ``BUFx2_ASAP7_75t_R``
 Clock pin drivers                      ``BUFx4_ASAP7_75t_R``
