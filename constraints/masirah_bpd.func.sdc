@@ -101,10 +101,11 @@ set_output_delay {*}$axi_reference -min 0 $axi_test_outputs
 
 # The reset pins are asynchronous. In this mode each reaches only the first
 # stage of its synchronizer, which may go metastable and is resolved by the
-# second, so its path keeps a bound of one period of its clock, half of it
-# outside the macro, and no hold check. Each synchronized reset changes only
-# at an edge of its own clock and is timed with the other clock as a
-# synchronous path (design specification, section 7.3)
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
+# second: test_mode, held at 0, closes the test bypass, and each synchronized
+# reset changes only at an edge of its own clock and is timed with the other
+# clock as a synchronous path (design specification, section 7.3). The
+# setup check of the input delay above stays as a bound on the pin's wire.
+# The timer also follows the pin into the logic that the bypass was merged
+# into, where the case value does not stop it, so those paths are held to
+# the same bound. A pin that changes at any time has no hold requirement
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

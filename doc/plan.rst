@@ -973,10 +973,9 @@ Uncertainty                            30 ps setup, 8 ps hold
 Stream ports                           350 ps outside each register, against
                                        ``clk`` (abutted neighbour)
 AXI ports                              1.1 ns against ``axi_clk`` (distant fabric)
-Test pins in ``func``                  half the period of their clock
-Reset pins in ``func``                 asynchronous, to the synchronizer's first
-                                       stage within one period of their clock,
-                                       half of it outside; no hold check
+Test and reset pins in ``func``        half the period of their clock; the
+                                       reset pins, asynchronous, have no hold
+                                       check
 Every port in ``shift``                2.0 ns
 Input drivers                          ``BUFx2_ASAP7_75t_R``
 Clock pin drivers                      ``BUFx4_ASAP7_75t_R``
