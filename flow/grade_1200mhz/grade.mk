@@ -43,6 +43,7 @@ define g20_stage
 	$(if $(5),FLOW_CORNERS="$(5)") \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(2) FLOW_SDC=$(3) \
 	G20_SETTINGS=$(G20_SETTINGS) G20_SHIFT_SDC=$(G20_SHIFT_SDC) \
+	TRIM_SETTINGS=$(G20_SETTINGS) TRIM_STAGE=5_4_window \
 	$(LAYOUT_RUN) $(1) > $(G20_LOGS)/$(4).log 2>&1 || \
 	{ tail -20 $(G20_LOGS)/$(4).log; exit 1; }
 endef
@@ -142,14 +143,20 @@ $(G20_FLOW)/5_4_limits.inputs: $(G20_FLOW)/5_3_hold_shift.odb $(G20_FUNC_SDC) $(
 $(G20_FLOW)/5_4_limits.odb: $(G20_FLOW)/5_4_limits.inputs
 	$(call g20_stage,$(FLOW_DIR)/limits.tcl,$(G20_FLOW)/5_3_hold_shift.odb,$(G20_FUNC_SDC),limits)
 
+# Early clock branches turned to a slower flavour, SS and FF loaded
+$(G20_FLOW)/5_4_window.inputs: $(G20_FLOW)/5_4_limits.odb $(G20_FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/window_trim.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(G20_SETTINGS)
+$(G20_FLOW)/5_4_window.odb: $(G20_FLOW)/5_4_window.inputs
+	$(call g20_stage,$(FLOW_DIR)/window_trim.tcl,$(G20_FLOW)/5_4_limits.odb,$(G20_FUNC_SDC),window,ss ff)
+
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
 
-$(G20_FLOW)/6_1_fill.inputs: $(G20_FLOW)/5_4_limits.odb $(G20_FUNC_SDC) $(SETUP) \
+$(G20_FLOW)/6_1_fill.inputs: $(G20_FLOW)/5_4_window.odb $(G20_FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/settings/route.tcl
 $(G20_FLOW)/6_1_fill.odb: $(G20_FLOW)/6_1_fill.inputs
-	$(call g20_stage,$(FLOW_DIR)/fill.tcl,$(G20_FLOW)/5_4_limits.odb,$(G20_FUNC_SDC),fill)
+	$(call g20_stage,$(FLOW_DIR)/fill.tcl,$(G20_FLOW)/5_4_window.odb,$(G20_FUNC_SDC),fill)
 
 $(G20_FLOW)/final.inputs: $(G20_FLOW)/6_1_fill.odb $(G20_FUNC_SDC) $(SETUP) $(FLOW_DIR)/final.tcl
 $(G20_FLOW)/final.odb $(G20_FLOW)/final.def &: $(G20_FLOW)/final.inputs

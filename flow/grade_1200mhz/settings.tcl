@@ -23,3 +23,13 @@ set settings(spare_clusters) $eco(spare_clusters)
 set settings(latency_target)    319
 set settings(latency_tolerance) 2
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
+
+# Window trim after the limits stage: a driver of clk leaves under the
+# window's early end by the margin turns to a slower flavour, where its
+# leaves then fit and the design keeps these floors of setup at SS and hold
+# at FF in ps (design specification, section 8.7)
+set settings(window_low)         280
+set settings(window_high)        350
+set settings(window_margin)      1.5
+set settings(window_setup_floor) 10
+set settings(window_hold_floor)  5

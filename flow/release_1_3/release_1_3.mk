@@ -48,6 +48,7 @@ define r13_stage
 	$(if $(5),FLOW_CORNERS="$(5)") \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(2) FLOW_SDC=$(3) \
 	R13_SETTINGS=$(R13_SETTINGS) R13_SHIFT_SDC=$(R13_SHIFT_SDC) \
+	TRIM_SETTINGS=$(R13_SETTINGS) TRIM_STAGE=5_4_window \
 	$(LAYOUT_RUN) $(1) > $(R13_LOGS)/$(4).log 2>&1 || \
 	{ tail -20 $(R13_LOGS)/$(4).log; exit 1; }
 endef
@@ -154,11 +155,17 @@ $(R13_FLOW)/5_4_limits.inputs: $(R13_FLOW)/5_3_hold_shift.odb $(R13_FUNC_SDC) $(
 $(R13_FLOW)/5_4_limits.odb: $(R13_FLOW)/5_4_limits.inputs
 	$(call r13_stage,$(FLOW_DIR)/limits.tcl,$(R13_FLOW)/5_3_hold_shift.odb,$(R13_FUNC_SDC),limits)
 
-# Hold mended by delay cells at FF after the limits stage
-$(R13_FLOW)/5_5_hold_eco.inputs: $(R13_FLOW)/5_4_limits.odb $(R13_FUNC_SDC) $(SETUP) \
+# Early clock branches turned to a slower flavour, SS and FF loaded
+$(R13_FLOW)/5_4_window.inputs: $(R13_FLOW)/5_4_limits.odb $(R13_FUNC_SDC) $(SETUP) \
+    $(FLOW_DIR)/window_trim.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(R13_SETTINGS)
+$(R13_FLOW)/5_4_window.odb: $(R13_FLOW)/5_4_window.inputs
+	$(call r13_stage,$(FLOW_DIR)/window_trim.tcl,$(R13_FLOW)/5_4_limits.odb,$(R13_FUNC_SDC),window,ss ff)
+
+# Hold mended by delay cells at FF after the window trim
+$(R13_FLOW)/5_5_hold_eco.inputs: $(R13_FLOW)/5_4_window.odb $(R13_FUNC_SDC) $(SETUP) \
     $(R13_DIR)/hold_eco.tcl $(R13_ROUTE_SETTINGS) $(R13_SETTINGS)
 $(R13_FLOW)/5_5_hold_eco.odb: $(R13_FLOW)/5_5_hold_eco.inputs
-	$(call r13_stage,$(R13_DIR)/hold_eco.tcl,$(R13_FLOW)/5_4_limits.odb,$(R13_FUNC_SDC),hold_eco,ff)
+	$(call r13_stage,$(R13_DIR)/hold_eco.tcl,$(R13_FLOW)/5_4_window.odb,$(R13_FUNC_SDC),hold_eco,ff)
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS

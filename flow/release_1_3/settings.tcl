@@ -54,3 +54,13 @@ set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_AS
 # its pin (design specification, section 14.6)
 set settings(eco_hold_bound) 5
 set settings(eco_hold_cell)  HB3xp67_ASAP7_75t_R
+
+# Window trim after the limits stage: a driver of clk leaves under the
+# window's early end by the margin turns to a slower flavour, where its
+# leaves then fit and the design keeps these floors of setup at SS and hold
+# at FF in ps (design specification, section 8.7)
+set settings(window_low)         280
+set settings(window_high)        350
+set settings(window_margin)      1.5
+set settings(window_setup_floor) 10
+set settings(window_hold_floor)  5
