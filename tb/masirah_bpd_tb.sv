@@ -1712,6 +1712,251 @@ module masirah_bpd_tb;
     expect_counters(count, beat, "after the window with a first layer of one circulant");
   endtask
 
+  // ==========================================================================
+  // Test: stall, latency on further legal tables
+  // ==========================================================================
+
+  // Layers of degree 7, 7, 7, 7, 6 and 6, and every column block of degree 2 or 3
+  localparam logic [15:0] TABLE_SPREAD [40] = '{
+    16'h0109, 16'h0471, 16'h0435, 16'h04CF, 16'h022B, 16'h0552, 16'h8417, 16'h128B, 16'h14B2, 16'h130E,
+    16'h114A, 16'h12F8, 16'h155C, 16'h9447, 16'h21F3, 16'h2235, 16'h211D, 16'h215A, 16'h23CF, 16'h24AC,
+    16'hA226, 16'h30E4, 16'h3386, 16'h35EA, 16'h30B0, 16'h328F, 16'h355E, 16'hB199, 16'h442E, 16'h42C4,
+    16'h45DB, 16'h40CD, 16'h4257, 16'hC353, 16'h54C3, 16'h5182, 16'h5278, 16'h53A0, 16'h5491, 16'hD169
+  };
+
+  // Each layer names the column blocks of the layer before in reverse order, and its shifts make its first reads
+  // the posterior words that the layer before wrote last
+  localparam logic [15:0] TABLE_REVERSED [40] = '{
+    16'h0000, 16'h0031, 16'h0062, 16'h0093, 16'h00C4, 16'h00F5, 16'h8126, 16'h1116, 16'h1145, 16'h1174,
+    16'h11A3, 16'h11D2, 16'h1201, 16'h9230, 16'h21F0, 16'h2221, 16'h2252, 16'h2283, 16'h22B4, 16'h22E5,
+    16'hA316, 16'h32D6, 16'h3305, 16'h3334, 16'h3363, 16'h3392, 16'h33C1, 16'hB3F0, 16'h43E0, 16'h4411,
+    16'h4442, 16'h4473, 16'h44A4, 16'hC4D5, 16'h54C5, 16'h54F4, 16'h5523, 16'h5552, 16'h5581, 16'hD5B0
+  };
+
+  // Layer i names column blocks 0 to 6 (0 to 5 at degree 6) in that order, with shifts of residue 2i mod 3, so
+  // slice 0 of each layer reads the words in the order in which slice 2 of the layer before writes them
+  localparam logic [15:0] TABLE_SHARED [40] = '{
+    16'h0090, 16'h01E1, 16'h0332, 16'h0483, 16'h05D4, 16'h0125, 16'h8276, 16'h12C0, 16'h1411, 16'h1562,
+    16'h10B3, 16'h1204, 16'h1355, 16'h94A6, 16'h24C0, 16'h2011, 16'h2162, 16'h22B3, 16'h2404, 16'h2555,
+    16'hA0A6, 16'h30C0, 16'h3211, 16'h3362, 16'h34B3, 16'h3004, 16'h3155, 16'hB2A6, 16'h42F0, 16'h4441,
+    16'h4592, 16'h40E3, 16'h4234, 16'hC385, 16'h54F0, 16'h5041, 16'h5192, 16'h52E3, 16'h5434, 16'hD585
+  };
+
+  // The loaded table against the graph table rules; the layer degrees are returned for the log
+  function automatic bit legal_graph(output string degrees);
+    int layers_of_value [8];
+    bit named [16];
+    int degree;
+    int first;
+    bit legal;
+
+    legal = 1'b1;
+    degrees = "";
+    degree = 0;
+    first = 0;
+    for (int value = 0; value < 8; value++) begin
+      layers_of_value[value] = 0;
+    end
+    for (int column = 0; column < 16; column++) begin
+      named[column] = 1'b0;
+    end
+    for (int entry = 0; entry < 40; entry++) begin
+      if (graph[entry][14:12] != graph[first][14:12] || graph[entry][11] || graph[entry][10:4] > 7'd95
+          || named[graph[entry][3:0]]) begin
+        legal = 1'b0;
+      end
+      named[graph[entry][3:0]] = 1'b1;
+      degree = degree + 1;
+      if (graph[entry][15] || entry == 39) begin
+        layers_of_value[graph[entry][14:12]] = layers_of_value[graph[entry][14:12]] + 1;
+        degrees = {degrees, $sformatf(" %0d", degree)};
+        for (int column = 0; column < 16; column++) begin
+          named[column] = 1'b0;
+        end
+        degree = 0;
+        first = entry + 1;
+      end
+    end
+    for (int value = 0; value < 8; value++) begin
+      if (layers_of_value[value] != ((value < 6) ? 1 : 0)) begin
+        legal = 1'b0;
+      end
+    end
+    return legal;
+  endfunction
+
+  // Shuffles the first count values of order
+  function automatic void shuffle(inout int order [16], input int count);
+    int pick;
+    int swap;
+    for (int index = count - 1; index > 0; index--) begin
+      pick = plan::random_below(index + 1);
+      swap = order[index];
+      order[index] = order[pick];
+      order[pick] = swap;
+    end
+  endfunction
+
+  // Table of the given column blocks for each LAYER value: layers in random order, circulants in random order
+  // within each layer, random shifts
+  function automatic void random_graph(bit member [6][16]);
+    int layer_order [16];
+    int column_order [16];
+    int next;
+
+    for (int index = 0; index < 16; index++) begin
+      layer_order[index] = index;
+    end
+    shuffle(layer_order, 6);
+    next = 0;
+    for (int position = 0; position < 6; position++) begin
+      for (int index = 0; index < 16; index++) begin
+        column_order[index] = index;
+      end
+      shuffle(column_order, 16);
+      for (int index = 0; index < 16; index++) begin
+        if (member[layer_order[position]][column_order[index]] && next < 40) begin
+          graph[next] = {1'b0, 3'(layer_order[position]), 1'b0, 7'(plan::random_below(96)), 4'(column_order[index])};
+          next = next + 1;
+        end
+      end
+      if (next > 0) begin
+        graph[next - 1][15] = 1'b1;
+      end
+    end
+    if (next != 40) begin
+      fail($sformatf("random graph table of %0d entries", next));
+    end
+  endfunction
+
+  // Eight column blocks of degree 3 and eight of degree 2, each in layers drawn at random
+  function automatic void random_spread_graph();
+    bit member [6][16];
+    int column_order [16];
+    int layer_order [16];
+    int degree;
+    bit empty;
+
+    do begin
+      for (int layer = 0; layer < 6; layer++) begin
+        for (int column = 0; column < 16; column++) begin
+          member[layer][column] = 1'b0;
+        end
+      end
+      for (int index = 0; index < 16; index++) begin
+        column_order[index] = index;
+      end
+      shuffle(column_order, 16);
+      for (int index = 0; index < 16; index++) begin
+        for (int layer = 0; layer < 16; layer++) begin
+          layer_order[layer] = layer;
+        end
+        shuffle(layer_order, 6);
+        for (int pick = 0; pick < ((index < 8) ? 3 : 2); pick++) begin
+          member[layer_order[pick]][column_order[index]] = 1'b1;
+        end
+      end
+      empty = 1'b0;
+      for (int layer = 0; layer < 6; layer++) begin
+        degree = 0;
+        for (int column = 0; column < 16; column++) begin
+          degree = degree + int'(member[layer][column]);
+        end
+        empty = empty || (degree == 0);
+      end
+    end while (empty);
+    random_graph(member);
+  endfunction
+
+  // Layer degrees of 1 to 16 drawn at random, each layer of distinct column blocks drawn at random
+  function automatic void random_degree_graph();
+    bit member [6][16];
+    int degree [6];
+    int column_order [16];
+    int total;
+
+    do begin
+      total = 0;
+      for (int layer = 0; layer < 5; layer++) begin
+        degree[layer] = 1 + plan::random_below(16);
+        total = total + degree[layer];
+      end
+      degree[5] = 40 - total;
+    end while (degree[5] < 1 || degree[5] > 16);
+    for (int layer = 0; layer < 6; layer++) begin
+      for (int index = 0; index < 16; index++) begin
+        column_order[index] = index;
+      end
+      shuffle(column_order, 16);
+      for (int index = 0; index < 16; index++) begin
+        member[layer][column_order[index]] = (index < degree[layer]);
+      end
+    end
+    random_graph(member);
+  endfunction
+
+  // The window latency limit holds for every legal table. Each table gets one window on an idle, initialized
+  // decoder, its eight beats on eight consecutive cycles and nothing else on either stream. The tables share one
+  // loop because every call site of a task that waits slows the simulation down in every cycle of every run
+  task automatic legal_table_windows(inout int count);
+    int          window;
+    logic [39:0] beat;
+    string       name;
+    string       degrees;
+    string       entries;
+    bit          read_memories;
+
+    background_percent = 0;
+    correction_background_percent = 0;
+    syndrome_pace = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      case (trial)
+        0:       graph = TABLE_SPREAD;
+        1:       graph = TABLE_REVERSED;
+        2:       graph = TABLE_SHARED;
+        5:       random_degree_graph();
+        default: random_spread_graph();
+      endcase
+      name = (trial < 3) ? $sformatf("%c", 8'h41 + 8'(trial)) : $sformatf("D%0d", trial - 2);
+      read_memories = (trial == 1);
+      entries = "";
+      for (int entry = 0; entry < 40; entry++) begin
+        entries = {entries, $sformatf(" %04h", graph[entry])};
+      end
+      $display("cycle %0d: table %s:%s", cycle, name, entries);
+      if (!legal_graph(degrees)) begin
+        fail($sformatf("table %s breaks the graph table rules", name));
+      end
+
+      // Load while disabled and idle
+      disable_decoder();
+      wait_status(STATUS_BUSY, 32'h0, 2000, {"busy before table ", name});
+      load_graph();
+      enable_decoder(1'b0);
+      wait_initialized();
+
+      // One window; B is disabled while it runs, so its memories stay for reading
+      beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b1, window);
+      if (read_memories) begin
+        wait_beats_sent();
+        wait_started();
+        disable_decoder();
+      end
+      wait_corrections(2 * WINDOW_PERIOD, {"window of table ", name});
+      count = count + 1;
+      if (local_cycle.exists(window) && last_beat_cycle.exists(window)) begin
+        $display("cycle %0d: table %s, layer degrees%s, window latency %0d cycles", cycle, name, degrees,
+                 local_cycle[window] - last_beat_cycle[window]);
+      end
+      if (read_memories) begin
+        wait_status(STATUS_BUSY, 32'h0, 2000, "busy after disable");
+        expect_memories_after(beat);
+      end
+    end
+    syndrome_pace = 0;
+    expect_counters(count, last_local_beat, "after the legal tables");
+  endtask
+
   task automatic test_case_windows(string case_name, int most_errors, bit read_memories, int plan_latency);
     int          window;
     logic [39:0] beat;
@@ -1758,6 +2003,9 @@ module masirah_bpd_tb;
     expect_counters(count, beat, {"after the ", case_name, " windows"});
     if (case_name == "degree16") begin
       single_circulant_window(count);
+    end
+    if (case_name == "stall") begin
+      legal_table_windows(count);
     end
 
     // The saturation windows must reach the limits of R_w and P
@@ -2335,6 +2583,70 @@ module masirah_bpd_tb;
     end
   endfunction
 
+  // rst_n low from a tenth of a period after an axi_clk edge to a tenth of a period after the next clk edge, so the
+  // pulse spans one clk edge and no axi_clk edge
+  task automatic short_core_reset_pulse();
+    @(posedge axi_clk);
+    #(period_ns / 10.0);
+    rst_n <= 1'b0;
+    @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n <= 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  // A STATE_FACTOR read offered at a drive point is taken in the next axi_clk cycle and reads zero
+  task automatic expect_state_factor_cleared(string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          answered;
+    int          offered;
+
+    wait_drive_point();
+    offered = cycle;
+    axi_read_access(ADDRESS_STATE_FACTOR, 1'b1, data, response, answered);
+    if (!answered || response !== OKAY || data !== 32'h0) begin
+      fail($sformatf("%s: STATE_FACTOR read answered %b/%08h, expected OKAY/00000000", what, response, data));
+    end
+    if (accept_cycle - offered > 3) begin
+      fail($sformatf("%s: STATE_FACTOR read taken %0d cycles after it was offered, not in the next axi_clk cycle", what,
+                     accept_cycle - offered));
+    end
+  endtask
+
+  // A short rst_n pulse in test mode clears the registers and replays no access, and a write that it cuts off just
+  // after its address handshake answers SLVERR. Each comes after an odd and after an even number of accesses since
+  // axi_rst_n: the write alone or after one read, and the cut write after one or two reads
+  task automatic short_core_reset_pulses();
+    int    accepts;
+    bit    cut;
+    string what;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      cut = (trial >= 2);
+      what = cut ? "write cut by a short rst_n pulse" : "short rst_n pulse";
+      what = $sformatf("%s in test mode after %0d accesses since axi_rst_n", what, trial % 2 + 1);
+      axi_reset_pulse(4);
+      for (int access = 0; access < trial % 2 + int'(cut); access++) begin
+        expect_read(ADDRESS_ID, ID_VALUE, OKAY, "ID");
+      end
+      accepts = write_accepts;
+      fork
+        expect_write(ADDRESS_STATE_FACTOR, 32'h0000_B704, 4'hF, cut ? SLVERR : OKAY, what);
+        if (cut) begin
+          wait (write_accepts != accepts);
+          short_core_reset_pulse();
+        end
+      join
+      if (!cut) begin
+        wait_cycles(4);
+        short_core_reset_pulse();
+      end
+      wait_cycles(5);
+      expect_state_factor_cleared(what);
+    end
+  endtask
+
   task automatic test_mode_resets();
     int          window;
     logic [39:0] beat;
@@ -2377,6 +2689,7 @@ module masirah_bpd_tb;
     expect_counters(1, beat, "in test mode");
     disable_decoder();
     wait_status(STATUS_BUSY, 32'h0, 2000, "busy after disable in test mode");
+    short_core_reset_pulses();
     wait_drive_point();
     test_mode <= 1'b0;
     wait_cycles(4);
