@@ -1045,14 +1045,17 @@ module masirah_bpd_tb;
     end
   end
 
-  // Hands a request to a server and waits for its end
+  // Hands a request to a server and waits for its end. The wait is on any change of the served count, which every
+  // call site shares, because a simulator may evaluate a condition on each site's own ticket in every cycle
   task automatic issue_write(input request_t request, output logic [1:0] response, output bit answered);
     int ticket;
     request.delay = response_delay;
     write_requests.push_back(request);
     write_issued = write_issued + 1;
     ticket = write_issued;
-    wait (write_served == ticket);
+    while (write_served < ticket) begin
+      @(write_served);
+    end
     response = write_response;
     answered = write_answered;
   endtask
@@ -1064,7 +1067,9 @@ module masirah_bpd_tb;
     read_requests.push_back(request);
     read_issued = read_issued + 1;
     ticket = read_issued;
-    wait (read_served == ticket);
+    while (read_served < ticket) begin
+      @(read_served);
+    end
     data = read_data;
     response = read_response;
     answered = read_answered;
@@ -1896,8 +1901,7 @@ module masirah_bpd_tb;
   endfunction
 
   // The window latency limit holds for every legal table. Each table gets one window on an idle, initialized
-  // decoder, its eight beats on eight consecutive cycles and nothing else on either stream. The tables share one
-  // loop because every call site of a task that waits slows the simulation down in every cycle of every run
+  // decoder, its eight beats on eight consecutive cycles and nothing else on either stream
   task automatic legal_table_windows(inout int count);
     int          window;
     logic [39:0] beat;
