@@ -10,6 +10,7 @@ include flow/flow.mk
 -include tests/bench_1_2.mk
 -include tests/regfile.mk
 -include tests/mask_list.mk
+-include tests/latency.mk
 -include scripts/checks_pd.mk
 include flow/eco_1_1/eco_1_1.mk
 include flow/eco_1_1/signoff_1_1.mk

@@ -22,7 +22,7 @@ PD_SESSION  := $(PD_DIR)/checks_pd.mk $(SETUP) $(FUNC_SDC)
 # stages are extracted, the others estimated from placement
 PD_FINAL       ?= final
 PD_TREE_STAGES ?= 4_1_clock_tree $(PD_FINAL)
-PD_ROUTED      ?= 5_1_route 5_2_eco 6_1_fill final
+PD_ROUTED      ?= 5_1_route 5_2_eco 5_4_window 6_1_fill final
 PD_DATABASE    := $(PD_FLOW)/$(PD_FINAL).odb
 
 # Limits of the specification

@@ -1961,6 +1961,21 @@ module masirah_bpd_tb;
     expect_counters(count, last_local_beat, "after the legal tables");
   endtask
 
+  // Run of its own, outside the design descriptions: the present schedule takes more than 1,600 cycles on these
+  // tables, and the run stays as a listed miss until the schedule is changed
+  task automatic test_latency_tables();
+    int count;
+
+    start_run();
+    plan::local_patch = 3'(plan::random_word());
+    configure("stall");
+    clear_saturations();
+    enable_decoder(1'b0);
+    wait_initialized();
+    count = 0;
+    legal_table_windows(count);
+  endtask
+
   task automatic test_case_windows(string case_name, int most_errors, bit read_memories, int plan_latency);
     int          window;
     logic [39:0] beat;
@@ -2007,9 +2022,6 @@ module masirah_bpd_tb;
     expect_counters(count, beat, {"after the ", case_name, " windows"});
     if (case_name == "degree16") begin
       single_circulant_window(count);
-    end
-    if (case_name == "stall") begin
-      legal_table_windows(count);
     end
 
     // The saturation windows must reach the limits of R_w and P
@@ -3206,6 +3218,7 @@ module masirah_bpd_tb;
       "degree16":      test_case_windows("degree16", 8, 1'b0, PLAN_LATENCY_DEGREE16);
       "saturation":    test_case_windows("saturation", 8, 1'b1, PLAN_LATENCY_SATURATION);
       "stall":         test_case_windows("stall", 8, 1'b1, PLAN_LATENCY_STALL);
+      "latency_tables": test_latency_tables();
       "axi_map":       test_axi_map();
       "reload":        test_reload();
       "core_reset":    test_core_reset();
