@@ -14,13 +14,12 @@ set settings(spare_set)      $eco(spare_set)
 set settings(spare_clusters) $eco(spare_clusters)
 
 # Clock trees: the nominal mean arrival at the registers at SS, estimated
-# from placement, within the tolerance. The target puts the derated ends of
-# the final layout's extracted tree inside 280 to 350 ps with the most room
-# at both: with 313 ps the routed leaves came out 6 ps earlier on average
-# than their estimate, and 276.7 to 340.8 ps with the derates (design
-# specification, section 13.4). Root buffers start as SLVT and turn LVT,
-# then RVT, to reach the target
-set settings(latency_target)    319
+# from placement, within the tolerance. With the reset mend's netlist, 319 ps
+# put the estimated tree's late end at 350.7 ps, and 316 ps gives 290.1 to
+# 346.4 ps; the window trim then lifts the early branches of the routed tree
+# (design specification, section 13.4). Root buffers start as SLVT and turn
+# LVT, then RVT, to reach the target
+set settings(latency_target)    316
 set settings(latency_tolerance) 2
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 
