@@ -26,7 +26,7 @@ gds   = "build/grade_1200mhz/flow/final.gds"
 # order and the outline are 1.2's final layout's. Placement, the macros
 # inside the core and the clock tree are the grade's own
 [frozen]
-start = "build/release_1_2/flow/final.def"
+start = "build/release_1_2_released/final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------------

@@ -128,3 +128,14 @@ $(E12_REPORTS)/final_shift_%.rpt: $(E12_FLOW)/final.odb $(PROJECT_DIR)/constrain
 eco-1.2-route: $(E12_FLOW)/8_2_route.odb
 eco-1.2: $(E12_NETLIST) $(E12_FLOW)/final.odb $(E12_FLOW)/final.def $(E12_FLOW)/final.gds $(E12_FLOW)/scan_chains.txt
 timing-1.2: $(E12_TIMING)
+
+# Release 1.2's final layout as released, to which releases 1.3 and 2.0 keep
+# their ports, pins, pin order and outline, built by the files of commit
+# 98bea22 in a checkout of its own
+E12_RELEASED := $(PROJECT_DIR)/build/release_1_2_released
+$(E12_RELEASED)/final.def:
+	rm -rf $(E12_RELEASED)/source
+	mkdir -p $(E12_RELEASED)/source
+	git -C $(PROJECT_DIR) archive 98bea22 | tar -x -C $(E12_RELEASED)/source
+	$(MAKE) -C $(E12_RELEASED)/source eco-1.2
+	cp $(E12_RELEASED)/source/build/release_1_2/flow/final.def $@

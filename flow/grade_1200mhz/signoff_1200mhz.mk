@@ -19,7 +19,7 @@ G20_SIGNOFF_REPORT := $(PROJECT_DIR)/build/signoff/masirah_bpd_1200mhz/report.js
 # targets depend on them, so that they are built once, before any sub-make
 G20_LAYOUT := $(G20_FLOW)/3_3_place.odb $(G20_FLOW)/final.odb $(G20_FLOW)/final.def $(G20_FLOW)/final.gds \
     $(G20_FLOW)/scan_chains.txt
-G20_FROZEN := $(E12_FLOW)/final.def
+G20_FROZEN := $(E12_RELEASED)/final.def
 
 # ----------------------------------------------------------------------------
 # Overrides of 1.0's rules

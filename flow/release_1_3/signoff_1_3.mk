@@ -19,7 +19,7 @@ R13_SIGNOFF_REPORT := $(PROJECT_DIR)/build/signoff/masirah_bpd_1_3/report.json
 # targets depend on them, so that they are built once, before any sub-make
 R13_LAYOUT := $(R13_FLOW)/3_3_place.odb $(R13_FLOW)/5_1_route.odb $(R13_FLOW)/final.odb $(R13_FLOW)/final.def $(R13_FLOW)/final.gds \
     $(R13_FLOW)/scan_chains.txt
-R13_FROZEN := $(E12_FLOW)/final.def
+R13_FROZEN := $(E12_RELEASED)/final.def
 
 # ----------------------------------------------------------------------------
 # Overrides of 1.0's rules
