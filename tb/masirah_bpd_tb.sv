@@ -538,7 +538,9 @@ module masirah_bpd_tb;
       plan::failures_expected = 16'd0;
     end
     axi_reset_low_cycles = (axi_rst_n === 1'b0) ? axi_reset_low_cycles + 1 : 0;
-    if (core_reset_low_cycles >= 4) begin
+    // A reset acts at the second or third rising edge of its clock after the
+    // pin falls, so outputs are judged once that edge has passed
+    if (core_reset_low_cycles >= 5) begin
       correction_check_on = 1'b1;
     end
 
@@ -573,7 +575,7 @@ module masirah_bpd_tb;
         end
       end
       else if (east_cor_valid === 1'b1) begin
-        if (rst_n === 1'b0 && core_reset_low_cycles >= 3) begin
+        if (rst_n === 1'b0 && core_reset_low_cycles >= 4) begin
           fail($sformatf("local correction beat %010h while rst_n is asserted", east_cor_data));
         end
         local_beat(east_cor_data);
@@ -695,7 +697,7 @@ module masirah_bpd_tb;
 
   always @(negedge clk) begin : axi_protocol
     if (axi_clk === 1'b0) begin
-      if (core_reset_low_cycles >= 4 && axi_reset_low_cycles >= 4) begin
+      if (core_reset_low_cycles >= 5 && axi_reset_low_cycles >= 8) begin
         axi_check_on = 1'b1;
       end
 
@@ -745,8 +747,10 @@ module masirah_bpd_tb;
           fail($sformatf("AWREADY %b and WREADY %b differ", s_axi_awready, s_axi_wready));
         end
 
-        // No transfer while either reset is asserted
-        if ((core_reset_low_cycles >= 3 || axi_reset_low_cycles >= 3)
+        // No transfer while either reset is asserted: the synchronized resets
+        // act two or three edges of their own clock after their pins fall,
+        // and the AXI side sees rst_n at its next edge
+        if ((core_reset_low_cycles >= 5 || axi_reset_low_cycles >= 8)
             && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
           fail($sformatf("ready high during reset: awready %b wready %b arready %b", s_axi_awready, s_axi_wready,
                          s_axi_arready));
