@@ -189,10 +189,13 @@ endef
 
 G20_PATH_INPUTS := $(PROJECT_DIR)/scripts/grade_paths.tcl $(SETUP) $(FLOW_DIR)/settings/clock_tree.tcl
 
-# Release 1.2's final layout timed at the grade's clocks, before any change
+# Release 1.2's final layout as released timed at the grade's clocks, before any change
 G20_BASELINE := $(foreach check,func_ss_setup func_ff_hold shift_ss_setup shift_ff_hold,\
     $(G20_BUILD)/baseline/release_1_2_$(check).rpt)
-$(G20_BUILD)/baseline/release_1_2_%.rpt: $(E12_FLOW)/final.odb $(G20_SDC_STEM).func.sdc $(G20_SDC_STEM).shift.sdc \
+$(E12_RELEASED)/source/build/release_1_2/flow/final.odb: $(E12_RELEASED)/final.def
+	@test -f $@
+$(G20_BUILD)/baseline/release_1_2_%.rpt: $(E12_RELEASED)/source/build/release_1_2/flow/final.odb \
+    $(G20_SDC_STEM).func.sdc $(G20_SDC_STEM).shift.sdc \
     $(G20_PATH_INPUTS)
 	$(call g20_paths,$<,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),1,1)
 
