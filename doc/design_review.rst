@@ -570,3 +570,77 @@ their record in ``runs/``, and run 40 is the sign-off of 1.3.
      - Run 27: 1,272 posterior reads, 1,008 posterior writes, 600 message
        reads, 720 message writes and 768 weight reads a window, and 1,421
        edges at every macro clock pin of 1.2
+
+7 Faults of the schedule and of the resets
+==========================================
+
+Three faults were found in every released design: in the shared controller,
+in the shared reset synchronizer, and in the AXI slave of releases 1.0, 1.1
+and 1.2, which 1.3 and 2.0 use. The findings are numbered on from section 6.
+Runs 44 to 48 are named by their record in ``runs/``. The release history
+(section 10) gives which releases carry which fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, and outcome
+   * - 41
+     - Legal graph tables take a window over 1,600 cycles. A read stalls
+       until the write of its word, which lands 13 cycles after the last
+       read of its slice, and reads follow table order. Tables whose layers
+       first read what the layer before wrote last take up to 1,946 cycles.
+     - Major
+     - None in this release. Reordering the reads within each layer, even
+       with every write time known, leaves legal tables at 1,775 cycles in
+       a search, so the limit for every table needs a shorter read-to-write
+       path, queued slices in place of the degree rule and an earlier post
+       pass, a change of the layer schedule and the data path (design
+       specification, section 15.1).
+     - Run 44: ``make latency-tables`` fails on tables A to C and D3
+       (1,771, 1,946, 1,742 and 1,672 cycles), a listed miss; the cycle
+       model gives the RTL's latency on 39 tables
+   * - 42
+     - In test mode a ``rst_n`` pulse that spans a ``clk`` edge and no
+       ``axi_clk`` edge cleared the acknowledge toggle and left the request
+       toggle set. The last access was carried out again after the reset,
+       and an access in flight was answered OKAY.
+     - Major
+     - Under ``rst_n`` the ``clk`` domain closes an open access, copying
+       the request into the acknowledge, and replies SLVERR with zero data.
+       An access accepted at an edge that samples ``rst_n`` low is answered
+       on the AXI side and not toggled (section 7.2).
+     - Run 45: the test-mode pulses of ``+test=core_reset`` fail on commit
+       98bea22 (a replayed write of STATE_FACTOR, a cut write answered
+       OKAY) and pass on the mend in every release's description
+   * - 43
+     - The synchronizers cleared both stages asynchronously, so each
+       synchronized reset fell at any time into flops of the other clock
+       and into synchronous resets of its own. A write could go unanswered
+       or be answered twice, a memory access could hang the port or land at
+       a wrong address, and a register could take part of a write. The
+       constraints timed both pins as synchronous inputs, so no report saw
+       the race.
+     - Major
+     - Both stages sample the pin, so each synchronized reset changes only
+       at an edge of its own clock. The ``clk`` domain reads the AXI reset
+       through ``channel_live``, a register of the AXI domain. The reset
+       pins lose their hold check, and the crossing entry states how each
+       reset reaches the other domain (sections 7.3 and 9.1).
+     - No zero-delay simulation shows the race. Runs 47 and 48: sign-off's
+       crossings, sdc, constrained and exceptions checks on 1.3 and 2.0
+   * - 44
+     - The new layouts of 1.3 and 2.0 left ``clk``'s leaves 0.3 to 2.2 ps
+       under 280 ps with the derates in one or two gated branches, or 0.7
+       ps over 350 ps, although their trees met the estimate.
+     - Minor
+     - A stage after the limits stage turns each driver of such leaves to
+       the next slower flavour of its cell, where its leaves then fit with
+       1.5 ps of margin and setup and hold keep their floors (section 15.3).
+       2.0's tree target moves from 319 to 316 ps.
+     - Run 46: 1.3 281.4 to 344.6 ps after 7 turns, 2.0 281.0 to 339.3 ps
+       after 145 turns

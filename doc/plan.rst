@@ -307,8 +307,12 @@ Reads are made slice by slice. Slice 0 of a layer reads one posterior word
 and one message word for each entry of the layer, in table order, then slice
 1 does the same, then slice 2. A layer of degree ``d`` therefore makes ``3d``
 reads, and an iteration 120. All checks of a layer read the posteriors as the
-previous layer left them. The order of layers and of circulants within the
-table is chosen offline to keep the stalls of section 4.5 short.
+previous layer left them. The stalls of section 4.5 depend on the table, and
+on some legal tables they take the window over 1,600 cycles: 1,946 cycles on
+one of the tables of run 44, where each layer first reads the words that the
+layer before wrote last. Bounding every legal table needs a shorter path from
+a read to the write of its word, which the present schedule and data path
+don't have (section 15.1).
 
 4.2 Read pipeline
 -----------------
@@ -975,7 +979,8 @@ Stream ports                           350 ps outside each register, against
 AXI ports                              1.1 ns against ``axi_clk`` (distant fabric)
 Test and reset pins in ``func``        half the period of their clock; the
                                        reset pins, asynchronous, have no hold
-                                       check
+                                       check and a bound of two periods from
+                                       the reference register's clock arrival
 Every port in ``shift``                2.0 ns
 Input drivers                          ``BUFx2_ASAP7_75t_R``
 Clock pin drivers                      ``BUFx4_ASAP7_75t_R``
@@ -1589,7 +1594,8 @@ the derates, but the routed leaves of the final layout came out 298.2 to
 317.5 ps nominal and 276.7 to 340.8 ps with the derates: 3.3 ps early at the
 early end (run 22). The routed tree of ``clk`` arrives some 6 ps earlier on
 average than its estimate and spreads by 19 ps instead of 13, so the target
-is 319 ps, which gives the results of the following table (run 23).
+is 319 ps, which gives the results of the following table (run 23). 2.0.1 takes
+316 ps and a window trim after routing (section 15.3).
 
 ================================================  ==========================================
 Figure                                            Value
@@ -1947,6 +1953,8 @@ window, so the gate plan was kept.
 14.5 Gate placement and clock tree
 ----------------------------------
 
+1.3.1 adds a window trim after the limits stage (section 15.3).
+
 The placement stage (``flow/release_1_3/place.tcl``) finds every clock gate
 by its master and puts it at the root of the part of the tree that it
 serves, ten to a row. The six gates of the control strip (controller,
@@ -2155,3 +2163,71 @@ Static IR drop, VDD and VSS                0.74%, 0.94%            0.58%, 0.82%
 If three different, well-founded attempts miss a goal, the best figure
 stands in the pending list with what limits it, and the hand-off and the
 release run go on from the best routed database.
+
+15 Reset mend and window latency
+================================
+
+This section records a mend of the reset logic in every release's RTL, the
+new layouts of releases 1.3 and 2.0 that carry it, and the latency fault of
+the layer schedule, which is not mended. The mended layouts are released as
+1.3.1 and 2.0.1, with the ports, pins, pin order, outline, LEF, ID and
+configurations of 1.3 and 2.0.
+
+15.1 Window latency
+-------------------
+
+A layer read waits for the write of its word, which lands 13 + ``i`` cycles
+after the decision of the last read of its slice for the slice's ``i``-th
+edge (sections 4.3 and 4.5), and reads follow table order. On tables whose
+layers first read the words that the layer before wrote last, each layer
+boundary waits up to about 13 + ``d`` cycles, and a window takes up to 1,946
+cycles (run 44). The cycle model ``scripts/latency_model.py`` gives the
+RTL's latency on every table that was run, and a search with it finds legal
+tables of 1,775 cycles even when each layer's reads are sorted by the time
+their words are written. Meeting 1,600 cycles on every legal table therefore
+needs three changes together: the posterior write forwarded into the read
+rotator, so that a read can follow the write of its word by a few cycles;
+slices queued behind the outputs of a longer slice instead of the degree
+rule; and reads ordered by write time within each layer. None is made in
+1.3.1 or 2.0.1, and ``make latency-tables`` stays a listed miss.
+
+15.2 Resets
+-----------
+
+Both stages of each reset synchronizer sample the pin, so the synchronized
+resets change only at clock edges, and the AXI slave closes an access that
+``rst_n`` cuts instead of clearing its toggle (sections 7.2 and 7.3). The
+synchronizer registers and ``channel_live`` are scan registers, so chain 6
+holds 2,829 registers and chain 7 holds 92. In mode ``func`` the reset pins
+have no hold check and keep a bound of two periods of their clock from the
+reference register's clock arrival, where their input delay starts (section
+9.1). The bound also covers the paths that the timer follows from a
+reset pin into the logic that the test bypass was merged into, which
+``test_mode`` at 0 closes.
+
+15.3 Layouts and window trim
+----------------------------
+
+1.3.1 and 2.0.1 run the flows of 1.3 and 2.0 on the mended RTL. In each the
+routed tree of ``clk`` came out with one or two gated branches a little under
+the window's early end, or its late end a little over 350 ps, although the
+estimate fitted. A stage after the limits stage (``flow/window_trim.tcl``,
+``5_4_window``) therefore takes each driver of ``clk`` leaves that lie under
+281.5 ps at SS with the derates, a leaf buffer or a clock gate, and turns it
+to the next slower flavour of its cell, which has the same footprint and pin
+shapes, so no wire moves. A turn is kept only where that driver's leaves
+then lie within 281.5 to 348.5 ps and the design keeps 10 ps of setup at SS
+and 5 ps of hold at FF, or what it had before. 1.3.1 keeps its tree target
+of 322 ps, and 2.0.1's moves from 319 to 316 ps, where the estimated tree's
+late end came to 350.7 ps. 1.3.1's window check judges the trimmed routed
+tree and the final layout. The results are given in the following table
+(run 46).
+
+===========  ===========  ==============  =============================  ============================
+Release      Tree target  Drivers turned  ``clk`` leaves with derates,   Layout tool, setup at SS
+                                          final, extracted               and hold at FF after trim
+===========  ===========  ==============  =============================  ============================
+1.3.1        322 ps       7               281.4 to 344.6 ps              +116.8 ps, -12.8 ps (mended
+                                                                         by the hold stage after it)
+2.0.1        316 ps       145             281.0 to 339.3 ps              +84.3 ps, +10.8 ps
+===========  ===========  ==============  =============================  ============================

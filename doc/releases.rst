@@ -306,6 +306,13 @@ saturates and clears when read, and ID reads 0x4250_4403.
 6 Rebuilding
 ============
 
+This section gives the rebuilds of releases 1.0 to 1.2 at their commits. At
+commit 98bea22 every release as released rebuilds with the commands below.
+Since the reset mend (section 10), ``make signoff-1.3`` and ``make
+signoff-1200mhz`` build and sign off 1.3.1 and 2.0.1, the stages of 1.1 and
+1.2 stop with a message naming commit 98bea22, and ``make signoff`` lays
+out 1.0's mended RTL, which was not signed off.
+
 ``make signoff`` rebuilds every result of release 1.0 from a clean checkout:
 synthesis, layout to GDS, the layout picture, the hand-off views, the whole
 ``signoff run`` with its figures recorded in ``runs/signoff.csv``, the
@@ -565,3 +572,62 @@ SLVT cells cyan and the spare clusters white. Open:
 * The open items of section 4 on mutants, the typical-only SRAM views, the
   hand-off SDC check's Liberty copies and the bench's time hold for 1.3 as
   well.
+
+10 Releases 1.3.1 and 2.0.1: reset mend
+=======================================
+
+Releases 1.3.1 and 2.0.1 are releases 1.3 and 2.0 with the reset mend of
+the *masirah_bpd Design Specification* (section 15), laid out anew by the
+flows of 1.3 and 2.0 with the ports, pins, pin order, outline, LEF, ID and
+sign-off configurations of those releases.
+
+10.1 Faults and the releases that carry them
+--------------------------------------------
+
+Three faults were found in every release (*masirah_bpd Design Review*,
+findings 41 to 43). The releases that carry each are given in the following
+table.
+
+=========================================  ===============================  ==================================
+Fault                                      Carried by                       Mended in
+=========================================  ===============================  ==================================
+Window latency over 1,600 cycles on        1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1   None; ``make latency-tables`` is a
+legal graph tables (up to 1,946)           and 2.0.1                        listed miss
+A short ``rst_n`` pulse in test mode       1.0, 1.1, 1.2, 1.3 and 2.0       The RTL of every release from
+replays the last access, and an access                                      commit cecae6c; laid out in 1.3.1
+in flight answers OKAY                                                      and 2.0.1
+A reset of one domain, asserted            1.0, 1.1, 1.2, 1.3 and 2.0       The RTL and constraints of every
+asynchronously, can hang the AXI port,                                      release from commits cecae6c and
+answer twice, or write a word wrongly                                       0b08d90; laid out in 1.3.1 and
+                                                                            2.0.1
+=========================================  ===============================  ==================================
+
+The RTL of releases 1.0, 1.1 and 1.2 (``rtl/``, ``rtl_1_1/``,
+``rtl_1_2/``) carries the mend, and CI runs their bench, coverage and mutant
+checks on it, but they were not laid out again: 1.3 replaces 1.2 in the
+row, and 1.1's ECO and 1.2's metal-only stages fit only 1.0's layout of
+commit 98bea22. At later commits those stages stop with a message naming
+that commit, and ``make signoff`` lays out 1.0's mended RTL, which was not
+signed off (run 46 gives its window).
+
+10.2 What changed
+-----------------
+
+* RTL: the reset synchronizers sample the pin on both of its edges, and the
+  AXI slave closes an access that ``rst_n`` cuts instead of clearing its
+  toggle, reading the AXI reset through a register of its own domain.
+* Constraints of mode ``func``: the reset pins have no hold check and keep a
+  ``set_max_delay`` bound, and the crossing entry of every configuration
+  states how each reset reaches the other domain.
+* Bench: test-mode ``rst_n`` pulses in ``+test=core_reset``, the latency run
+  ``latency_tables`` outside the design descriptions, outputs judged once
+  each reset has acted, and a faster AXI helper (*masirah_bpd Testbench and
+  Register Tests*).
+* Flows of 1.3 and 2.0: the window trim after the limits stage, 2.0.1's tree
+  target of 316 ps, and 1.2's final layout as released, built at commit
+  98bea22, as the reference of ``[frozen]`` and of 2.0's baseline report.
+
+10.3 Closure, sign-off and views
+--------------------------------
+
+SIGNOFF_TEXT

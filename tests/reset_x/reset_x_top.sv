@@ -16,7 +16,8 @@ module reset_x_top;
   localparam int  CheckCycles   = 400;
   localparam int  ReportLimit   = 10;
 
-  // Start "unclocked" holds the clocks through the first reset. Bad inputs
+  // Start "unclocked" holds the clocks at the first reset's assertion and
+  // starts them before its release. Bad inputs
   // must fail: "x_input" drives west_syn_valid unknown for one cycle,
   // "no_reset" never asserts the first reset
   string start;
@@ -161,7 +162,11 @@ module reset_x_top;
     if (clocks_running) begin
       wait_axi_cycles(ResetCycles);
     end else begin
+      // The synchronizers sample their pins, so a reset is seen only while its
+      // clock runs: the clocks start before the release
       #(ResetCycles * 2 * ClockPeriod);
+      clocks_running = 1'b1;
+      wait_axi_cycles(ResetCycles);
     end
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -225,8 +230,8 @@ module reset_x_top;
     scan_in = '0;
     $display("reset_x: start %s%s", start, bad_input == "" ? "" : {", bad input ", bad_input});
 
-    // Both resets from time zero; without clocks the first reset is
-    // released unclocked and the clocks start after it
+    // Both resets from time zero; without clocks at first, the clocks start
+    // while the first reset is still asserted
     if (bad_input == "no_reset") begin
       reset_phase("both", 1'b0, 1'b0, failures);
     end else begin
