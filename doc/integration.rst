@@ -161,8 +161,9 @@ these bounds, less its own margins.
 ``rst_n`` and ``axi_rst_n`` are active low. Each may fall and rise at any
 time, and each is sampled inside the macro by a two-flop synchronizer on its
 own clock, so the chip need not synchronize them. A pin must stay low for at
-least two periods of its clock, and the reset takes effect two to three
-edges after the pin falls. What a
+least two periods of its running clock, so a power-up reset is held until
+the clocks have started, and the reset takes effect two to three edges after
+the pin falls. What a
 reset of one domain alone does at the ports is summarized in the following
 table. The *masirah_bpd Interface Specification* (section 6) gives the
 complete rules.

@@ -444,7 +444,8 @@ Each reset pin may fall and rise at any time, independently of the clocks.
 It is sampled by a two-flop synchronizer in its own clock domain, so the
 reset takes effect at the second or third rising edge of that clock after
 the pin falls and ends likewise after it rises. A pin must be held low for
-at least two periods of its clock. With ``test_mode`` at 1 and ``scan_en``
+at least two periods of its clock while that clock runs, so a reset given
+while the clocks are stopped must be held until they have started. With ``test_mode`` at 1 and ``scan_en``
 at 0 the synchronizers are bypassed, so each reset pin acts directly and its
 release is seen at the next edge of its clock. In test mode each reset pin is
 held low across at least one rising edge of its own clock. All else then
