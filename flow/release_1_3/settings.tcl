@@ -41,8 +41,10 @@ set settings(gate_rise)        1.0
 # some 5 ps; where the turns leave it short, one root buffer takes the cell
 # of this list that brings it nearest the target. 322 ps puts both derated
 # ends 2 to 3 ps inside 280 to 350 ps. axi_clk, whose tree has no gate,
-# keeps 1.0's target
-set settings(latency_targets)   {clk 322 axi_clk 316}
+# keeps 1.0's target. With the reset mend and the reset pins' bound, 322 ps
+# put the late end at 352.6 ps, and 317 ps gives 281.3 to 349.1 ps after the
+# window trim (design specification, section 15.3)
+set settings(latency_targets)   {clk 317 axi_clk 316}
 set settings(latency_tolerance) 1
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
