@@ -641,6 +641,6 @@ Runs 44 to 48 are named by their record in ``runs/``. The release history
      - A stage after the limits stage turns each driver of such leaves to
        the next slower flavour of its cell, where its leaves then fit with
        1.5 ps of margin and setup and hold keep their floors (section 15.3).
-       2.0's tree target moves from 319 to 316 ps.
-     - Run 46: 1.3 281.4 to 344.6 ps after 7 turns, 2.0 281.0 to 339.3 ps
-       after 145 turns
+       The tree targets move to 317 ps (1.3.1) and 316 ps (2.0.1).
+     - Run 46: 1.3.1 281.3 to 349.1 ps after 41 turns with a target of
+       317 ps, 2.0.1 282.4 to 341.9 ps with no turn

@@ -2217,17 +2217,19 @@ estimate fitted. A stage after the limits stage (``flow/window_trim.tcl``,
 to the next slower flavour of its cell, which has the same footprint and pin
 shapes, so no wire moves. A turn is kept only where that driver's leaves
 then lie within 281.5 to 348.5 ps and the design keeps 10 ps of setup at SS
-and 5 ps of hold at FF, or what it had before. 1.3.1 keeps its tree target
-of 322 ps, and 2.0.1's moves from 319 to 316 ps, where the estimated tree's
-late end came to 350.7 ps. 1.3.1's window check judges the trimmed routed
-tree and the final layout. The results are given in the following table
-(run 46).
+and 5 ps of hold at FF, or what it had before. The trim only lifts early
+branches, so the tree target puts the late end inside the window: 1.3.1's
+moves from 322 to 317 ps, where the late end came to 352.6 ps, and 2.0.1's
+from 319 to 316 ps, where the estimated tree's late end came to 350.7 ps.
+1.3.1's window check judges the trimmed routed tree and the final layout.
+The results are given in the following table (run 46).
 
 ===========  ===========  ==============  =============================  ============================
 Release      Tree target  Drivers turned  ``clk`` leaves with derates,   Layout tool, setup at SS
                                           final, extracted               and hold at FF after trim
 ===========  ===========  ==============  =============================  ============================
-1.3.1        322 ps       7               281.4 to 344.6 ps              +116.8 ps, -12.8 ps (mended
-                                                                         by the hold stage after it)
-2.0.1        316 ps       145             281.0 to 339.3 ps              +84.3 ps, +10.8 ps
+1.3.1        317 ps       41              281.3 to 349.1 ps              +101.1 ps, +0.3 ps (mended to
+                                                                         +5.3 ps by the hold stage
+                                                                         after it)
+2.0.1        316 ps       0               282.4 to 341.9 ps              +65.5 ps, +10.0 ps
 ===========  ===========  ==============  =============================  ============================
