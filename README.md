@@ -7,26 +7,46 @@ whose core clock `clk` runs at 1.0 GHz, or at 1.2 GHz in its grade 2.0. It holds
 controller abuts eight instances in one row: syndrome and correction streams
 pass from the west edge to the east edge of every instance, and AXI4-Lite,
 clocks, resets and scan use the south edge. A window arrives every 2,000
-cycles and is decoded in at most 1,600.
+cycles, and the requirements limit its decoding to 1,600 cycles: it takes
+1,373 on the base table, but more than 1,600 on some legal tables.
 
-Five releases are signed off. Releases 1.0, 1.1 and 1.2 run at 1.0 GHz;
-release 2.0 (commit 9d6e7f8, runs 24 and 25) is a 1.2 GHz grade of release
-1.2, for a DAC at 2.4 GS/s: the same RTL, function and cycle counts, the
-same outline, pins and pin order, laid out anew and closed at 833 ps
-(`clk`) and 1,666 ps (`axi_clk`), *masirah_bpd Design Specification*,
-section 13. Release 1.3 (commit b750c01, runs 40 and 41) is release 1.2's
-function at 1.0 GHz at lower power, a drop-in for 1.2 with its outline,
-pins, pin order and LEF: clock gates at the lanes' edge-store entries and
-at every SRAM clock pin, laid out anew (section 14).
+Releases 1.0, 1.1 and 1.2 run at 1.0 GHz; release 2.0 (commit 9d6e7f8) is a
+1.2 GHz grade of release 1.2, for a DAC at 2.4 GS/s, laid out anew and closed
+at 833 ps (`clk`) and 1,666 ps (`axi_clk`) with 1.2's function, outline, pins
+and pin order (*masirah_bpd Design Specification*, section 13). Release 1.3
+(commit b750c01) is release 1.2's function at 1.0 GHz at lower power, a
+drop-in for 1.2, with clock gates at the lanes' edge-store entries and at
+every SRAM clock pin (section 14).
 
-![Final layout of release 1.3](runs/release_1_3_layout.png)
+Releases 1.3.1 and 2.0.1 are 1.3 and 2.0 with a mend of the resets, laid
+out anew by the same flows, with the ports, pins, pin order, outline, LEF,
+ID and sign-off configurations of 1.3 and 2.0 (section 15). Every release
+carries a latency fault of the layer schedule that is not mended: some legal
+graph tables take a window over 1,600 cycles (up to 1,946), against the
+interface's limit for every table.
 
-*Final layout of release 1.3 (run 40), without filler cells. Registers are
-coloured by unit, the SRAM macros are dark green along the north edge and the
-sides, the 33 new clock gates are bright green near the clock root, the SLVT
-cells cyan and the spare clusters white. The full key and the pictures of
-releases 1.0 to 1.2 and 2.0 are given in
+![Final layout of release 1.3.1](runs/release_1_3_layout.png)
+
+*Final layout of release 1.3.1 (run 47), without filler cells. Registers
+are coloured by unit, the SRAM macros are dark green along the north edge
+and the sides, the 33 clock gates of 1.3 are bright green near the clock
+root, the SLVT cells cyan and the spare clusters white. The full key and the
+pictures of the other releases are given in
 [doc/releases.rst](doc/releases.rst).*
+
+## Faults and the releases that carry them
+
+| Fault | Carried by | Mended in |
+|---|---|---|
+| Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | every release | none; `make latency-tables` is a listed miss |
+| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; laid out in 1.3.1 and 2.0.1 |
+| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c and 7aa5f74; laid out in 1.3.1 and 2.0.1 |
+
+The RTL of 1.0, 1.1 and 1.2 carries the mend, and CI checks it, but those
+releases were not laid out again: 1.3.1 replaces 1.2 in the row, and the
+ECO and metal-only stages of 1.1 and 1.2 fit only 1.0's layout of commit
+98bea22, at which every release as released rebuilds (`doc/releases.rst`,
+sections 6 and 10).
 
 ## Documents
 
@@ -81,17 +101,20 @@ d59372d's flow, figures in commit b750c01).
 
 Each release rebuilds from a clean checkout into `build/`, which is not committed.
 
-- Release 1.0: `make signoff` builds the layout, views and picture and runs
-  the whole sign-off and the own checks, and `make release` runs its release bars.
-- Release 1.1: `make signoff-1.1` runs the ECO on 1.0's final database and
-  signs it off, and `make release-1.1` runs its release bars.
-- Release 1.2: `make signoff-1.2` runs the metal-only stage on 1.1's final
-  database and signs it off, and `make release-1.2` runs its release bars.
-- Release 2.0: `make signoff-1200mhz` builds and signs off the 1.2 GHz grade,
-  and `make release-1200mhz` runs its release bars.
-- Release 1.3: `make signoff-1.3` builds 1.3 from synthesis to GDS, its
-  views and picture, runs the whole sign-off and every own check on it,
-  and `make release-1.3` runs its release bars.
+- Releases 1.3.1 and 2.0.1: `make signoff-1.3` and `make signoff-1200mhz`
+  build each from synthesis to GDS, with its views and picture, run the
+  whole sign-off and every own check on it, and `make release-1.3` and
+  `make release-1200mhz` run their release bars. Both first build release
+  1.2's final layout as released, the reference of their `[frozen]` check,
+  from the files of commit 98bea22 in `build/release_1_2_released`.
+- Releases 1.0, 1.1, 1.2, 1.3 and 2.0 as released: at commit 98bea22,
+  `make signoff`, `make signoff-1.1` (the ECO on 1.0's final database),
+  `make signoff-1.2` (the metal-only stage on 1.1's), `make signoff-1200mhz`
+  and `make signoff-1.3`, and the `release` targets of each. At later
+  commits the stages of 1.1 and 1.2 stop with a message naming that commit,
+  and `make signoff` lays out 1.0's mended RTL, which was not signed off.
+- `make latency-tables` runs the bench's latency run on six further legal
+  tables with 1.3's sources, and fails (section "Closed and open").
 
 The project needs these installed tools: `signoff` (1.6d), the project's
 sign-off, whose `SIGNOFF PASS` verdict alone signs a design off; the
