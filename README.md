@@ -148,6 +148,32 @@ clone outside the project folder has no locked copy to compare, and
 
 ## Closed and open
 
+Release 1.3.1 is signed off by run 47 (`make signoff-1.3`) on the layout
+that the files of commit c79804c build; RUN47_SUMMARY
+
+Release 2.0.1 is not signed off. Its layout (attempt 6 of run 46, files of
+commit 7aa5f74) passed its window check, with `clk` at 282.4 to 341.9 ps
+with the derates, and its whole sign-off failed on the crossings check:
+`rst_n` reaches the enables of clock gates and 1,261 more points that are no
+synchronizer stage. The synthesis of 2.0.1 with the reset pins' bound gave
+another netlist, in which, by the check's message, the test bypass of the
+synchronizers was merged into the logic behind them, where the check can't
+see `test_mode` held at 0; 1.3.1's netlist is the one without the bound.
+Keeping the synchronizers' logic through synthesis should mend it, and was
+not done (run 48), so
+release 2.0 (run 24) stays the signed-off 1.2 GHz grade, with the reset
+faults.
+
+Open for 1.3.1 and 2.0.1, and for every release:
+
+- The window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44). `make latency-tables` fails on four of its six tables and stays a listed miss; bounding every legal table needs a shorter read-to-write path, queued slices and reads ordered by write time (design specification, section 15.1).
+- The `clk` window of 1.3.1 leaves 1.3 ps at its early end and 0.9 ps at its late end, after the window trim turned 41 clock drivers to a slower flavour (run 46).
+- A reset pin must be held low across two periods of its running clock: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
+- Releases 1.0, 1.1 and 1.2 carry the mend in their RTL, which CI checks, but were not laid out again.
+- ID reads 0x4250_4403 in 1.3.1 and 2.0.1 as in 1.2, 1.3 and 2.0, so software can't tell a mended release from the others.
+
+The items that follow are those of the releases as released.
+
 Release 1.0 is signed off by run 09 on a clean checkout of commit 1844754,
 release 1.1 by run 13 on commit 9a5e2cf and release 1.2 by run 18, whose
 figures commit ac077b0 holds. Their release runs (10, 14 and 19) gave
