@@ -631,10 +631,10 @@ Runs 44 to 48 are named by their record in ``runs/``. The release history
        through ``channel_live``, a register of the AXI domain. The reset
        pins lose their hold check, and the crossing entry states how each
        reset reaches the other domain (sections 7.3 and 9.1).
-     - No zero-delay simulation shows the race. Run 47: sign-off's
-       crossings, sdc, constrained and exceptions checks on 1.3.1. Run 48:
-       the crossings check fails on 2.0.1, whose synthesis merged the test
-       bypass, open
+     - No zero-delay simulation shows the race. Runs 47 and 48: sign-off's
+       sdc, constrained and exceptions checks pass on 1.3.1, and the
+       crossings check fails on 1.3.1 and 2.0.1, where ``rst_n`` reaches
+       logic through the synthesized test bypass, open
    * - 44
      - The new layouts of 1.3 and 2.0 left ``clk``'s leaves 0.3 to 2.2 ps
        under 280 ps with the derates in one or two gated branches, or 0.7

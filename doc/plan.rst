@@ -2169,9 +2169,11 @@ release run go on from the best routed database.
 
 This section records a mend of the reset logic in every release's RTL, the
 new layouts of releases 1.3 and 2.0 that carry it, and the latency fault of
-the layer schedule, which is not mended. The mended layouts are released as
-1.3.1 and 2.0.1, with the ports, pins, pin order, outline, LEF, ID and
-configurations of 1.3 and 2.0.
+the layer schedule, which is not mended. The mended layouts are named 1.3.1
+and 2.0.1, with the ports, pins, pin order, outline, LEF, ID and
+configurations of 1.3 and 2.0. Neither is signed off: sign-off's crossings
+check finds ``rst_n`` reaching logic through the synthesized test bypass
+(runs 47 and 48).
 
 15.1 Window latency
 -------------------

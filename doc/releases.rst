@@ -579,7 +579,9 @@ SLVT cells cyan and the spare clusters white. Open:
 Releases 1.3.1 and 2.0.1 are releases 1.3 and 2.0 with the reset mend of
 the *masirah_bpd Design Specification* (section 15), laid out anew by the
 flows of 1.3 and 2.0 with the ports, pins, pin order, outline, LEF, ID and
-sign-off configurations of those releases.
+sign-off configurations of those releases. Neither is signed off, and
+releases 1.3 and 2.0 stay the signed-off releases, with their views in
+``views/``.
 
 10.1 Faults and the releases that carry them
 --------------------------------------------
@@ -595,11 +597,11 @@ Window latency over 1,600 cycles on        1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1   None
 legal graph tables (up to 1,946)           and 2.0.1                        listed miss
 A short ``rst_n`` pulse in test mode       1.0, 1.1, 1.2, 1.3 and 2.0       The RTL of every release from
 replays the last access, and an access                                      commit cecae6c; laid out in 1.3.1
-in flight answers OKAY                                                      and 2.0.1
+in flight answers OKAY                                                      and 2.0.1, not signed off
 A reset of one domain, asserted            1.0, 1.1, 1.2, 1.3 and 2.0       The RTL and constraints of every
 asynchronously, can hang the AXI port,                                      release from commits cecae6c and
-answer twice, or write a word wrongly                                       0b08d90; laid out in 1.3.1 and
-                                                                            2.0.1
+answer twice, or write a word wrongly                                       7aa5f74; laid out in 1.3.1 and
+                                                                            2.0.1, not signed off
 =========================================  ===============================  ==================================
 
 The RTL of releases 1.0, 1.1 and 1.2 (``rtl/``, ``rtl_1_1/``,
@@ -630,4 +632,16 @@ signed off (run 46 gives its window).
 10.3 Closure, sign-off and views
 --------------------------------
 
-SIGNOFF_TEXT
+The layouts of run 46 pass the window check: ``clk`` at 281.3 to 349.1 ps
+with the derates in 1.3.1 (target 317 ps, 41 drivers turned by the window
+trim) and 282.4 to 341.9 ps in 2.0.1 (target 316 ps). Both whole sign-offs
+failed on the crossings check (runs 47 and 48): in mode ``func``, ``rst_n``
+reaches the enables of clock gates and some 1,280 more points that are no
+synchronizer stage, through the test bypass as synthesis built it into the
+logic behind the synchronizers. 1.3.1's first whole sign-off, under
+constraints that cut the reset pins' hold check without a bound, passed the
+crossings check and failed the constrained check, which requires a
+``set_max_delay`` on such a pin. The likely mend is a test bypass kept as a
+cell of its own through synthesis, which needs new layouts. ``make
+views-1.3`` and ``make views-1200mhz`` build the views of 1.3.1 and 2.0.1,
+and the committed views stay those of 1.3 and 2.0.

@@ -40,13 +40,13 @@ synthesis under the reset pins' ``set_max_delay`` bound (commits 0b08d90 and
 message lists clock-gate enables and other logic behind the synchronizers,
 which is what a bypass multiplexer merged into that logic gives, where the
 check's constant ``test_mode`` no longer stops ``rst_n``; the netlist was not
-read further. 1.3.1's synthesis gives the same netlist with and without the
-bound, and its crossings check passed (run 47).
+read further. 1.3.1's whole sign-off under the bound failed on the same
+check (run 47).
 
 3 Outcome
 =========
 
-2.0.1 is not signed off. Keeping the synchronizers' logic as written through
-synthesis would mend it; it was not done, since any change of synthesis lays
-every release out anew. Release 2.0 (runs 24 and 25) stays the signed-off
-1.2 GHz grade, with the reset faults.
+2.0.1 is not signed off. Keeping the synchronizers' test bypass as a cell of
+its own through synthesis is the likely mend; it was not made, since any
+change of synthesis lays the releases out anew. Release 2.0 (runs 24 and
+25) stays the signed-off 1.2 GHz grade, with the reset faults.

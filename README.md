@@ -20,18 +20,19 @@ every SRAM clock pin (section 14).
 
 Releases 1.3.1 and 2.0.1 are 1.3 and 2.0 with a mend of the resets, laid
 out anew by the same flows, with the ports, pins, pin order, outline, LEF,
-ID and sign-off configurations of 1.3 and 2.0 (section 15). Every release
+ID and sign-off configurations of 1.3 and 2.0 (section 15); they are not yet
+signed off. Every release
 carries a latency fault of the layer schedule that is not mended: some legal
 graph tables take a window over 1,600 cycles (up to 1,946), against the
 interface's limit for every table.
 
-![Final layout of release 1.3.1](runs/release_1_3_layout.png)
+![Final layout of release 1.3](runs/release_1_3_layout.png)
 
-*Final layout of release 1.3.1 (run 47), without filler cells. Registers
-are coloured by unit, the SRAM macros are dark green along the north edge
-and the sides, the 33 clock gates of 1.3 are bright green near the clock
-root, the SLVT cells cyan and the spare clusters white. The full key and the
-pictures of the other releases are given in
+*Final layout of release 1.3 (run 40), without filler cells. Registers are
+coloured by unit, the SRAM macros are dark green along the north edge and the
+sides, the 33 new clock gates are bright green near the clock root, the SLVT
+cells cyan and the spare clusters white. The full key and the pictures of
+releases 1.0 to 1.2 and 2.0 are given in
 [doc/releases.rst](doc/releases.rst).*
 
 ## Faults and the releases that carry them
@@ -39,11 +40,11 @@ pictures of the other releases are given in
 | Fault | Carried by | Mended in |
 |---|---|---|
 | Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | every release | none; `make latency-tables` is a listed miss |
-| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; laid out in 1.3.1 and 2.0.1 |
-| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c and 7aa5f74; laid out in 1.3.1 and 2.0.1 |
+| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; laid out in 1.3.1 and 2.0.1, which are not signed off |
+| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c and 7aa5f74; laid out in 1.3.1 and 2.0.1, which are not signed off |
 
 The RTL of 1.0, 1.1 and 1.2 carries the mend, and CI checks it, but those
-releases were not laid out again: 1.3.1 replaces 1.2 in the row, and the
+releases were not laid out again: 1.3 replaces 1.2 in the row, and the
 ECO and metal-only stages of 1.1 and 1.2 fit only 1.0's layout of commit
 98bea22, at which every release as released rebuilds (`doc/releases.rst`,
 sections 6 and 10).
@@ -102,9 +103,10 @@ d59372d's flow, figures in commit b750c01).
 Each release rebuilds from a clean checkout into `build/`, which is not committed.
 
 - Releases 1.3.1 and 2.0.1: `make signoff-1.3` and `make signoff-1200mhz`
-  build each from synthesis to GDS, with its views and picture, run the
-  whole sign-off and every own check on it, and `make release-1.3` and
-  `make release-1200mhz` run their release bars. Both first build release
+  build each from synthesis to GDS, with its views and picture, and run the
+  whole sign-off, which fails on the crossings check, and every own check on
+  it; `make views-1.3` and `make views-1200mhz` write their views over the
+  released ones. Both first build release
   1.2's final layout as released, the reference of their `[frozen]` check,
   from the files of commit 98bea22 in `build/release_1_2_released`.
 - Releases 1.0, 1.1, 1.2, 1.3 and 2.0 as released: at commit 98bea22,
@@ -148,25 +150,28 @@ clone outside the project folder has no locked copy to compare, and
 
 ## Closed and open
 
-Release 1.3.1 is signed off by run 47 (`make signoff-1.3`) on the layout
-that the files of commit c79804c build; RUN47_SUMMARY
-
-Release 2.0.1 is not signed off. Its layout (attempt 6 of run 46, files of
-commit 7aa5f74) passed its window check, with `clk` at 282.4 to 341.9 ps
-with the derates, and its whole sign-off failed on the crossings check:
-`rst_n` reaches the enables of clock gates and 1,261 more points that are no
-synchronizer stage. The synthesis of 2.0.1 with the reset pins' bound gave
-another netlist, in which, by the check's message, the test bypass of the
-synchronizers was merged into the logic behind them, where the check can't
-see `test_mode` held at 0; 1.3.1's netlist is the one without the bound.
-Keeping the synchronizers' logic through synthesis should mend it, and was
-not done (run 48), so
-release 2.0 (run 24) stays the signed-off 1.2 GHz grade, with the reset
-faults.
+Releases 1.3.1 and 2.0.1 are laid out but not signed off. Their layouts
+(run 46) pass the window check, with `clk` at 281.3 to 349.1 ps (1.3.1) and
+282.4 to 341.9 ps (2.0.1) with the derates, and both whole sign-offs failed
+on the crossings check (runs 47 and 48): in mode `func`, `rst_n` reaches the
+enables of clock gates and some 1,280 more points that are no synchronizer
+stage. The first whole sign-off of 1.3.1 (run 47), on a layout of the same
+netlist built under constraints that cut the reset pins' hold check without
+a bound, passed the crossings check and failed the constrained check, which
+requires a `set_max_delay` on such a pin. With the bound, by its message, the check follows
+`rst_n` through the synchronizers' test bypass, which synthesis built into
+the logic behind them, where `test_mode` held at 0 does not stop it. Why the
+earlier layout passed was not found. Keeping the bypass as a cell of its own
+through synthesis is the likely mend, and needs new layouts, which were not
+made. Releases 1.3 (runs 40
+and 41) and 2.0 (runs 24 and 25) therefore stay the signed-off releases,
+with the reset faults, and `views/release_1_3` and `views/grade_1200mhz` hold
+their released views.
 
 Open for 1.3.1 and 2.0.1, and for every release:
 
 - The window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44). `make latency-tables` fails on four of its six tables and stays a listed miss; bounding every legal table needs a shorter read-to-write path, queued slices and reads ordered by write time (design specification, section 15.1).
+- Releases 1.3.1 and 2.0.1 fail sign-off's crossings check, as above, and are not signed off.
 - The `clk` window of 1.3.1 leaves 1.3 ps at its early end and 0.9 ps at its late end, after the window trim turned 41 clock drivers to a slower flavour (run 46).
 - A reset pin must be held low across two periods of its running clock: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
 - Releases 1.0, 1.1 and 1.2 carry the mend in their RTL, which CI checks, but were not laid out again.
