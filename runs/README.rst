@@ -103,6 +103,16 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           rebuilt                                                                       09, 13, 18, 24
 43        1.2 and 1.3 power    n/a       n/a       n/a         n/a         n/a          n/a
           by group, with area
+44        Latency on legal     n/a       n/a       n/a         n/a         n/a          n/a
+          tables (miss)
+45        Reset faults in the  n/a       n/a       n/a         n/a         n/a          n/a
+          bench
+46        1.3.1 and 2.0.1      +101.1*   0         +5.3*       n/r         0 router     n/r
+          layouts (1.3.1)
+47        1.3.1 sign-off       RUN47_WNS  0        RUN47_HOLD  n/r         RUN47_DRC    n/r
+          (FAIL)
+48        2.0.1 sign-off       n/r       n/r       n/r         n/r         n/r          n/r
+          (FAIL, stopped)
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -115,7 +125,9 @@ paths-final-1200mhz``), and run 21's hold is that of mode ``shift`` at FF,
 from the scan enable. Run 22's placement is run 23's as well. The starred
 figures of runs 30 to 39 are the layout tool's extraction at SS after its
 repair on extracted wires and at FF after the hold stage, in mode ``func``;
-run 32 repaired with the slow corner alone. The ECO routes only
+run 32 repaired with the slow corner alone. Those of run 46 are the layout
+tool's for 1.3.1's final layout, setup at the window trim and hold after the
+hold stage. The ECO routes only
 the touched nets and runs no global route of the whole design, so no
 overflow figure is given for it. The overflow of a
 routed run is that of the last round of global routing. This table first
@@ -169,6 +181,13 @@ Record                     Decided
 ``42_rebuild_1_0_to_2_0``  Releases 1.0 to 1.2 and 2.0 rebuilt beside 1.3, DEFs unchanged
 ``43_power_area_1_3``      Power by group with cell area: the edge store's hold
                            multiplexers took 8,380 cells and 851.6 um2
+``44_latency_tables``      Window latency on legal graph tables: up to 1,946 cycles, a
+                           listed miss; a cycle model and a search of the tables
+``45_reset_tests``         The reset faults in the bench before and after the mend
+``46_layouts_reset_mend``  1.3.1 and 2.0.1: the reset constraint, the window trim and
+                           the tree targets
+``47_signoff_1_3_1``       1.3.1's whole sign-offs: failed on crossings
+``48_signoff_2_0_1``       2.0.1's whole sign-off: failed on crossings
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by

@@ -141,12 +141,18 @@ flow through global placement with the endpoint and supply checks, proves
 that netlist equal to the RTL and runs `signoff run --early` on the placed
 DEF; for 1.3 it also runs the register file test and the gate test of
 `tests/mutants_1_3` with its mutants. A failure of any part fails `make ci`
-after the other parts have finished. A clean clone of commit 92146e4
-passed `.ci/run` with an empty HOME in 11 min 32 s; 1.3's parts ended 2 min
-40 s (flow), 3 min 2 s (equivalence), 3 min 28 s (RTL and bench) and 6 min
-24 s (early run) after the start. The lock check is N/A there, since a
-clone outside the project folder has no locked copy to compare, and
-`signoff lock` passes in the project.
+after the other parts have finished. A clean clone of commit e351673 ran
+`make ci` with an empty HOME, with 6 jobs and 4 threads for the sign-off and
+early runs, beside two whole sign-off runs, in 28 min 26 s: every part
+passed but the 1.2 GHz grade's RTL and bench run, which a stop of another
+run ended and which passed when run alone afterwards. `.ci/run` itself was
+not run on a later commit; the commits after e351673 change documents,
+views and release 1.3.1's tree target, which no part of `make ci` reads.
+The lock check is N/A in a clone, since a clone outside the project folder
+has no locked copy to compare, and `signoff lock` passes in the project.
+
+`make latency-tables` is a listed miss outside `make ci`: it fails on the
+present schedule (section "Closed and open").
 
 ## Closed and open
 
