@@ -109,8 +109,8 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           bench
 46        1.3.1 and 2.0.1      +101.1*   0         +5.3*       n/r         0 router     n/r
           layouts (1.3.1)
-47        1.3.1 sign-off       RUN47_WNS  0        RUN47_HOLD  n/r         RUN47_DRC    n/r
-          (FAIL)
+47        1.3.1 sign-off       +108.8    0         +3.2        n/r         0 router,    n/r
+          (FAIL, crossings)                                                0 deck
 48        2.0.1 sign-off       n/r       n/r       n/r         n/r         n/r          n/r
           (FAIL, stopped)
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
