@@ -109,10 +109,9 @@ set_output_delay {*}$axi_reference -min 0 $axi_test_outputs
 # clock as a synchronous path (design specification, section 7.3). A pin
 # that changes at any time has no hold requirement, and keeps a bound
 # instead: two periods of its clock, counted from the clock arrival at the
-# reference register where the input delay starts. The timer also follows
-# the pin into the logic that the test bypass was merged into, where the
-# case value does not stop it; those paths are held to the same bound, which
-# leaves them out of repair's way
+# reference register where the input delay starts. The pin's only other
+# reader is the kept bypass gate of its synchronizer, test_mode AND the pin,
+# which the case value holds at 0
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
