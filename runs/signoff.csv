@@ -16,23 +16,24 @@ masirah_bpd,setup_slack_ns,0.04887
 masirah_bpd,synth_cells,76518
 masirah_bpd,timed_endpoints,81800
 masirah_bpd,wire_length_um,747136
-masirah_bpd_1200mhz,bench_full_load_end_ns,36334
-masirah_bpd_1200mhz,bench_full_load_start_ns,27994
-masirah_bpd_1200mhz,bench_idle_end_ns,39832.6
-masirah_bpd_1200mhz,bench_idle_start_ns,36500.6
+masirah_bpd_1200mhz,bench_full_load_end_ns,36334.9
+masirah_bpd_1200mhz,bench_full_load_start_ns,27994.9
+masirah_bpd_1200mhz,bench_idle_end_ns,39833.5
+masirah_bpd_1200mhz,bench_idle_start_ns,36501.5
 masirah_bpd_1200mhz,bench_window_cycles,1373
-masirah_bpd_1200mhz,cell_area_um2,13870.6
+masirah_bpd_1200mhz,cell_area_um2,13853.8
 masirah_bpd_1200mhz,core_area_um2,36858.9
 masirah_bpd_1200mhz,die_area_um2,38559.8
-masirah_bpd_1200mhz,excepted_endpoints,0
-masirah_bpd_1200mhz,exceptions,3
-masirah_bpd_1200mhz,hold_slack_ns,0.010179
+masirah_bpd_1200mhz,excepted_endpoints,8
+masirah_bpd_1200mhz,exceptions,6
+masirah_bpd_1200mhz,hold_slack_ns,0.010747
+masirah_bpd_1200mhz,max_delays_ns,4.998
 masirah_bpd_1200mhz,period_ns,0.833
-masirah_bpd_1200mhz,power_mw,103.315
-masirah_bpd_1200mhz,setup_slack_ns,0.054965
-masirah_bpd_1200mhz,synth_cells,75878
-masirah_bpd_1200mhz,timed_endpoints,101761
-masirah_bpd_1200mhz,wire_length_um,745544
+masirah_bpd_1200mhz,power_mw,103.282
+masirah_bpd_1200mhz,setup_slack_ns,0.060256
+masirah_bpd_1200mhz,synth_cells,75547
+masirah_bpd_1200mhz,timed_endpoints,101776
+masirah_bpd_1200mhz,wire_length_um,766724
 masirah_bpd_1_1,bench_full_load_end_ns,43566
 masirah_bpd_1_1,bench_full_load_start_ns,33566
 masirah_bpd_1_1,bench_idle_end_ns,47766
