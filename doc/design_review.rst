@@ -577,7 +577,7 @@ their record in ``runs/``, and run 40 is the sign-off of 1.3.
 Three faults were found in every released design: in the shared controller,
 in the shared reset synchronizer, and in the AXI slave of releases 1.0, 1.1
 and 1.2, which 1.3 and 2.0 use. The findings are numbered on from section 6.
-Runs 44 to 48 are named by their record in ``runs/``. The release history
+Runs 44 to 51 are named by their record in ``runs/``. The release history
 (section 10) gives which releases carry which fault.
 
 .. list-table::
@@ -631,10 +631,9 @@ Runs 44 to 48 are named by their record in ``runs/``. The release history
        through ``channel_live``, a register of the AXI domain. The reset
        pins lose their hold check, and the crossing entry states how each
        reset reaches the other domain (sections 7.3 and 9.1).
-     - No zero-delay simulation shows the race. Runs 47 and 48: sign-off's
-       sdc, constrained and exceptions checks pass on 1.3.1, and the
-       crossings check fails on 1.3.1 and 2.0.1, where ``rst_n`` reaches
-       logic through the synthesized test bypass, open
+     - No zero-delay simulation shows the race. Runs 50 and 51: sign-off's
+       crossings, sdc, constrained and exceptions checks pass on 1.3.1 and
+       2.0.1, with the bypass kept (finding 45)
    * - 44
      - The new layouts of 1.3 and 2.0 left ``clk``'s leaves 0.3 to 2.2 ps
        under 280 ps with the derates in one or two gated branches, or 0.7
@@ -645,4 +644,21 @@ Runs 44 to 48 are named by their record in ``runs/``. The release history
        1.5 ps of margin and setup and hold keep their floors (section 15.3).
        The tree targets move to 317 ps (1.3.1) and 316 ps (2.0.1).
      - Run 46: 1.3.1 281.3 to 349.1 ps after 41 turns with a target of
-       317 ps, 2.0.1 282.4 to 341.9 ps with no turn
+       317 ps, 2.0.1 282.4 to 341.9 ps with no turn. Run 49, the layouts
+       signed off: 1.3.1 281.7 to 345.8 ps with no turn, 2.0.1 281.2 to
+       344.9 ps after 88 turns
+   * - 45
+     - Synthesis merged the test bypass of the reset synchronizers into the
+       logic that reads the synchronized reset, an OA222 gate with the
+       multiplexer's consensus terms among it. With ``test_mode`` at 0 the
+       function no longer depends on the pin, but that gate's output still
+       does, so sign-off's crossings check found ``rst_n`` at 1,297
+       registers and clock-gate enables of 1.3.1 and failed both new
+       layouts.
+     - Major
+     - The bypass passes the pin through one gate, ``test_mode`` AND the
+       pin, on a kept net, so that in the netlist each pin drives only its
+       synchronizer's first stage and that gate, which ``test_mode`` at 0
+       holds at 0 (section 7.3). Same function.
+     - Runs 47 and 48: crossings fails. Run 49: the synthesized netlists
+       hold the gate. Runs 50 and 51: crossings passes on 1.3.1 and 2.0.1

@@ -603,7 +603,10 @@ configuration as they are. The stream pass-through registers are never reset,
 so the row keeps passing other patches' beats while one instance is in reset,
 and they refill from the west pins within two cycles. In ``test_mode`` each
 synchronizer passes its reset pin directly, so scan controls the reset and a
-release is seen at the next clock edge. A reset of ``rst_n`` stops a window at
+release is seen at the next clock edge. The bypass takes the pin through one
+gate, ``test_mode`` AND the pin, on a net that synthesis keeps
+(``test_reset_n``), so that with ``test_mode`` at 0 the pin reaches only the
+first stage in the netlist as in the RTL. A reset of ``rst_n`` stops a window at
 once, and each state word then holds its value from before the window or the
 state of one of the window's iterations.
 
@@ -2171,9 +2174,10 @@ This section records a mend of the reset logic in every release's RTL, the
 new layouts of releases 1.3 and 2.0 that carry it, and the latency fault of
 the layer schedule, which is not mended. The mended layouts are named 1.3.1
 and 2.0.1, with the ports, pins, pin order, outline, LEF, ID and
-configurations of 1.3 and 2.0. Neither is signed off: sign-off's crossings
-check finds ``rst_n`` reaching logic through the synthesized test bypass
-(runs 47 and 48).
+configurations of 1.3 and 2.0. Both are signed off (runs 50 and 51), on
+layouts whose synthesis keeps the test bypass as one gate (section 7.3);
+the first layouts, in which synthesis had merged the bypass into the logic
+behind it, failed sign-off's crossings check (runs 47 and 48).
 
 15.1 Window latency
 -------------------
@@ -2203,9 +2207,11 @@ synchronizer registers and ``channel_live`` are scan registers, so chain 6
 holds 2,829 registers and chain 7 holds 92. In mode ``func`` the reset pins
 have no hold check and keep a bound of two periods of their clock from the
 reference register's clock arrival, where their input delay starts (section
-9.1). The bound also covers the paths that the timer follows from a
-reset pin into the logic that the test bypass was merged into, which
-``test_mode`` at 0 closes.
+9.1). Each pin's only other reader is the kept bypass gate of section 7.3,
+which ``test_mode`` at 0 holds at 0. Without the keep, synthesis had merged
+the bypass into the readers of the reset, an OA222 gate with consensus
+terms among them, where the case value of ``test_mode`` did not close the
+pin's paths, and sign-off's crossings check failed (runs 47 and 48).
 
 15.3 Layouts and window trim
 ----------------------------
@@ -2224,14 +2230,13 @@ branches, so the tree target puts the late end inside the window: 1.3.1's
 moves from 322 to 317 ps, where the late end came to 352.6 ps, and 2.0.1's
 from 319 to 316 ps, where the estimated tree's late end came to 350.7 ps.
 1.3.1's window check judges the trimmed routed tree and the final layout.
-The results are given in the following table (run 46).
+The results on the signed-off layouts are given in the following table
+(run 49); run 46 gives the earlier attempts.
 
 ===========  ===========  ==============  =============================  ============================
 Release      Tree target  Drivers turned  ``clk`` leaves with derates,   Layout tool, setup at SS
                                           final, extracted               and hold at FF after trim
 ===========  ===========  ==============  =============================  ============================
-1.3.1        317 ps       41              281.3 to 349.1 ps              +101.1 ps, +0.3 ps (mended to
-                                                                         +5.3 ps by the hold stage
-                                                                         after it)
-2.0.1        316 ps       0               282.4 to 341.9 ps              +65.5 ps, +10.0 ps
+1.3.1        317 ps       0               281.7 to 345.8 ps              +101.5 ps, +10.8 ps
+2.0.1        316 ps       88              281.2 to 344.9 ps              +54.2 ps, +11.0 ps
 ===========  ===========  ==============  =============================  ============================

@@ -7,8 +7,10 @@ masirah_bpd Releases
 ======================
 
 masirah_bpd is released as one full layout (1.0), as changes made on that
-layout (1.1 and 1.2), and as a second grade laid out anew at 1.2 GHz (2.0),
-and every release builds from committed files. This
+layout (1.1 and 1.2), as a second grade laid out anew at 1.2 GHz (2.0), as
+1.2's function with clock gates laid out anew (1.3), and as 1.3 and 2.0
+with a mend of the resets (1.3.1 and 2.0.1), and every release builds from
+committed files. This
 document gives the content, sign-off, release run, views and open items of
 each release, and the README keeps the summary.
 
@@ -21,12 +23,20 @@ Release  Commit   Layout                            Sign-off  Release run  Confi
 1.1      339bf10  Functional ECO on 1.0's layout    Run 13    Run 14       ``signoff/masirah_bpd_1_1.toml``  ``views/release_1_1/``
 1.2      ac077b0  Metal-only fix on 1.1's layout    Run 18    Run 19       ``signoff/masirah_bpd_1_2.toml``  ``views/release_1_2/``
 2.0      9d6e7f8  1.2's RTL laid out at 1.2 GHz     Run 24    Run 25       ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
-                                                                           ``.toml``
+                                                                           ``.toml``                         at 98bea22
+1.3      b750c01  1.2's function, clock gates,      Run 40    Run 41       ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
+                  laid out anew                                                                              at 98bea22
+1.3.1    0d1d2fa  1.3 with the reset mend, laid     Run 50    n/r          ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
+                  out anew
+2.0.1    4fa9fd8  2.0 with the reset mend, laid     Run 51    n/r          ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
+                  out anew                                                 ``.toml``
 =======  =======  ================================  ========  ===========  ================================  ========================
 
 The configurations of 1.0 to 1.2 include the specification's locked limits,
-``signoff/masirah_bpd.limits.toml``, and that of 2.0 the grade's,
-``signoff/masirah_bpd_1200mhz.limits.toml``.
+``signoff/masirah_bpd.limits.toml``, those of 2.0 and 2.0.1 the grade's,
+``signoff/masirah_bpd_1200mhz.limits.toml``, and those of 1.3 and 1.3.1
+``signoff/masirah_bpd_1_3.limits.toml``. The commit of 1.3.1 and 2.0.1 is
+the one that holds the figures of their sign-off.
 
 1 Release 1.0
 =============
@@ -579,9 +589,11 @@ SLVT cells cyan and the spare clusters white. Open:
 Releases 1.3.1 and 2.0.1 are releases 1.3 and 2.0 with the reset mend of
 the *masirah_bpd Design Specification* (section 15), laid out anew by the
 flows of 1.3 and 2.0 with the ports, pins, pin order, outline, LEF, ID and
-sign-off configurations of those releases. Neither is signed off, and
-releases 1.3 and 2.0 stay the signed-off releases, with their views in
-``views/``.
+sign-off configurations of those releases. Both are signed off: 1.3.1 by
+run 50 and 2.0.1 by run 51. They take the places of 1.3 and 2.0, and their
+views replace those of 1.3 and 2.0 in ``views/release_1_3`` and
+``views/grade_1200mhz``; the views, figures and pictures of 1.3 and 2.0 as
+released are those of commit 98bea22.
 
 10.1 Faults and the releases that carry them
 --------------------------------------------
@@ -596,17 +608,17 @@ Fault                                      Carried by                       Mend
 Window latency over 1,600 cycles on        1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1   None; ``make latency-tables`` is a
 legal graph tables (up to 1,946)           and 2.0.1                        listed miss
 A short ``rst_n`` pulse in test mode       1.0, 1.1, 1.2, 1.3 and 2.0       The RTL of every release from
-replays the last access, and an access                                      commit cecae6c; laid out in 1.3.1
-in flight answers OKAY                                                      and 2.0.1, not signed off
+replays the last access, and an access                                      commit cecae6c; signed off in
+in flight answers OKAY                                                      1.3.1 and 2.0.1
 A reset of one domain, asserted            1.0, 1.1, 1.2, 1.3 and 2.0       The RTL and constraints of every
-asynchronously, can hang the AXI port,                                      release from commits cecae6c and
-answer twice, or write a word wrongly                                       7aa5f74; laid out in 1.3.1 and
-                                                                            2.0.1, not signed off
+asynchronously, can hang the AXI port,                                      release from commits cecae6c,
+answer twice, or write a word wrongly                                       7aa5f74 and 886c464; signed off
+                                                                            in 1.3.1 and 2.0.1
 =========================================  ===============================  ==================================
 
 The RTL of releases 1.0, 1.1 and 1.2 (``rtl/``, ``rtl_1_1/``,
 ``rtl_1_2/``) carries the mend, and CI runs their bench, coverage and mutant
-checks on it, but they were not laid out again: 1.3 replaces 1.2 in the
+checks on it, but they were not laid out again: 1.3.1 replaces 1.2 in the
 row, and 1.1's ECO and 1.2's metal-only stages fit only 1.0's layout of
 commit 98bea22. At later commits those stages stop with a message naming
 that commit, and ``make signoff`` lays out 1.0's mended RTL, which was not
@@ -617,7 +629,10 @@ signed off (run 46 gives its window).
 
 * RTL: the reset synchronizers sample the pin on both of its edges, and the
   AXI slave closes an access that ``rst_n`` cuts instead of clearing its
-  toggle, reading the AXI reset through a register of its own domain.
+  toggle, reading the AXI reset through a register of its own domain. The
+  test bypass of each synchronizer passes the pin through one gate with
+  ``test_mode`` on a kept net, so that synthesis can't merge it into the
+  logic behind it (finding 45).
 * Constraints of mode ``func``: the reset pins have no hold check and keep a
   ``set_max_delay`` bound, and the crossing entry of every configuration
   states how each reset reaches the other domain.
@@ -625,23 +640,43 @@ signed off (run 46 gives its window).
   ``latency_tables`` outside the design descriptions, outputs judged once
   each reset has acted, and a faster AXI helper (*masirah_bpd Testbench and
   Register Tests*).
-* Flows of 1.3 and 2.0: the window trim after the limits stage, 2.0.1's tree
-  target of 316 ps, and 1.2's final layout as released, built at commit
-  98bea22, as the reference of ``[frozen]`` and of 2.0's baseline report.
+* Flows of 1.3 and 2.0: the window trim after the limits stage, tree targets
+  of 317 ps (1.3.1) and 316 ps (2.0.1), and 1.2's final layout as released,
+  built at commit 98bea22, as the reference of ``[frozen]`` and of 2.0's
+  baseline report.
 
 10.3 Closure, sign-off and views
 --------------------------------
 
-The layouts of run 46 pass the window check: ``clk`` at 281.3 to 349.1 ps
-with the derates in 1.3.1 (target 317 ps, 41 drivers turned by the window
-trim) and 282.4 to 341.9 ps in 2.0.1 (target 316 ps). Both whole sign-offs
-failed on the crossings check (runs 47 and 48): in mode ``func``, ``rst_n``
-reaches the enables of clock gates and some 1,280 more points that are no
-synchronizer stage, through the test bypass as synthesis built it into the
-logic behind the synchronizers. 1.3.1's first whole sign-off, under
-constraints that cut the reset pins' hold check without a bound, passed the
-crossings check and failed the constrained check, which requires a
-``set_max_delay`` on such a pin. The likely mend is a test bypass kept as a
-cell of its own through synthesis, which needs new layouts. ``make
-views-1.3`` and ``make views-1200mhz`` build the views of 1.3.1 and 2.0.1,
-and the committed views stay those of 1.3 and 2.0.
+The layouts that were signed off are those that the files of commit 886c464
+build (run 49); later commits change comments of the constraints and
+documents, and rebuild the same final DEFs (1.3.1 ``ac2c1e15``, 2.0.1
+``50fd54a1``). ``clk``'s leaves lie at 281.7 to 345.8 ps with the derates
+in 1.3.1 (no driver turned by the window trim) and 281.2 to 344.9 ps in
+2.0.1 (88 turned). The earlier layouts of run 46, in which synthesis had
+merged the test bypass into the logic behind the synchronizers, failed
+sign-off's crossings check (runs 47 and 48). The sign-offs gave the figures
+in the following table.
+
+==========================================  ==========================  ==========================
+Figure                                      1.3.1 (run 50)              2.0.1 (run 51)
+==========================================  ==========================  ==========================
+Sign-off                                    SIGNOFF PASS, 30 checks     SIGNOFF PASS, 30 checks
+Setup at SS, TT, FF (``func``)              +107.8, +261.5, +324.0 ps   +60.3, +192.6, +248.3 ps
+Hold at SS, TT, FF                          +31.2, +21.1, +10.4 ps      +29.8, +18.5, +10.7 ps
+Shift setup at SS                           +1,511.9 ps                 +1,699.8 ps
+``clk`` leaves with the derates at SS       281.7 to 345.8 ps           281.2 to 344.9 ps
+Full load at TT, standard cells             64.76, 21.71 mW             103.28, 35.25 mW
+Idle against full load (own check)          12.6%                       8.9%
+Static IR drop, VDD and VSS                 0.77%, 0.82%                0.95%, 1.13%
+SLVT share (own check)                      3.22% of 79,703 cells       4.78% of 84,894 cells
+Mutants, all and control                    28 of 30, 16 of 20          28 of 30, 16 of 20
+==========================================  ==========================  ==========================
+
+Every own check of ``make signoff-1.3`` and ``make signoff-1200mhz``
+passed. ``make views-1.3`` and ``make views-1200mhz`` wrote the committed
+views of 1.3.1 (commit 867f8bb) and 2.0.1 (commit e3fd64d): the LEF equals
+1.2's, and the pin table gives chain 6 of 2,829 and chain 7 of 92
+registers, since the synchronizers and ``channel_live`` are scanned.
+Software can't tell 1.3.1 and 2.0.1 from 1.3 and 2.0 by ID, which reads
+0x4250_4403 in all four.

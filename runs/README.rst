@@ -113,6 +113,12 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (FAIL, crossings)                                                0 deck
 48        2.0.1 sign-off       n/r       n/r       n/r         n/r         n/r          n/r
           (FAIL, stopped)
+49        1.3.1 and 2.0.1,     +101.5*   0         +10.8*      n/r         0 router     n/r
+          kept bypass (1.3.1)
+50        1.3.1 sign-off       +107.8    0         +10.4       n/r         0 router,    13,178.6
+          (PASS)                                                           0 deck
+51        2.0.1 sign-off       +60.3     0         +10.7       n/r         0 router,    13,853.8
+          (PASS)                                                           0 deck
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -127,7 +133,7 @@ figures of runs 30 to 39 are the layout tool's extraction at SS after its
 repair on extracted wires and at FF after the hold stage, in mode ``func``;
 run 32 repaired with the slow corner alone. Those of run 46 are the layout
 tool's for 1.3.1's final layout, setup at the window trim and hold after the
-hold stage. The ECO routes only
+hold stage, and those of run 49 the layout tool's at 1.3.1's window trim. The ECO routes only
 the touched nets and runs no global route of the whole design, so no
 overflow figure is given for it. The overflow of a
 routed run is that of the last round of global routing. This table first
@@ -199,12 +205,14 @@ Record                     Decided
 --record``), to which later runs are held; runs 15, 16 and 20 recorded 1.0's and
 1.1's again, unchanged. ``release_1_2_layout.png`` is the picture of run 18,
 made within ``make signoff-1.2`` with the spares in use marked. ``grade_1200mhz_layout.png`` is the picture of
-run 24's layout of release 2.0, made within ``make signoff-1200mhz`` with
+run 51's layout of release 2.0.1, made within ``make signoff-1200mhz`` with
 the SLVT cells cyan and the spare clusters white, and ``signoff.csv`` holds
-the figures that run 24 recorded under ``masirah_bpd_1200mhz``.
-``release_1_3_layout.png`` is the picture of run 40's layout of release
-1.3, made by ``make runs/release_1_3_layout.png`` (``make signoff-1.3``
-makes it too), with the 33 new clock gates bright green at the datapath's
-centre, the SLVT cells cyan and the spare clusters white, and
-``signoff.csv`` holds the figures that run 40 recorded under
-``masirah_bpd_1_3``.
+the figures that run 51 recorded under ``masirah_bpd_1200mhz``; those of
+run 24 (release 2.0) are in the file at commit 98bea22.
+``release_1_3_layout.png`` is the picture of run 50's layout of release
+1.3.1, made within ``make signoff-1.3`` (``make runs/release_1_3_layout.png``
+makes it alone), with the 33 clock gates of 1.3 bright green at the
+datapath's centre, the SLVT cells cyan and the spare clusters white, and
+``signoff.csv`` holds the figures that run 50 recorded under
+``masirah_bpd_1_3``; those of run 40 (release 1.3) are in the file at commit
+98bea22.

@@ -20,17 +20,17 @@ every SRAM clock pin (section 14).
 
 Releases 1.3.1 and 2.0.1 are 1.3 and 2.0 with a mend of the resets, laid
 out anew by the same flows, with the ports, pins, pin order, outline, LEF,
-ID and sign-off configurations of 1.3 and 2.0 (section 15); they are not yet
-signed off. Every release
+ID and sign-off configurations of 1.3 and 2.0 (section 15), and signed off
+(runs 50 and 51); they take the places of 1.3 and 2.0. Every release
 carries a latency fault of the layer schedule that is not mended: some legal
 graph tables take a window over 1,600 cycles (up to 1,946), against the
 interface's limit for every table.
 
-![Final layout of release 1.3](runs/release_1_3_layout.png)
+![Final layout of release 1.3.1](runs/release_1_3_layout.png)
 
-*Final layout of release 1.3 (run 40), without filler cells. Registers are
+*Final layout of release 1.3.1 (run 50), without filler cells. Registers are
 coloured by unit, the SRAM macros are dark green along the north edge and the
-sides, the 33 new clock gates are bright green near the clock root, the SLVT
+sides, the 33 clock gates of 1.3 are bright green near the clock root, the SLVT
 cells cyan and the spare clusters white. The full key and the pictures of
 releases 1.0 to 1.2 and 2.0 are given in
 [doc/releases.rst](doc/releases.rst).*
@@ -40,11 +40,11 @@ releases 1.0 to 1.2 and 2.0 are given in
 | Fault | Carried by | Mended in |
 |---|---|---|
 | Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | every release | none; `make latency-tables` is a listed miss |
-| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; laid out in 1.3.1 and 2.0.1, which are not signed off |
-| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c and 7aa5f74; laid out in 1.3.1 and 2.0.1, which are not signed off |
+| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; signed off in 1.3.1 and 2.0.1 |
+| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c, 7aa5f74 and 886c464 (the test bypass kept through synthesis, finding 45); signed off in 1.3.1 and 2.0.1 |
 
 The RTL of 1.0, 1.1 and 1.2 carries the mend, and CI checks it, but those
-releases were not laid out again: 1.3 replaces 1.2 in the row, and the
+releases were not laid out again: 1.3.1 replaces 1.2 in the row, and the
 ECO and metal-only stages of 1.1 and 1.2 fit only 1.0's layout of commit
 98bea22, at which every release as released rebuilds (`doc/releases.rst`,
 sections 6 and 10).
@@ -74,7 +74,8 @@ kit's typical-only SRAM views and are estimates.
 Those of release 2.0 are from run 24 (`make signoff-1200mhz`, layout of
 commit a94ba9a, figures in commit 9d6e7f8), and those of release 1.3 from
 run 40 (`make signoff-1.3` from an empty build folder, layout of commit
-d59372d's flow, figures in commit b750c01).
+d59372d's flow, figures in commit b750c01). The figures of releases 1.3.1
+and 2.0.1, which replace 1.3 and 2.0, are in the second table.
 
 | Target (specification) | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 1.3 | Run |
 |---|---|---|---|---|---|---|
@@ -98,18 +99,42 @@ d59372d's flow, figures in commit b750c01).
 | Coverage at least 90% of lines and branches | 100% of lines, 99.38% of branches | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 09, 13, 18, 24, 40 |
 | Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 in control logic; six survivors listed with reasons in `tb/mutants.rst` | 28 of 30, 16 of 20; the same six survivors | 28 of 30, 16 of 20; the same six surviving mutations, numbered 11, 20, 90, 101, 103 and 108 in this draw; two mutants of the new logic pass the bench and fail the register file test (run 17) | 28 of 30, 16 of 20; the same six survivors | 28 of 30, 16 of 20; survivors 20, 90, 101, 103 and 108 as 1.2's, and 9 (a write gate's test enable held at 1), which the gate test kills | 09, 13, 17, 18, 24, 29, 40 |
 
+The figures of releases 1.3.1 and 2.0.1 are from runs 50 (`make
+signoff-1.3`, layout that the files of commit 886c464 build, figures in
+commit 0d1d2fa) and 51 (`make signoff-1200mhz`, the same commit's layout,
+figures in commit 4fa9fd8). Both give `SIGNOFF PASS` with 30 checks, and every
+own check passed on each. Targets that the table leaves out are met as by
+1.3 and 2.0: outline, pins and pin order equal 1.2's (`[frozen]`), signals
+on M1 to M7, DRC and LVS clean, coverage 100% of lines and 99.38% of
+branches, 1,373 cycles on the workload.
+
+| Target (specification) | Release 1.3.1 | Release 2.0.1 |
+|---|---|---|
+| Setup at SS (`func`), TT, FF | +107.8 ps at 1.0 GHz; +261.5 ps, +324.0 ps | +60.3 ps at 1.2 GHz (833 ps); +192.6 ps, +248.3 ps |
+| Hold at SS, TT, FF | +31.2, +21.1, +10.4 ps | +29.8, +18.5, +10.7 ps |
+| Scan shift setup at SS | +1,511.9 ps | +1,699.8 ps |
+| Port skew of `clk` at SS | 9.1 ps | 6.5 ps |
+| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV (own check) | `clk` 281.7 to 345.8 ps, skew 64.1 ps; `axi_clk` 299.7 to 341.4 ps | `clk` 281.2 to 344.9 ps, skew 63.6 ps; `axi_clk` 301.1 to 344.5 ps |
+| Static IR drop at most 2% per rail (estimate) | 0.77% on VDD, 0.82% on VSS | 0.95% on VDD, 1.13% on VSS |
+| SLVT at most 25% of cells (own check) | 3.22% of 79,703 cells | 4.78% of 84,894 cells |
+| Idle standard-cell power at most 15% of full load (own check) | 2.773 mW against 21.956 mW, 12.6% | 3.170 mW against 35.639 mW, 8.9% |
+| Power at full load (1.3: at most 75.0 mW, 25.0 mW in the standard cells) | 64.76 mW at TT, 21.71 mW in the standard cells, 43.05 mW in the SRAM macros (estimate) | 103.28 mW at TT, 35.25 mW in the standard cells, 68.03 mW in the SRAM macros (estimate) |
+| Liberty models within 5 ps of flat timing (own check) | worst setup 0.83, 0.77, 0.95 ps, hold 0.53, 0.56, 0.59 ps; hand-off SDC within 0.08 ps | worst setup 0.93, 0.80, 0.94 ps, hold 0.67, 0.57, 0.61 ps; hand-off SDC within 0.53 ps |
+| Cells | 61,819 after synthesis, 79,703 placed | 75,547 after synthesis, 84,894 placed |
+| Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20; survivors 9, 20, 91, 102, 104 and 109 (`tb/mutants.rst`, section 5) | 28 of 30, 16 of 20; the same survivors, the datapath gate's numbered 10 |
+
 ## Rebuilding
 
 Each release rebuilds from a clean checkout into `build/`, which is not committed.
 
 - Releases 1.3.1 and 2.0.1: `make signoff-1.3` and `make signoff-1200mhz`
   build each from synthesis to GDS, with its views and picture, and run the
-  whole sign-off, which fails on the crossings check, and every own check on
-  it; `make views-1.3` and `make views-1200mhz` write their views over the
-  released ones. Both first build release
+  whole sign-off and every own check on it; `make views-1.3` and `make
+  views-1200mhz` write their views. Both first build release
   1.2's final layout as released, the reference of their `[frozen]` check,
   from the files of commit 98bea22 in `build/release_1_2_released`.
-- Releases 1.0, 1.1, 1.2, 1.3 and 2.0 as released: at commit 98bea22,
+- Releases 1.0, 1.1, 1.2, 1.3 and 2.0 as released, with their views and
+  figures: at commit 98bea22,
   `make signoff`, `make signoff-1.1` (the ECO on 1.0's final database),
   `make signoff-1.2` (the metal-only stage on 1.1's), `make signoff-1200mhz`
   and `make signoff-1.3`, and the `release` targets of each. At later
@@ -141,14 +166,12 @@ flow through global placement with the endpoint and supply checks, proves
 that netlist equal to the RTL and runs `signoff run --early` on the placed
 DEF; for 1.3 it also runs the register file test and the gate test of
 `tests/mutants_1_3` with its mutants. A failure of any part fails `make ci`
-after the other parts have finished. A clean clone of commit e351673 ran
-`make ci` with an empty HOME, with 6 jobs and 4 threads for the sign-off and
-early runs, beside two whole sign-off runs, in 28 min 26 s: every part
-passed but the 1.2 GHz grade's RTL and bench run, which a stop of another
-run ended and which passed when run alone afterwards. `.ci/run` itself was
-not run on a later commit; the commits after e351673 change documents,
-views and release 1.3.1's tree target, which no part of `make ci` reads.
-The lock check is N/A in a clone, since a clone outside the project folder
+after the other parts have finished. A clean clone of commit 5ae75d6 ran
+`.ci/run` with an empty HOME, with 6 jobs and 4 threads for the sign-off and
+early runs, beside release 2.0.1's whole sign-off, and passed in 28 min 48 s
+with all 25 parts passing. The commits after 5ae75d6 change documents, run
+records, the recorded figures and the pictures, which no part of `make ci`
+reads. The lock check is N/A in a clone, since a clone outside the project folder
 has no locked copy to compare, and `signoff lock` passes in the project.
 
 `make latency-tables` is a listed miss outside `make ci`: it fails on the
@@ -156,32 +179,23 @@ present schedule (section "Closed and open").
 
 ## Closed and open
 
-Releases 1.3.1 and 2.0.1 are laid out but not signed off. Their layouts
-(run 46) pass the window check, with `clk` at 281.3 to 349.1 ps (1.3.1) and
-282.4 to 341.9 ps (2.0.1) with the derates, and both whole sign-offs failed
-on the crossings check (runs 47 and 48): in mode `func`, `rst_n` reaches the
-enables of clock gates and some 1,280 more points that are no synchronizer
-stage. The first whole sign-off of 1.3.1 (run 47), on a layout of the same
-netlist built under constraints that cut the reset pins' hold check without
-a bound, passed the crossings check and failed the constrained check, which
-requires a `set_max_delay` on such a pin. With the bound, by its message, the check follows
-`rst_n` through the synchronizers' test bypass, which synthesis built into
-the logic behind them, where `test_mode` held at 0 does not stop it. Why the
-earlier layout passed was not found. Keeping the bypass as a cell of its own
-through synthesis is the likely mend, and needs new layouts, which were not
-made. Releases 1.3 (runs 40
-and 41) and 2.0 (runs 24 and 25) therefore stay the signed-off releases,
-with the reset faults, and `views/release_1_3` and `views/grade_1200mhz` hold
-their released views.
+Releases 1.3.1 and 2.0.1 are signed off (runs 50 and 51) and close the two
+reset faults. Their first layouts (run 46) failed sign-off's crossings check
+(runs 47 and 48): synthesis had merged each synchronizer's test bypass into
+the logic behind it, where `test_mode` held at 0 no longer cut `rst_n` from
+1,297 registers and clock-gate enables. The bypass now passes the pin
+through one gate with `test_mode` on a kept net (commit 886c464, run 49,
+finding 45). Releases 1.3 and 2.0 as released carry the reset faults; their
+views and figures are those of commit 98bea22.
 
 Open for 1.3.1 and 2.0.1, and for every release:
 
-- The window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44). `make latency-tables` fails on four of its six tables and stays a listed miss; bounding every legal table needs a shorter read-to-write path, queued slices and reads ordered by write time (design specification, section 15.1).
-- Releases 1.3.1 and 2.0.1 fail sign-off's crossings check, as above, and are not signed off.
-- The `clk` window of 1.3.1 leaves 1.3 ps at its early end and 0.9 ps at its late end, after the window trim turned 41 clock drivers to a slower flavour (run 46).
+- The window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44). `make latency-tables` fails on four of its six tables and stays a listed miss; bounding every legal table needs a change of the layer schedule and the data path (design specification, section 15.1), which was not made.
+- The `clk` window leaves 1.7 ps at its early end and 4.2 ps at its late end in 1.3.1, and 1.2 and 5.1 ps in 2.0.1, where the window trim turned 88 clock drivers to a slower flavour (run 49).
 - A reset pin must be held low across two periods of its running clock: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
 - Releases 1.0, 1.1 and 1.2 carry the mend in their RTL, which CI checks, but were not laid out again.
 - ID reads 0x4250_4403 in 1.3.1 and 2.0.1 as in 1.2, 1.3 and 2.0, so software can't tell a mended release from the others.
+- The items below on mutants, the typical-only SRAM views, the hand-off SDC check's Liberty copies and the bench's time hold for 1.3.1 and 2.0.1 as well.
 
 The items that follow are those of the releases as released.
 
