@@ -2174,10 +2174,7 @@ This section records a mend of the reset logic in every release's RTL, the
 new layouts of releases 1.3 and 2.0 that carry it, and the latency fault of
 the layer schedule, which is not mended. The mended layouts are named 1.3.1
 and 2.0.1, with the ports, pins, pin order, outline, LEF, ID and
-configurations of 1.3 and 2.0. Both are signed off (runs 50 and 51), on
-layouts whose synthesis keeps the test bypass as one gate (section 7.3);
-the first layouts, in which synthesis had merged the bypass into the logic
-behind it, failed sign-off's crossings check (runs 47 and 48).
+configurations of 1.3 and 2.0. Both are signed off (runs 50 and 51).
 
 15.1 Window latency
 -------------------
@@ -2208,10 +2205,7 @@ holds 2,829 registers and chain 7 holds 92. In mode ``func`` the reset pins
 have no hold check and keep a bound of two periods of their clock from the
 reference register's clock arrival, where their input delay starts (section
 9.1). Each pin's only other reader is the kept bypass gate of section 7.3,
-which ``test_mode`` at 0 holds at 0. Without the keep, synthesis had merged
-the bypass into the readers of the reset, an OA222 gate with consensus
-terms among them, where the case value of ``test_mode`` did not close the
-pin's paths, and sign-off's crossings check failed (runs 47 and 48).
+which ``test_mode`` at 0 holds at 0.
 
 15.3 Layouts and window trim
 ----------------------------

@@ -653,10 +653,7 @@ build (run 49); later commits change comments of the constraints and
 documents, and rebuild the same final DEFs (1.3.1 ``ac2c1e15``, 2.0.1
 ``50fd54a1``). ``clk``'s leaves lie at 281.7 to 345.8 ps with the derates
 in 1.3.1 (no driver turned by the window trim) and 281.2 to 344.9 ps in
-2.0.1 (88 turned). The earlier layouts of run 46, in which synthesis had
-merged the test bypass into the logic behind the synchronizers, failed
-sign-off's crossings check (runs 47 and 48). The sign-offs gave the figures
-in the following table.
+2.0.1 (88 turned). The sign-offs gave the figures in the following table.
 
 ==========================================  ==========================  ==========================
 Figure                                      1.3.1 (run 50)              2.0.1 (run 51)

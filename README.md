@@ -180,13 +180,10 @@ present schedule (section "Closed and open").
 ## Closed and open
 
 Releases 1.3.1 and 2.0.1 are signed off (runs 50 and 51) and close the two
-reset faults. Their first layouts (run 46) failed sign-off's crossings check
-(runs 47 and 48): synthesis had merged each synchronizer's test bypass into
-the logic behind it, where `test_mode` held at 0 no longer cut `rst_n` from
-1,297 registers and clock-gate enables. The bypass now passes the pin
-through one gate with `test_mode` on a kept net (commit 886c464, run 49,
-finding 45). Releases 1.3 and 2.0 as released carry the reset faults; their
-views and figures are those of commit 98bea22.
+reset faults. Each synchronizer's test bypass passes its pin through one
+gate with `test_mode` on a kept net, so that in mode `func` the pin reaches
+only the synchronizer (finding 45). Releases 1.3 and 2.0 as released carry
+the reset faults; their views and figures are those of commit 98bea22.
 
 Open for 1.3.1 and 2.0.1, and for every release:
 
