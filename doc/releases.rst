@@ -26,7 +26,7 @@ Release  Commit   Layout                            Sign-off  Release run  Confi
                                                                            ``.toml``                         at 98bea22
 1.3      b750c01  1.2's function, clock gates,      Run 40    Run 41       ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
                   laid out anew                                                                              at 98bea22
-1.3.1    0d1d2fa  1.3 with the reset mend, laid     Run 50    n/r          ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
+1.3.1    0d1d2fa  1.3 with the reset mend, laid     Run 50    Run 52       ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
                   out anew
 2.0.1    4fa9fd8  2.0 with the reset mend, laid     Run 51    n/r          ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
                   out anew                                                 ``.toml``
@@ -671,7 +671,9 @@ Mutants, all and control                    28 of 30, 16 of 20          28 of 30
 ==========================================  ==========================  ==========================
 
 Every own check of ``make signoff-1.3`` and ``make signoff-1200mhz``
-passed. ``make views-1.3`` and ``make views-1200mhz`` wrote the committed
+passed. 1.3.1's release run (run 52, ``make release-1.3``) gave ``SIGNOFF
+PASS`` with 31 checks, every recorded figure held and nothing open; no
+release run of 2.0.1 was made. ``make views-1.3`` and ``make views-1200mhz`` wrote the committed
 views of 1.3.1 (commit 867f8bb) and 2.0.1 (commit e3fd64d): the LEF equals
 1.2's, and the pin table gives chain 6 of 2,829 and chain 7 of 92
 registers, since the synchronizers and ``channel_live`` are scanned.

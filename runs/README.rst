@@ -119,6 +119,8 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (PASS)                                                           0 deck
 51        2.0.1 sign-off       +60.3     0         +10.7       n/r         0 router,    13,853.8
           (PASS)                                                           0 deck
+52        1.3.1 release run    +107.8    0         +10.4       n/a         0 deck       13,178.6
+          (PASS)
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures

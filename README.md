@@ -103,7 +103,9 @@ The figures of releases 1.3.1 and 2.0.1 are from runs 50 (`make
 signoff-1.3`, layout that the files of commit 886c464 build, figures in
 commit 0d1d2fa) and 51 (`make signoff-1200mhz`, the same commit's layout,
 figures in commit 4fa9fd8). Both give `SIGNOFF PASS` with 30 checks, and every
-own check passed on each. Targets that the table leaves out are met as by
+own check passed on each. 1.3.1's release run (run 52, `make release-1.3`)
+gave `SIGNOFF PASS` with its 21 recorded figures held and nothing open; no
+release run of 2.0.1 was made. Targets that the table leaves out are met as by
 1.3 and 2.0: outline, pins and pin order equal 1.2's (`[frozen]`), signals
 on M1 to M7, DRC and LVS clean, coverage 100% of lines and 99.38% of
 branches, 1,373 cycles on the workload.
@@ -192,6 +194,7 @@ Open for 1.3.1 and 2.0.1, and for every release:
 - A reset pin must be held low across two periods of its running clock: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
 - Releases 1.0, 1.1 and 1.2 carry the mend in their RTL, which CI checks, but were not laid out again.
 - ID reads 0x4250_4403 in 1.3.1 and 2.0.1 as in 1.2, 1.3 and 2.0, so software can't tell a mended release from the others.
+- 2.0.1 has no release run (`make release-1200mhz` was not run on it); 1.3.1's passed (run 52).
 - The items below on mutants, the typical-only SRAM views, the hand-off SDC check's Liberty copies and the bench's time hold for 1.3.1 and 2.0.1 as well.
 
 The items that follow are those of the releases as released.
