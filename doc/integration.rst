@@ -160,10 +160,12 @@ these bounds, less its own margins.
 
 ``rst_n`` and ``axi_rst_n`` are active low. Each may fall and rise at any
 time, and each is sampled inside the macro by a two-flop synchronizer on its
-own clock, so the chip need not synchronize them. A pin must stay low for at
-least two periods of its running clock, so a power-up reset is held until
-the clocks have started, and the reset takes effect two to three edges after
-the pin falls. What a
+own clock, so the chip need not synchronize them. ``rst_n`` must stay low for
+at least two periods of ``clk``, and ``axi_rst_n`` for at least four periods
+of ``axi_clk``, so that a response pending when it falls is withdrawn before
+a master on the same reset leaves its reset. Both hold while the clocks run,
+so a power-up reset is held until the clocks have started. The logic behind
+a pin is cleared three to four edges after the pin falls. What a
 reset of one domain alone does at the ports is summarized in the following
 table. The *masirah_bpd Interface Specification* (section 6) gives the
 complete rules.

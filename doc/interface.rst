@@ -442,10 +442,15 @@ are not specified.
 
 Each reset pin may fall and rise at any time, independently of the clocks.
 It is sampled by a two-flop synchronizer in its own clock domain, so the
-reset takes effect at the second or third rising edge of that clock after
-the pin falls and ends likewise after it rises. A pin must be held low for
-at least two periods of its clock while that clock runs, so a reset given
-while the clocks are stopped must be held until they have started. With ``test_mode`` at 1 and ``scan_en``
+synchronized reset is asserted at the second or third rising edge of that
+clock after the pin falls, and the registers behind it are cleared at the
+next edge. The release follows likewise after the pin rises. ``rst_n`` must
+be held low for at least two periods of ``clk``, and ``axi_rst_n`` for at
+least four periods of ``axi_clk``, while that clock runs, so a reset given
+while the clocks are stopped must be held until they have started. The AXI
+slave drops a pending BVALID or RVALID at the fourth ``axi_clk`` edge after
+the pin falls at the latest, so a master that is reset by the same pin sees
+no response once it has left its reset. With ``test_mode`` at 1 and ``scan_en``
 at 0 the synchronizers are bypassed, so each reset pin acts directly and its
 release is seen at the next edge of its clock. In test mode each reset pin is
 held low across at least one rising edge of its own clock. All else then

@@ -63,6 +63,8 @@ module bpd_axi_slave (
   logic        access_write;
   logic        access_strobe;
   logic        open;
+  logic        write_accept;
+  logic        read_accept;
   logic        accept;
   logic        respond;
   logic        respond_write;
@@ -77,12 +79,17 @@ module bpd_axi_slave (
   // A memory access cut off by axi_rst_n still finishes in the clk domain.
   // The next access waits for it, which keeps mem_address stable.
   assign open = !(write_ready | read_ready | waiting | s_axi_bvalid | s_axi_rvalid) & core_reset_n & !mem_pending;
-  assign accept = write_ready | read_ready;
+
+  // A transfer needs its valids at the ready edge. A master in reset drops
+  // them while the synchronized axi_rst_n has not yet reached this domain.
+  assign write_accept = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign read_accept = read_ready & s_axi_arvalid;
+  assign accept = write_accept | read_accept;
 
   // An access that rst_n cuts off is answered at once with SLVERR. One that
   // a reset of the clk domain alone closes returns with SLVERR as a reply.
   assign respond = ((accept | waiting) & !core_reset_n) | (waiting & (request == acknowledge));
-  assign respond_write = accept ? write_ready : access_write;
+  assign respond_write = accept ? write_accept : access_write;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
@@ -114,15 +121,15 @@ module bpd_axi_slave (
 
   // Access held until its response
   always_ff @(posedge axi_clk) begin
-    if (write_ready) begin
+    if (write_accept) begin
       access_address <= s_axi_awaddr;
       access_data <= s_axi_wdata;
       access_strobe <= &s_axi_wstrb;
-    end else if (read_ready) begin
+    end else if (read_accept) begin
       access_address <= s_axi_araddr;
     end
     if (accept) begin
-      access_write <= write_ready;
+      access_write <= write_accept;
     end
   end
 
