@@ -55,21 +55,22 @@ module bpd_controller
   output logic [31:0]  fold_syndrome,
   output logic [3:0]   store_write_address,
   output logic [3:0]   store_read_address,
+  output logic         output_step,
   output logic [2:0]   damping,
   output logic         post_hold_state,
   output logic         post_update,
+  output logic         post_p_from_write,
+  output logic         post_p_from_prior,
+  output logic         post_s_from_read,
+  output logic         post_s_from_hold,
   output logic [2:0]   post_state_factor,
   output logic         post_decision_write,
-  output logic [1:0]   post_decision_buffer,
-  output logic [1:0]   post_decision_entry,
+  output logic [5:0]   post_decision_word,
   output logic         post_mask_valid,
-  output logic [1:0]   post_mask_low_buffer,
-  output logic [1:0]   post_mask_low_entry,
-  output logic [1:0]   post_mask_high_buffer,
-  output logic [1:0]   post_mask_high_entry,
+  output logic [4:0]   post_mask_number,
   output logic         post_check_valid,
   output logic [2:0]   post_check_layer,
-  output logic [1:0]   post_check_buffer,
+  output logic [3:0]   post_check_column,
   output logic [5:0]   post_check_entry,
   output logic [14:0]  post_check_rotation,
   output logic         post_clear,
@@ -101,8 +102,8 @@ module bpd_controller
   localparam logic [1:0] KIND_FINAL   = 2'd2;
   localparam logic [1:0] KIND_CLOSING = 2'd3;
 
-  // A layer write lands 12 cycles after its output pulse
-  localparam logic [3:0] WRITE_LATENCY = 4'd12;
+  // Every write of a pulse, the state write included, lands within 15 cycles
+  localparam logic [3:0] WRITE_LATENCY = 4'd15;
 
   // ==========================================================================
   // Graph table
@@ -126,14 +127,20 @@ module bpd_controller
     return last | (index == 6'd39);
   endfunction
 
-  // Words 48 to 63 read 0
-  function automatic logic word_flag(logic [63:0] flags, logic [5:0] index);
-    return flags[index];
+  // Flags of entries 40 to 63 read 0
+  function automatic logic entry_flag(logic [39:0] flags, logic [5:0] index);
+    logic [63:0] padded;
+    padded = 64'(flags);
+    return padded[index];
   endfunction
 
   // Iterations 6 and 7 read 0
   function automatic logic [2:0] iteration_field(logic [23:0] fields, logic [2:0] index);
     return fields[3*index +: 3];
+  endfunction
+
+  function automatic logic [1:0] iteration_kind(logic [2:0] index);
+    return (index == 3'd0) ? KIND_FIRST : (index == 3'd5) ? KIND_FINAL : KIND_UPDATE;
   endfunction
 
   // Slice k of an entry: word offset (k + s) mod 3 and rotation (k + s) div 3
@@ -149,6 +156,37 @@ module bpd_controller
     return third + 5'(sum >= 3'd3);
   endfunction
 
+  // Lowest set bit
+  function automatic logic [39:0] lowest(logic [39:0] bits);
+    return bits & (~bits + 40'd1);
+  endfunction
+
+  function automatic logic [47:0] lowest_word(logic [47:0] bits);
+    return bits & (~bits + 48'd1);
+  endfunction
+
+  function automatic logic [5:0] encode_word(logic [47:0] onehot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int word = 0; word < 48; word++) begin
+      if (onehot[word]) begin
+        index = index | 6'(word);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [5:0] encode(logic [39:0] onehot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int entry = 0; entry < 40; entry++) begin
+      if (onehot[entry]) begin
+        index = index | 6'(entry);
+      end
+    end
+    return index;
+  endfunction
+
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -157,7 +195,6 @@ module bpd_controller
   logic [2:0]   next_phase;
   logic         window_active;
   logic [2:0]   iteration;
-  logic [1:0]   kind;
   logic [2:0]   reported_iterations;
   logic [2:0]   window_patch;
   logic [1:0]   window_sequence;
@@ -166,10 +203,19 @@ module bpd_controller
   logic         initialized;
   logic         memory_pending;
   logic [47:0]  scoreboard;
-  logic [47:0]  slice_words;
   logic [3:0]   write_countdown;
   logic [3:0]   store_write_pointer;
   logic [3:0]   store_read_pointer;
+  logic         closing;
+  logic [2:0]   settled;
+  logic [5:0]   output_remaining;
+  logic         pulse;
+  logic         layer_issue;
+  logic         booked;
+  logic         abandon;
+  logic         reads_done;
+  logic         virtual_done;
+  logic         iteration_end;
 
   // ==========================================================================
   // Controller clocks
@@ -205,130 +251,435 @@ module bpd_controller
   );
 
   // ==========================================================================
-  // Layer pass, candidate read one ahead of the decision
+  // Table flags, formed during initialization from entry 39 down
   // ==========================================================================
 
-  logic [5:0]   sequence_entry;
-  logic [1:0]   sequence_slice;
-  logic [5:0]   sequence_start;
-  logic         prime;
-  table_entry_t source_value;
-  logic         source_last;
+  // Final: no later entry names the column, so the entry's writes are the
+  // iteration's last of its words. Next: the next layer names the column.
+  logic [39:0]  final_flags;
+  logic [39:0]  next_flags;
+  logic [15:0]  named_columns;
+  logic [15:0]  layer_columns;
+  logic [15:0]  next_columns;
+  logic [5:0]   scan_index;
+  logic         scan_active;
+  table_entry_t scan_value;
+  logic [15:0]  scan_column;
+  logic [15:0]  scan_next;
+  logic [15:0]  scan_layer;
+
+  assign scan_value = lookup(table_entry, scan_index);
+  assign scan_column = 16'd1 << scan_value.column;
+  assign scan_next = entry_last(scan_value.last, scan_index) ? layer_columns : next_columns;
+  assign scan_layer = entry_last(scan_value.last, scan_index) ? 16'd0 : layer_columns;
+
+  always_ff @(posedge control_clock) begin
+    if (!core_reset_n) begin
+      final_flags <= 40'd0;
+      next_flags <= 40'd0;
+      named_columns <= 16'd0;
+      layer_columns <= 16'd0;
+      next_columns <= 16'd0;
+      scan_index <= 6'd0;
+      scan_active <= 1'b0;
+    end else if ((phase != PHASE_INIT) & (next_phase == PHASE_INIT)) begin
+      named_columns <= 16'd0;
+      layer_columns <= 16'd0;
+      next_columns <= 16'd0;
+      scan_index <= 6'd39;
+      scan_active <= 1'b1;
+    end else if (scan_active) begin
+      for (int entry = 0; entry < 40; entry++) begin
+        if (scan_index == 6'(entry)) begin
+          final_flags[entry] <= !(|(named_columns & scan_column));
+          next_flags[entry] <= |(scan_next & scan_column);
+        end
+      end
+      named_columns <= named_columns | scan_column;
+      layer_columns <= scan_layer | scan_column;
+      next_columns <= scan_next;
+      scan_index <= scan_index - 6'd1;
+      scan_active <= scan_index != 6'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Layer masks
+  // ==========================================================================
+
+  // A layer runs from the entry after the last one of the layer before to
+  // the next entry with LAST set, or to entry 39
+  logic [39:0]  last_flags;
+  logic [39:0]  first_end;
+  logic [39:0]  first_mask;
+  logic [39:0]  layer_mask;
+  logic [39:0]  next_mask;
+  logic [39:0]  beyond_layer;
+  logic [39:0]  next_end;
+
+  always_comb begin
+    for (int entry = 0; entry < 40; entry++) begin
+      last_flags[entry] = table_entry[entry].last | (entry == 39);
+    end
+  end
+
+  assign first_end = lowest(last_flags);
+  assign first_mask = first_end | (first_end - 40'd1);
+  assign beyond_layer = ~(layer_mask | (lowest(layer_mask) - 40'd1));
+  assign next_end = lowest(beyond_layer & last_flags);
+  assign next_mask = beyond_layer & (next_end | (next_end - 40'd1));
+
+  // ==========================================================================
+  // Layer reads, chosen one ahead of the decision
+  // ==========================================================================
+
+  // Within a slice the entries whose column the next layer names are read
+  // first, then the others, each group in table order, and an entry waits
+  // while its word has a write pending. A column already read in the slice
+  // is not waited for: only a table that names a column twice in a layer
+  // does that, and it must still finish.
+  logic [1:0]   pick_slice;
+  logic [39:0]  pending;
+  logic [15:0]  slice_columns;
+  logic [5:0]   pick_count;
+  logic         pick_list;
+  logic         picks_done;
+  logic [39:0]  ready;
+  logic [39:0]  preferred;
+  logic [39:0]  chosen;
+  logic         pick;
+  logic         slice_end;
+  table_entry_t chosen_value;
+  logic [5:0]   chosen_entry;
+  logic [1:0]   chosen_offset;
 
   logic         candidate_valid;
   logic [5:0]   candidate_word;
+  logic [3:0]   candidate_column;
+  logic [1:0]   candidate_offset;
   logic [4:0]   candidate_rotation;
   logic [6:0]   candidate_message;
+  logic [5:0]   candidate_entry;
   logic         candidate_first;
   logic         candidate_last;
   logic [5:0]   candidate_index;
   logic [2:0]   candidate_layer;
   logic [1:0]   candidate_slice;
-  logic [5:0]   candidate_start;
+  logic         candidate_list;
   logic         candidate_final;
+  logic [2:0]   candidate_iteration;
 
-  logic [5:0]   output_remaining;
-  logic         layer_issue;
-  logic         abandon;
 
-  // The sequence rests at entry 0, slice 0 outside the layer pass, so the
-  // first candidate needs no multiplexer in front of the table lookup
-  assign source_value = lookup(table_entry, sequence_entry);
-  assign source_last = entry_last(source_value.last, sequence_entry);
+  // The scoreboard bits of each entry's column, registered from the
+  // scoreboard's next value, so that they equal the scoreboard; offset 3
+  // reads 0
+  logic [3:0]   column_pending [40];
+  logic [47:0]  scoreboard_next;
+  logic [1:0]   entry_offset [40];
+  logic [1:0]   next_offset [40];
+  logic [5:0]   entry_word [40];
+  logic [4:0]   entry_rotation [40];
+  logic [6:0]   entry_message [40];
+  logic [39:0]  entry_busy;
+
+  always_comb begin
+    for (int entry = 0; entry < 40; entry++) begin
+      entry_word[entry] = 6'(table_entry[entry].column) * 6'd3 + 6'(entry_offset[entry]);
+      entry_rotation[entry] = slice_rotation(table_entry[entry].third, table_entry[entry].rest, pick_slice);
+      entry_message[entry] = 7'(3 * entry) + 7'(pick_slice);
+      entry_busy[entry] = column_pending[entry][entry_offset[entry]] | (candidate_valid & (candidate_column == table_entry[entry].column) & (candidate_offset == entry_offset[entry]));
+      ready[entry] = pending[entry] & (!entry_busy[entry] | slice_columns[table_entry[entry].column]);
+    end
+  end
+
+  assign preferred = ready & next_flags;
+  assign chosen = (preferred != 40'd0) ? lowest(preferred) : lowest(ready);
+  assign pick = (phase == PHASE_LAYER) & !picks_done & !abandon & (ready != 40'd0) & (!candidate_valid | layer_issue);
+  assign slice_end = (pending & ~chosen) == 40'd0;
+
+  always_comb begin
+    for (int entry = 0; entry < 40; entry++) begin
+      next_offset[entry] = (entry_offset[entry] == 2'd2) ? 2'd0 : entry_offset[entry] + 2'd1;
+    end
+  end
+
+  // Fields of the chosen entry
+  logic [5:0]   chosen_word;
+  logic [4:0]   chosen_rotation;
+  logic [6:0]   chosen_message;
+  logic [15:0]  chosen_column;
+
+  always_comb begin
+    chosen_value = '0;
+    chosen_word = 6'd0;
+    chosen_rotation = 5'd0;
+    chosen_message = 7'd0;
+    chosen_offset = 2'd0;
+    chosen_column = 16'd0;
+    for (int entry = 0; entry < 40; entry++) begin
+      if (chosen[entry]) begin
+        chosen_value = chosen_value | table_entry[entry];
+        chosen_word = chosen_word | entry_word[entry];
+        chosen_rotation = chosen_rotation | entry_rotation[entry];
+        chosen_message = chosen_message | entry_message[entry];
+        chosen_offset = chosen_offset | entry_offset[entry];
+        chosen_column = chosen_column | (16'd1 << table_entry[entry].column);
+      end
+    end
+  end
+
+  assign chosen_entry = encode(chosen);
 
   // The last read of a slice waits until the previous slice's outputs are
-  // done, which also keeps the edge store within 16 entries. A word that
-  // the same slice already read is not waited for: only a table that names
-  // a column twice in a layer does that, and it must still finish.
-  assign layer_issue = (phase == PHASE_LAYER) & candidate_valid & !(word_flag(64'(scoreboard), candidate_word) & !word_flag(64'(slice_words), candidate_word)) & !(candidate_last & (output_remaining > 6'd1)) & !abandon;
+  // done, or its last pulse is in this cycle. Other reads wait while the
+  // edge store holds 16 edges, since gaps can slow the outputs of the
+  // previous slice. No read is decided in a cycle that a state read has
+  // booked.
+  logic [5:0]   unpulsed;
+
+  assign unpulsed = output_remaining - 6'(pulse);
+  assign layer_issue = (phase == PHASE_LAYER) & candidate_valid & !booked & !(candidate_last & (unpulsed != 6'd0)) & !((unpulsed != 6'd0) & (unpulsed + candidate_index >= 6'd16)) & !abandon;
 
   always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
-      sequence_entry <= 6'd0;
-      sequence_slice <= 2'd0;
-      sequence_start <= 6'd0;
+      pick_slice <= 2'd0;
+      pending <= 40'd0;
+      for (int entry = 0; entry < 40; entry++) begin
+        entry_offset[entry] <= 2'd0;
+      end
+      slice_columns <= 16'd0;
+      pick_count <= 6'd0;
+      pick_list <= 1'b0;
+      picks_done <= 1'b0;
+      layer_mask <= 40'd0;
       candidate_valid <= 1'b0;
       candidate_word <= 6'd0;
+      candidate_column <= 4'd0;
+      candidate_offset <= 2'd0;
       candidate_rotation <= 5'd0;
       candidate_message <= 7'd0;
+      candidate_entry <= 6'd0;
       candidate_first <= 1'b0;
       candidate_last <= 1'b0;
       candidate_index <= 6'd0;
       candidate_layer <= 3'd0;
       candidate_slice <= 2'd0;
-      candidate_start <= 6'd0;
+      candidate_list <= 1'b0;
       candidate_final <= 1'b0;
-    end else if (prime | layer_issue) begin
-      candidate_valid <= prime | !candidate_final;
-      candidate_word <= 6'(source_value.column) * 6'd3 + 6'(slice_offset(source_value.rest, sequence_slice));
-      candidate_rotation <= slice_rotation(source_value.third, source_value.rest, sequence_slice);
-      candidate_message <= 7'(sequence_entry) * 7'd3 + 7'(sequence_slice);
-      candidate_first <= sequence_entry == sequence_start;
-      candidate_last <= source_last;
-      candidate_index <= sequence_entry - sequence_start;
-      candidate_layer <= source_value.layer;
-      candidate_slice <= sequence_slice;
-      candidate_start <= sequence_start;
-      candidate_final <= (sequence_entry == 6'd39) & (sequence_slice == 2'd2);
-      if (source_last & (sequence_slice != 2'd2)) begin
-        sequence_entry <= sequence_start;
-        sequence_slice <= sequence_slice + 2'd1;
-      end else if (source_last) begin
-        sequence_entry <= sequence_entry + 6'd1;
-        sequence_slice <= 2'd0;
-        sequence_start <= sequence_entry + 6'd1;
-      end else begin
-        sequence_entry <= sequence_entry + 6'd1;
+      candidate_iteration <= 3'd0;
+    end else begin
+      if (pick) begin
+        candidate_word <= chosen_word;
+        candidate_column <= chosen_value.column;
+        candidate_offset <= chosen_offset;
+        candidate_rotation <= chosen_rotation;
+        candidate_message <= chosen_message;
+        candidate_entry <= chosen_entry;
+        candidate_first <= pick_count == 6'd0;
+        candidate_last <= slice_end;
+        candidate_index <= pick_count;
+        candidate_layer <= chosen_value.layer;
+        candidate_slice <= pick_slice;
+        candidate_list <= pick_list;
+        candidate_final <= slice_end & (pick_slice == 2'd2) & layer_mask[39];
+        candidate_iteration <= iteration;
       end
-    end else if (phase != PHASE_LAYER) begin
-      candidate_valid <= 1'b0;
-      sequence_entry <= 6'd0;
-      sequence_slice <= 2'd0;
-      sequence_start <= 6'd0;
+      if (pick) begin
+        candidate_valid <= 1'b1;
+      end else if (layer_issue | (phase != PHASE_LAYER) | abandon) begin
+        candidate_valid <= 1'b0;
+      end
+
+      // Word offsets of the entries in the picker's slice: (k + s) mod 3
+      for (int entry = 0; entry < 40; entry++) begin
+        if (((phase != PHASE_LAYER) | abandon | iteration_end) | (pick & slice_end & (pick_slice == 2'd2))) begin
+          entry_offset[entry] <= table_entry[entry].rest;
+        end else if (pick & slice_end) begin
+          entry_offset[entry] <= next_offset[entry];
+        end
+      end
+
+      // Picker state: the next slice, the next layer or the next iteration
+      if ((phase != PHASE_LAYER) | abandon | iteration_end) begin
+        pick_slice <= 2'd0;
+        pending <= first_mask;
+        layer_mask <= first_mask;
+        slice_columns <= 16'd0;
+        pick_count <= 6'd0;
+        picks_done <= 1'b0;
+      end else if (pick & slice_end) begin
+        pick_count <= 6'd0;
+        pick_list <= !pick_list;
+        slice_columns <= 16'd0;
+        if (pick_slice != 2'd2) begin
+          pick_slice <= pick_slice + 2'd1;
+          pending <= layer_mask;
+        end else if (layer_mask[39]) begin
+          picks_done <= 1'b1;
+          pending <= 40'd0;
+        end else begin
+          pick_slice <= 2'd0;
+          pending <= next_mask;
+          layer_mask <= next_mask;
+        end
+      end else if (pick) begin
+        pending <= pending & ~chosen;
+        slice_columns <= slice_columns | chosen_column;
+        pick_count <= pick_count + 6'd1;
+      end
     end
   end
 
   // ==========================================================================
-  // Output sequencer, one pulse per edge of a finished slice
+  // Read lists and output sequencer, one pulse per edge of a finished slice
   // ==========================================================================
 
-  logic [5:0]   output_entry;
+  // The edges of a slice pulse in read order, so the entry of each read is
+  // kept in one of two lists, which alternate from slice to slice
+  logic [5:0]   read_list [2][16];
+  logic [5:0]   output_position;
+  logic         output_list;
   logic [1:0]   output_slice;
   logic [2:0]   output_iteration;
-  logic         pulse;
+  logic [5:0]   output_entry;
+  logic [5:0]   next_position;
   table_entry_t output_value;
   logic [5:0]   output_word;
   logic [4:0]   output_rotation;
   logic [6:0]   output_message;
   logic [7:0]   output_weight_address;
+  logic         output_final;
+  logic         output_state;
+  logic         output_deferred;
+  logic         blocked;
 
-  assign pulse = output_remaining != 6'd0;
+  // Virtual pulses form the states of words that no layer pulse forms: the
+  // words of columns that no layer names, the words of final pulses made
+  // before the previous iteration's recheck settled, and every word in the
+  // closing pass
+  logic [47:0]  virtual_words;
+  logic [47:0]  named_words;
+  logic [47:0]  virtual_ready;
+  logic [47:0]  virtual_allowed;
+  logic [47:0]  virtual_choice;
+  logic [5:0]   virtual_word;
+  logic [3:0]   virtual_column;
+  logic         virtual_active;
+  logic         virtual_pulse;
+
+  // Pipeline registers read by the pulse rules
+  logic         pulse_valid [1:14];
+  logic         pulse_virtual [1:14];
+  logic         pulse_prior [1:14];
+  logic         pulse_deferred [1:1];
+  logic         pulse_state [1:14];
+  logic [1:0]   pulse_kind [1:14];
+  logic [5:0]   pulse_word [1:14];
+  logic [3:0]   pulse_column [1:14];
+  logic [2:0]   pulse_iteration [1:12];
+
+  assign next_position = output_position + 6'd1;
   assign output_value = lookup(table_entry, output_entry);
+  assign output_final = entry_flag(final_flags, output_entry) & !closing;
+  assign output_state = output_final & (output_iteration <= settled);
+  assign output_deferred = output_final & (output_iteration > settled);
   assign output_word = 6'(output_value.column) * 6'd3 + 6'(slice_offset(output_value.rest, output_slice));
   assign output_rotation = slice_rotation(output_value.third, output_value.rest, output_slice);
   assign output_message = 7'(output_entry) * 7'd3 + 7'(output_slice);
   assign output_weight_address = (output_iteration[0] ? 8'd120 : 8'd0) + 8'(output_message);
 
-  always_ff @(posedge control_clock) begin
-    if (!core_reset_n) begin
-      output_remaining <= 6'd0;
-      output_entry <= 6'd0;
-      output_slice <= 2'd0;
-      output_iteration <= 3'd0;
-    end else if (layer_issue & candidate_last) begin
-      output_remaining <= candidate_index + 6'd1;
-      output_entry <= candidate_start;
-      output_slice <= candidate_slice;
-      output_iteration <= iteration;
-    end else if (pulse) begin
-      output_remaining <= output_remaining - 6'd1;
-      output_entry <= output_entry + 6'd1;
+  // A state write lands 3 cycles after the layer write of its pulse would,
+  // so the pulse 3 cycles after a state pulse that writes is left out, and a
+  // prior read 10 cycles after a virtual pulse takes the weight port of the
+  // pulse 7 cycles after it. A state of iteration n is formed only once the
+  // recheck of iteration n - 1 has settled, so that an early stop finds the
+  // states it reports.
+  assign blocked = (pulse_state[3] & ((pulse_kind[3] == KIND_FIRST) | (pulse_kind[3] == KIND_UPDATE))) | pulse_prior[7];
+  assign pulse = (output_remaining != 6'd0) & !blocked;
+
+  always_comb begin
+    for (int word = 0; word < 48; word++) begin
+      named_words[word] = named_columns[word / 3];
     end
   end
 
+  // A virtual pulse takes a cycle without a layer pulse. The word of a column
+  // that no layer names takes P from its prior, which never changes in a
+  // window, and reads only S, 9 cycles later. A deferred word reads S 8
+  // cycles later and P 9 cycles later, so it does not follow a state pulse,
+  // and it waits for its write.
+  assign virtual_ready = virtual_words & (closing ? {48{1'b1}} : ~scoreboard);
+  assign virtual_allowed = (closing | !pulse_state[1]) ? virtual_ready : (virtual_ready & ~named_words);
+  assign virtual_choice = lowest_word(virtual_allowed);
+  assign virtual_word = encode_word(virtual_choice);
+  assign virtual_column = 4'((11'(virtual_word) * 11'd43) >> 7);
+  assign virtual_active = ((phase == PHASE_LAYER) & !abandon) | ((phase == PHASE_POST) & closing);
+  assign virtual_pulse = virtual_active & (virtual_allowed != 48'd0) & !pulse & (closing | (iteration <= settled));
+  assign virtual_done = (virtual_words == 48'd0) & !pulse_deferred[1];
+
+  // The next iteration starts once its reads are decided and every state of
+  // this one is formed or will be formed by a layer pulse
+  assign iteration_end = (phase == PHASE_LAYER) & !abandon & reads_done & virtual_done & ((output_remaining == 6'd0) | (iteration <= settled)) & (iteration != 3'd5);
+
+  always_ff @(posedge control_clock) begin
+    if (!core_reset_n) begin
+      for (int list = 0; list < 2; list++) begin
+        for (int position = 0; position < 16; position++) begin
+          read_list[list][position] <= 6'd0;
+        end
+      end
+      output_remaining <= 6'd0;
+      output_position <= 6'd0;
+      output_entry <= 6'd0;
+      output_list <= 1'b0;
+      output_slice <= 2'd0;
+      output_iteration <= 3'd0;
+      virtual_words <= 48'd0;
+      reads_done <= 1'b0;
+    end else begin
+      if (layer_issue) begin
+        read_list[candidate_list][candidate_index[3:0]] <= candidate_entry;
+      end
+      // The entry of the next pulse is taken from its list a cycle ahead
+      if (layer_issue & candidate_last) begin
+        output_remaining <= candidate_index + 6'd1;
+        output_position <= 6'd0;
+        output_entry <= (candidate_index == 6'd0) ? candidate_entry : read_list[candidate_list][0];
+        output_list <= candidate_list;
+        output_slice <= candidate_slice;
+        output_iteration <= candidate_iteration;
+      end else if (pulse) begin
+        output_remaining <= output_remaining - 6'd1;
+        output_position <= next_position;
+        output_entry <= read_list[output_list][next_position[3:0]];
+      end
+
+      // Reads of an iteration
+      if ((phase != PHASE_LAYER) | iteration_end) begin
+        reads_done <= 1'b0;
+      end else if (layer_issue & candidate_final) begin
+        reads_done <= 1'b1;
+      end
+
+      // Words waiting for a virtual pulse
+      if (abandon) begin
+        virtual_words <= {48{1'b1}};
+      end else if (((phase == PHASE_IDLE) & (next_phase == PHASE_LAYER)) | iteration_end) begin
+        virtual_words <= ~named_words;
+      end else if (!virtual_active) begin
+        virtual_words <= 48'd0;
+      end else begin
+        virtual_words <= (virtual_words & ~(virtual_pulse ? virtual_choice : 48'd0)) | (pulse_deferred[1] ? (48'd1 << pulse_word[1]) : 48'd0);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Pulse pipeline, stage s is valid s cycles after the pulse
-  logic         pulse_valid [1:11];
-  logic [5:0]   pulse_word [1:11];
+  // ==========================================================================
+
+  // pulse_valid marks a layer pulse, pulse_state a pulse that forms a state:
+  // a layer pulse of a final entry, or a virtual pulse
   logic [4:0]   pulse_rotation [1:9];
   logic [6:0]   pulse_message [1:9];
   logic [7:0]   pulse_weight_address [1:2];
@@ -338,10 +689,19 @@ module bpd_controller
 
   always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
-      for (int stage = 1; stage <= 11; stage++) begin
+      for (int stage = 1; stage <= 14; stage++) begin
         pulse_valid[stage] <= 1'b0;
+        pulse_virtual[stage] <= 1'b0;
+        pulse_prior[stage] <= 1'b0;
+        pulse_state[stage] <= 1'b0;
+        pulse_kind[stage] <= 2'd0;
         pulse_word[stage] <= 6'd0;
+        pulse_column[stage] <= 4'd0;
       end
+      for (int stage = 1; stage <= 12; stage++) begin
+        pulse_iteration[stage] <= 3'd0;
+      end
+      pulse_deferred[1] <= 1'b0;
       for (int stage = 1; stage <= 9; stage++) begin
         pulse_rotation[stage] <= 5'd0;
         pulse_message[stage] <= 7'd0;
@@ -360,16 +720,31 @@ module bpd_controller
       end
     end else begin
       pulse_valid[1] <= pulse;
-      pulse_word[1] <= output_word;
+      pulse_virtual[1] <= virtual_pulse;
+      pulse_prior[1] <= virtual_pulse & !closing & !(|(named_words & virtual_choice));
+      pulse_deferred[1] <= pulse & output_deferred;
+      pulse_state[1] <= (pulse & output_state) | virtual_pulse;
+      pulse_kind[1] <= closing ? KIND_CLOSING : iteration_kind(pulse ? output_iteration : iteration);
+      pulse_word[1] <= pulse ? output_word : virtual_word;
+      pulse_column[1] <= pulse ? output_value.column : virtual_column;
+      pulse_iteration[1] <= pulse ? output_iteration : iteration;
       pulse_rotation[1] <= 5'd0 - output_rotation;
       pulse_message[1] <= output_message;
       pulse_weight_address[1] <= output_weight_address;
       pulse_weight_ram[1] <= output_iteration[2:1];
       pulse_store[1] <= store_read_pointer;
       pulse_damping[1] <= iteration_field(24'(cfg_damping), output_iteration);
-      for (int stage = 2; stage <= 11; stage++) begin
+      for (int stage = 2; stage <= 14; stage++) begin
         pulse_valid[stage] <= pulse_valid[stage-1];
+        pulse_virtual[stage] <= pulse_virtual[stage-1];
+        pulse_prior[stage] <= pulse_prior[stage-1];
+        pulse_state[stage] <= pulse_state[stage-1];
+        pulse_kind[stage] <= pulse_kind[stage-1];
         pulse_word[stage] <= pulse_word[stage-1];
+        pulse_column[stage] <= pulse_column[stage-1];
+      end
+      for (int stage = 2; stage <= 12; stage++) begin
+        pulse_iteration[stage] <= pulse_iteration[stage-1];
       end
       for (int stage = 2; stage <= 9; stage++) begin
         pulse_rotation[stage] <= pulse_rotation[stage-1];
@@ -389,159 +764,173 @@ module bpd_controller
   end
 
   // ==========================================================================
-  // Post pass, one column of three words per slot
+  // State reads and writes of the pulses
   // ==========================================================================
 
-  logic [4:0]   post_column;
-  logic [5:0]   column_base;
-  logic [1:0]   post_buffer;
-  logic [3:0]   post_position;
-  logic [3:0]   word_reads;
-  logic [1:0]   mask_count;
-  logic [3:0]   mask_start;
-  logic [3:0]   reads_end;
-  logic         is_word;
-  logic         is_mask;
-  logic         is_state;
-  logic         writes_state;
-  logic [1:0]   word_offset;
-  logic [5:0]   post_word;
-  logic [1:0]   column_buffer;
-  logic [1:0]   previous_buffer;
-  logic [5:0]   column_triple;
-  logic [6:0]   mask_number;
-  logic [1:0]   mask_low_buffer;
-  logic [1:0]   mask_low_entry;
-  logic [1:0]   mask_high_buffer;
-  logic [1:0]   mask_high_entry;
-  logic         post_stall;
-  logic         post_issue;
-  logic         reads_done;
-  logic         slot_end;
-  logic         pass_end;
+  // A layer pulse's state read comes 9 cycles after it, so that S_old meets
+  // P at the write pins in cycle 12. A deferred virtual pulse reads S in
+  // cycle 8 and P in cycle 9, or only P in the first iteration. A virtual
+  // pulse of a column that no layer names reads S in cycle 9 and its prior
+  // in cycle 10, and one of the closing pass only S in cycle 9. The state
+  // is written at the end of cycle 15.
+  logic         reads_state [8:14];
+  logic         writes_state [8:14];
+  logic         book_state;
+  logic         book_word;
+  logic [6:0]   book_address;
+  logic         state_write;
 
-  logic [39:0]  check_vector;
-  logic [39:0]  check_first;
-  logic [39:0]  check_rest;
-  logic [39:0]  column_match;
-  logic [1:0]   check_buffer;
-
-  // Read program of a slot: words first, then the masks of the previous column
   always_comb begin
-    if (post_column[4]) begin
-      word_reads = 4'd0;
-    end else if ((kind == KIND_FIRST) | (kind == KIND_CLOSING)) begin
-      word_reads = 4'd3;
-    end else begin
-      word_reads = 4'd6;
-    end
-    if (((kind == KIND_FINAL) | (kind == KIND_CLOSING)) & (post_column != 5'd0)) begin
-      mask_count = post_column[0] ? 2'd1 : 2'd2;
-    end else begin
-      mask_count = 2'd0;
-    end
-    mask_start = ((kind == KIND_FINAL) & !post_column[4]) ? 4'd6 : 4'd3;
-    reads_end = (mask_count != 2'd0) ? mask_start + 4'(mask_count) : word_reads;
-  end
-
-  assign is_word = post_position < word_reads;
-  assign is_mask = !is_word & (post_position >= mask_start) & (post_position < reads_end);
-  assign is_state = ((kind == KIND_UPDATE) | (kind == KIND_FINAL)) ? !post_position[0] : (kind == KIND_CLOSING);
-  assign writes_state = (kind == KIND_FIRST) | (kind == KIND_UPDATE);
-  assign word_offset = ((kind == KIND_UPDATE) | (kind == KIND_FINAL)) ? post_position[2:1] : post_position[1:0];
-  assign post_word = column_base + 6'(word_offset);
-
-  // Decision buffers rotate with the column; masks use the previous column
-  assign column_buffer = (post_buffer == 2'd0) ? 2'd2 : post_buffer - 2'd1;
-  assign previous_buffer = (column_buffer == 2'd0) ? 2'd2 : column_buffer - 2'd1;
-  assign column_triple = column_base - 6'd3;
-
-  // Mask word m holds posterior words 2m and 2m + 1
-  always_comb begin
-    if (post_column[0]) begin
-      mask_number = 7'(column_triple >> 1);
-      mask_low_buffer = column_buffer;
-      mask_low_entry = 2'd0;
-      mask_high_buffer = column_buffer;
-      mask_high_entry = 2'd1;
-    end else if (post_position == mask_start) begin
-      mask_number = 7'((column_triple - 6'd1) >> 1);
-      mask_low_buffer = previous_buffer;
-      mask_low_entry = 2'd2;
-      mask_high_buffer = column_buffer;
-      mask_high_entry = 2'd0;
-    end else begin
-      mask_number = 7'((column_triple + 6'd1) >> 1);
-      mask_low_buffer = column_buffer;
-      mask_low_entry = 2'd1;
-      mask_high_buffer = column_buffer;
-      mask_high_entry = 2'd2;
+    for (int stage = 8; stage <= 14; stage++) begin
+      reads_state[stage] = (pulse_kind[stage] == KIND_UPDATE) | (pulse_kind[stage] == KIND_FINAL);
+      writes_state[stage] = (pulse_kind[stage] == KIND_FIRST) | (pulse_kind[stage] == KIND_UPDATE);
     end
   end
 
-  // A posterior read waits for a pending layer write, and a state write must
-  // come after the last layer write
-  assign post_stall = is_word & !is_state & (word_flag(64'(scoreboard), post_word) | (writes_state & (write_countdown > 4'd6)));
-  assign post_issue = (phase == PHASE_POST) & (is_word | is_mask) & !post_stall;
-
-  // The recheck of a column runs during the next slot
-  assign check_first = check_vector & (~check_vector + 40'd1);
-  assign check_rest = check_vector & ~check_first;
-  assign reads_done = (post_position >= reads_end) | ((post_position == reads_end - 4'd1) & !post_stall);
-  assign slot_end = (phase == PHASE_POST) & reads_done & (check_rest == 40'd0);
-  assign pass_end = slot_end & (post_column[4] | ((post_column == 5'd15) & writes_state));
+  assign book_state = pulse_virtual[8] & !pulse_prior[8] & reads_state[8];
+  assign book_word = pulse_state[9] & ((pulse_virtual[9] & !pulse_prior[9]) | reads_state[9]);
+  assign booked = book_state | book_word;
+  assign state_write = pulse_state[14] & writes_state[14];
 
   always_comb begin
-    for (int entry = 0; entry < 40; entry++) begin
-      column_match[entry] = table_entry[entry].column == post_column[3:0];
+    if (book_state) begin
+      book_address = 7'd48 + 7'(pulse_word[8]);
+    end else if (pulse_virtual[9] & !pulse_prior[9] & (pulse_kind[9] != KIND_CLOSING)) begin
+      book_address = 7'(pulse_word[9]);
+    end else begin
+      book_address = 7'd48 + 7'(pulse_word[9]);
     end
   end
 
   always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
-      post_column <= 5'd0;
-      column_base <= 6'd0;
-      post_buffer <= 2'd0;
-      post_position <= 4'd0;
-      check_vector <= 40'd0;
-      check_buffer <= 2'd0;
+      post_hold_state <= 1'b0;
+      post_update <= 1'b0;
+      post_p_from_write <= 1'b0;
+      post_p_from_prior <= 1'b0;
+      post_s_from_read <= 1'b0;
+      post_s_from_hold <= 1'b0;
+      post_state_factor <= 3'd0;
+      post_decision_write <= 1'b0;
+      post_decision_word <= 6'd0;
     end else begin
-      if (phase != PHASE_POST) begin
-        post_column <= 5'd0;
-        column_base <= 6'd0;
-        post_buffer <= 2'd0;
-        post_position <= 4'd0;
-      end else if (slot_end) begin
-        post_column <= post_column + 5'd1;
-        column_base <= column_base + 6'd3;
-        post_buffer <= (post_buffer == 2'd2) ? 2'd0 : post_buffer + 2'd1;
-        post_position <= 4'd0;
-      end else if ((post_position < reads_end) & !post_stall) begin
-        post_position <= post_position + 4'd1;
+      post_hold_state <= pulse_virtual[10] & !pulse_prior[10] & reads_state[10];
+      post_update <= pulse_state[11];
+      post_p_from_write <= pulse_state[11] & !pulse_virtual[11];
+      post_p_from_prior <= pulse_prior[11];
+      post_s_from_read <= pulse_state[11] & (!pulse_virtual[11] | pulse_prior[11]) & reads_state[11];
+      post_s_from_hold <= pulse_state[11] & pulse_virtual[11] & !pulse_prior[11] & reads_state[11];
+      post_state_factor <= (pulse_kind[12] == KIND_CLOSING) ? 3'd0 : iteration_field(24'(cfg_state_factor), pulse_iteration[12]);
+      post_decision_write <= pulse_state[14];
+      post_decision_word <= pulse_word[14];
+    end
+  end
+
+  // ==========================================================================
+  // Decisions, recheck queue and early stop
+  // ==========================================================================
+
+  // The circulants of a column are queued for the recheck once its three
+  // e-words have been formed
+  logic [5:0]   decision_count;
+  logic [1:0]   column_count [16];
+  logic         column_complete;
+  logic [39:0]  column_match;
+  logic         check_pending;
+  logic [3:0]   check_wait;
+  logic         check_event;
+  logic         check_clear;
+  logic [39:0]  check_vector;
+  logic [39:0]  check_first;
+  logic [39:0]  check_rest;
+
+  always_comb begin
+    for (int entry = 0; entry < 40; entry++) begin
+      column_match[entry] = table_entry[entry].column == pulse_column[14];
+    end
+  end
+
+  assign column_complete = pulse_state[14] & (column_count[pulse_column[14]] == 2'd2);
+  assign check_first = check_vector & (~check_vector + 40'd1);
+  assign check_rest = check_vector & ~check_first;
+
+  // The recheck of iteration n settles 9 cycles after its last circulant.
+  // Early stop is judged then, after iterations 0 to 4. The accumulator and
+  // counts are then cleared for iteration n + 1, whose states wait for it.
+  assign check_event = (check_wait == 4'd1) & (settled < 3'd5) & !closing & ((phase == PHASE_LAYER) | (phase == PHASE_POST));
+  assign abandon = check_event & post_converged & cfg_early_stop;
+  assign check_clear = check_event | ((phase == PHASE_IDLE) & (next_phase == PHASE_LAYER));
+
+  always_ff @(posedge control_clock) begin
+    if (!core_reset_n) begin
+      decision_count <= 6'd0;
+      for (int column = 0; column < 16; column++) begin
+        column_count[column] <= 2'd0;
       end
-      if (slot_end & !post_column[4]) begin
-        check_vector <= column_match;
-        check_buffer <= post_buffer;
+      check_pending <= 1'b0;
+      check_wait <= 4'd0;
+      check_vector <= 40'd0;
+      settled <= 3'd0;
+      post_clear <= 1'b0;
+    end else begin
+      post_clear <= check_clear;
+      if (check_clear) begin
+        decision_count <= 6'd0;
+        for (int column = 0; column < 16; column++) begin
+          column_count[column] <= 2'd0;
+        end
+      end else if (pulse_state[14]) begin
+        decision_count <= decision_count + 6'd1;
+        for (int column = 0; column < 16; column++) begin
+          if (pulse_column[14] == 4'(column)) begin
+            column_count[column] <= column_count[column] + 2'd1;
+          end
+        end
+      end
+
+      if (check_clear) begin
+        check_pending <= 1'b0;
+      end else if (pulse_state[14] & (decision_count == 6'd47)) begin
+        check_pending <= 1'b1;
+      end else if (check_pending & (check_vector == 40'd0)) begin
+        check_pending <= 1'b0;
+      end
+      if (check_clear) begin
+        check_wait <= 4'd0;
+      end else if (check_pending & (check_vector == 40'd0)) begin
+        check_wait <= 4'd9;
+      end else if (check_wait != 4'd0) begin
+        check_wait <= check_wait - 4'd1;
+      end
+
+      if ((phase == PHASE_IDLE) & (next_phase == PHASE_LAYER)) begin
+        check_vector <= 40'd0;
       end else begin
-        check_vector <= check_rest;
+        check_vector <= check_rest | (column_complete ? column_match : 40'd0);
+      end
+
+      if ((phase == PHASE_IDLE) & (next_phase == PHASE_LAYER)) begin
+        settled <= 3'd0;
+      end else if (check_event & !abandon) begin
+        settled <= settled + 3'd1;
       end
     end
   end
 
   // Recheck pipeline, applied six cycles after the pop
   logic         check_valid [1:5];
-  table_entry_t check_value [1:1];
-  logic [1:0]   check_stage_buffer [1:5];
+  logic [39:0]  check_onehot [1:1];
+  table_entry_t check_value;
+  logic [3:0]   check_column [2:5];
   logic [2:0]   check_layer [2:5];
   logic [5:0]   check_entry [2:5];
   logic [14:0]  check_rotation [2:5];
-  table_entry_t check_selected;
 
   always_comb begin
-    check_selected = '0;
+    check_value = '0;
     for (int entry = 0; entry < 40; entry++) begin
-      if (check_first[entry]) begin
-        check_selected = check_selected | table_entry[entry];
+      if (check_onehot[1][entry]) begin
+        check_value = check_value | table_entry[entry];
       end
     end
   end
@@ -550,32 +939,53 @@ module bpd_controller
     if (!core_reset_n) begin
       for (int stage = 1; stage <= 5; stage++) begin
         check_valid[stage] <= 1'b0;
-        check_stage_buffer[stage] <= 2'd0;
       end
-      check_value[1] <= '0;
+      check_onehot[1] <= 40'd0;
       for (int stage = 2; stage <= 5; stage++) begin
+        check_column[stage] <= 4'd0;
         check_layer[stage] <= 3'd0;
         check_entry[stage] <= 6'd0;
         check_rotation[stage] <= 15'd0;
       end
     end else begin
       check_valid[1] <= check_vector != 40'd0;
-      check_value[1] <= check_selected;
-      check_stage_buffer[1] <= check_buffer;
+      check_onehot[1] <= check_first;
       check_valid[2] <= check_valid[1];
-      check_stage_buffer[2] <= check_stage_buffer[1];
-      check_layer[2] <= check_value[1].layer;
+      check_column[2] <= check_value.column;
+      check_layer[2] <= check_value.layer;
       for (int slice = 0; slice < 3; slice++) begin
-        check_entry[2][2*slice +: 2] <= slice_offset(check_value[1].rest, 2'(slice));
-        check_rotation[2][5*slice +: 5] <= slice_rotation(check_value[1].third, check_value[1].rest, 2'(slice));
+        check_entry[2][2*slice +: 2] <= slice_offset(check_value.rest, 2'(slice));
+        check_rotation[2][5*slice +: 5] <= slice_rotation(check_value.third, check_value.rest, 2'(slice));
       end
       for (int stage = 3; stage <= 5; stage++) begin
         check_valid[stage] <= check_valid[stage-1];
-        check_stage_buffer[stage] <= check_stage_buffer[stage-1];
+        check_column[stage] <= check_column[stage-1];
         check_layer[stage] <= check_layer[stage-1];
         check_entry[stage] <= check_entry[stage-1];
         check_rotation[stage] <= check_rotation[stage-1];
       end
+    end
+  end
+
+  // ==========================================================================
+  // Mask reads of the final and closing passes
+  // ==========================================================================
+
+  // Mask word m holds the masks of posterior words 2m and 2m + 1
+  logic [4:0]   mask_index;
+  logic         mask_issue;
+  logic         tail_done;
+
+  assign mask_issue = (phase == PHASE_POST) & (decision_count == 6'd48) & (mask_index != 5'd24);
+  assign tail_done = (phase == PHASE_POST) & (mask_index == 5'd24) & (check_vector == 40'd0) & !check_pending;
+
+  always_ff @(posedge control_clock) begin
+    if (!core_reset_n) begin
+      mask_index <= 5'd0;
+    end else if (phase != PHASE_POST) begin
+      mask_index <= 5'd0;
+    end else if (mask_issue) begin
+      mask_index <= mask_index + 5'd1;
     end
   end
 
@@ -594,14 +1004,8 @@ module bpd_controller
   logic [3:0]   read_store [1:5];
   logic [2:0]   read_check_layer [1:5];
   logic [1:0]   read_slice [1:5];
-  logic         read_hold [1:2];
-  logic         read_update [1:5];
   logic         read_mask [1:2];
-  logic [7:0]   read_mask_place [1:2];
-  logic         read_state_write [1:5];
-  logic [5:0]   read_word [1:5];
-  logic [1:0]   read_buffer [1:5];
-  logic [1:0]   read_entry [1:5];
+  logic [4:0]   read_mask_number [1:2];
 
   always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
@@ -613,47 +1017,34 @@ module bpd_controller
         read_store[stage] <= 4'd0;
         read_check_layer[stage] <= 3'd0;
         read_slice[stage] <= 2'd0;
-        read_update[stage] <= 1'b0;
-        read_state_write[stage] <= 1'b0;
-        read_word[stage] <= 6'd0;
-        read_buffer[stage] <= 2'd0;
-        read_entry[stage] <= 2'd0;
       end
       read_message[1] <= 1'b0;
       read_message_address[1] <= 7'd0;
       for (int stage = 1; stage <= 2; stage++) begin
         read_stage_rotation[stage] <= 5'd0;
-        read_hold[stage] <= 1'b0;
         read_mask[stage] <= 1'b0;
-        read_mask_place[stage] <= 8'd0;
+        read_mask_number[stage] <= 5'd0;
       end
       for (int stage = 1; stage <= 3; stage++) begin
         read_zero[stage] <= 1'b0;
       end
     end else begin
       read_layer[1] <= layer_issue;
-      read_message[1] <= layer_issue & (iteration != 3'd0);
+      read_message[1] <= layer_issue & (candidate_iteration != 3'd0);
       read_message_address[1] <= candidate_message;
       read_stage_rotation[1] <= candidate_rotation;
-      read_zero[1] <= iteration == 3'd0;
+      read_zero[1] <= candidate_iteration == 3'd0;
       read_first[1] <= candidate_first;
       read_last[1] <= candidate_last;
       read_index[1] <= candidate_index[3:0];
       read_store[1] <= store_write_pointer;
       read_check_layer[1] <= candidate_layer;
       read_slice[1] <= candidate_slice;
-      read_hold[1] <= post_issue & is_word & is_state & (kind != KIND_CLOSING);
-      read_update[1] <= post_issue & is_word & !(is_state & (kind != KIND_CLOSING));
-      read_mask[1] <= post_issue & is_mask;
-      read_mask_place[1] <= {mask_low_buffer, mask_low_entry, mask_high_buffer, mask_high_entry};
-      read_state_write[1] <= post_issue & is_word & !is_state & writes_state;
-      read_word[1] <= post_word;
-      read_buffer[1] <= post_buffer;
-      read_entry[1] <= word_offset;
+      read_mask[1] <= mask_issue;
+      read_mask_number[1] <= mask_index;
       read_stage_rotation[2] <= read_stage_rotation[1];
-      read_hold[2] <= read_hold[1];
       read_mask[2] <= read_mask[1];
-      read_mask_place[2] <= read_mask_place[1];
+      read_mask_number[2] <= read_mask_number[1];
       for (int stage = 2; stage <= 3; stage++) begin
         read_zero[stage] <= read_zero[stage-1];
       end
@@ -665,11 +1056,6 @@ module bpd_controller
         read_store[stage] <= read_store[stage-1];
         read_check_layer[stage] <= read_check_layer[stage-1];
         read_slice[stage] <= read_slice[stage-1];
-        read_update[stage] <= read_update[stage-1];
-        read_state_write[stage] <= read_state_write[stage-1];
-        read_word[stage] <= read_word[stage-1];
-        read_buffer[stage] <= read_buffer[stage-1];
-        read_entry[stage] <= read_entry[stage-1];
       end
     end
   end
@@ -691,6 +1077,7 @@ module bpd_controller
   logic [5:0]   graph_index;
   logic [14:0]  graph_entry;
   table_entry_t graph_value;
+  table_entry_t graph_read;
   logic [6:0]   shift_value;
   logic [4:0]   shift_third;
 
@@ -740,15 +1127,12 @@ module bpd_controller
   // ==========================================================================
 
   logic         all_landed;
-  logic         check_pending;
-  logic [3:0]   check_wait;
+  logic         layer_done;
   logic [3:0]   finish_count;
 
-  assign all_landed = (output_remaining == 6'd0) & (write_countdown == 4'd0) & !read_state_write[1] & !read_state_write[2] & !read_state_write[3] & !read_state_write[4] & !read_state_write[5];
+  assign all_landed = (output_remaining == 6'd0) & (write_countdown == 4'd0);
   assign start_condition = cfg_enable & window_ready & initialized & !init_request & !memory_pending;
-
-  // Early stop, judged once the recheck of an updated iteration has settled
-  assign abandon = (check_wait == 4'd1) & post_converged & cfg_early_stop & (phase == PHASE_LAYER);
+  assign layer_done = reads_done & virtual_done & ((output_remaining == 6'd0) | (iteration <= settled));
 
   always_comb begin
     next_phase = phase;
@@ -768,19 +1152,17 @@ module bpd_controller
         end
       end
       PHASE_INIT: begin
-        if ((init_word == 6'd48) & !init_valid[1] & !init_valid[2] & !init_valid[3]) begin
+        if ((init_word == 6'd48) & !init_valid[1] & !init_valid[2] & !init_valid[3] & !scan_active) begin
           next_phase = PHASE_IDLE;
         end
       end
       PHASE_LAYER: begin
-        if (abandon | (layer_issue & candidate_final)) begin
+        if (abandon | (layer_done & (iteration == 3'd5))) begin
           next_phase = PHASE_POST;
         end
       end
       PHASE_POST: begin
-        if (pass_end & writes_state) begin
-          next_phase = PHASE_LAYER;
-        end else if (pass_end) begin
+        if (tail_done) begin
           next_phase = PHASE_FINISH;
         end
       end
@@ -796,8 +1178,6 @@ module bpd_controller
       end
     endcase
   end
-
-  assign prime = (phase != PHASE_LAYER) & (next_phase == PHASE_LAYER);
 
   // Free clock: these see a memory request, an enable edge or a new window
   always_ff @(posedge clk) begin
@@ -834,63 +1214,41 @@ module bpd_controller
     if (!core_reset_n) begin
       window_active <= 1'b0;
       iteration <= 3'd0;
-      kind <= KIND_FIRST;
+      closing <= 1'b0;
       reported_iterations <= 3'd0;
       window_patch <= 3'd0;
       window_sequence <= 2'd0;
-      check_pending <= 1'b0;
-      check_wait <= 4'd0;
       finish_count <= 4'd0;
       window_start <= 1'b0;
       window_done <= 1'b0;
       result_valid <= 1'b0;
       result_data <= 40'd0;
-      post_state_factor <= 3'd0;
-      post_clear <= 1'b0;
       post_count_valid <= 1'b0;
       post_count_layer <= 3'd0;
     end else begin
       window_start <= 1'b0;
       window_done <= 1'b0;
       result_valid <= 1'b0;
-      post_clear <= 1'b0;
 
-      // Window start
+      // Window start and iterations
       if ((phase == PHASE_IDLE) & (next_phase == PHASE_LAYER)) begin
         window_start <= 1'b1;
         window_active <= 1'b1;
         iteration <= 3'd0;
+        closing <= 1'b0;
         window_patch <= cfg_patch;
         window_sequence <= decode_sequence;
-      end
-
-      // Pass changes
-      if ((phase == PHASE_LAYER) & (next_phase == PHASE_POST)) begin
-        post_clear <= 1'b1;
-        if (abandon) begin
-          kind <= KIND_CLOSING;
-          post_state_factor <= 3'd0;
-          reported_iterations <= iteration;
-        end else begin
-          kind <= (iteration == 3'd0) ? KIND_FIRST : (iteration == 3'd5) ? KIND_FINAL : KIND_UPDATE;
-          post_state_factor <= iteration_field(24'(cfg_state_factor), iteration);
-          reported_iterations <= 3'd6;
-        end
-      end
-      if ((phase == PHASE_POST) & (next_phase == PHASE_LAYER)) begin
+      end else if (iteration_end) begin
         iteration <= iteration + 3'd1;
       end
 
-      // Recheck of an updated iteration
-      if (pass_end & writes_state) begin
-        check_pending <= 1'b1;
-      end else if (check_pending & (check_vector == 40'd0)) begin
-        check_pending <= 1'b0;
-      end
-      if (check_pending & (check_vector == 40'd0)) begin
-        check_wait <= 4'd9;
-      end else if (check_wait != 4'd0) begin
-        check_wait <= check_wait - 4'd1;
+      // Early stop reports the iterations up to the one that satisfied the
+      // syndrome, and the closing pass takes over
+      if (abandon) begin
+        closing <= 1'b1;
+        reported_iterations <= settled + 3'd1;
+      end else if ((phase == PHASE_LAYER) & (next_phase == PHASE_POST)) begin
+        reported_iterations <= 3'd6;
       end
 
       // Counts and result
@@ -917,33 +1275,41 @@ module bpd_controller
   // Scoreboard, pointers and write countdown
   // ==========================================================================
 
+  // A partial slice left by early stop never writes, so the scoreboard is
+  // cleared once every write has landed
+  always_comb begin
+    for (int word = 0; word < 48; word++) begin
+      if ((phase == PHASE_DRAIN) & all_landed) begin
+        scoreboard_next[word] = 1'b0;
+      end else if (layer_issue & (candidate_word == 6'(word))) begin
+        scoreboard_next[word] = 1'b1;
+      end else if (pulse_valid[11] & (pulse_word[11] == 6'(word))) begin
+        scoreboard_next[word] = 1'b0;
+      end else begin
+        scoreboard_next[word] = scoreboard[word];
+      end
+    end
+  end
+
   always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
       scoreboard <= 48'd0;
-      slice_words <= 48'd0;
+      for (int entry = 0; entry < 40; entry++) begin
+        column_pending[entry] <= 4'd0;
+      end
       write_countdown <= 4'd0;
       store_write_pointer <= 4'd0;
       store_read_pointer <= 4'd0;
     end else begin
-      // A partial slice left by early stop never writes, so the scoreboard
-      // is cleared once every write has landed
-      for (int word = 0; word < 48; word++) begin
-        if ((phase == PHASE_DRAIN) & all_landed) begin
-          scoreboard[word] <= 1'b0;
-        end else if (layer_issue & (candidate_word == 6'(word))) begin
-          scoreboard[word] <= 1'b1;
-        end else if (pulse_valid[11] & (pulse_word[11] == 6'(word))) begin
-          scoreboard[word] <= 1'b0;
+      scoreboard <= scoreboard_next;
+      for (int entry = 0; entry < 40; entry++) begin
+        for (int column = 0; column < 16; column++) begin
+          if (table_entry[entry].column == 4'(column)) begin
+            column_pending[entry] <= {1'b0, scoreboard_next[3*column +: 3]};
+          end
         end
       end
-      for (int word = 0; word < 48; word++) begin
-        if ((layer_issue & candidate_last) | (phase == PHASE_DRAIN)) begin
-          slice_words[word] <= 1'b0;
-        end else if (layer_issue & (candidate_word == 6'(word))) begin
-          slice_words[word] <= 1'b1;
-        end
-      end
-      if (pulse) begin
+      if (pulse | virtual_pulse) begin
         write_countdown <= WRITE_LATENCY;
       end else if (write_countdown != 4'd0) begin
         write_countdown <= write_countdown - 4'd1;
@@ -998,30 +1364,29 @@ module bpd_controller
       mem_rdata <= 32'd0;
       graph_index <= 6'd0;
       graph_entry <= 15'd0;
+      graph_read <= '0;
       post_load_prior <= 1'b0;
       post_load_memory <= 1'b0;
     end else begin
-      // Posterior reads: layer, post pass or memory port
-      posterior_read_enable <= layer_issue | post_issue | ((phase == PHASE_MEMORY) & (memory_step == 3'd0) & posterior_access & !mem_write);
+      // Posterior reads: layer, booked state, mask or memory port
+      posterior_read_enable <= layer_issue | booked | mask_issue | ((phase == PHASE_MEMORY) & (memory_step == 3'd0) & posterior_access & !mem_write);
       if (layer_issue) begin
         posterior_read_address <= 7'(candidate_word);
-      end else if (post_issue & is_mask) begin
-        posterior_read_address <= 7'd96 + mask_number;
-      end else if (post_issue & is_state) begin
-        posterior_read_address <= 7'd48 + 7'(post_word);
-      end else if (post_issue) begin
-        posterior_read_address <= 7'(post_word);
+      end else if (booked) begin
+        posterior_read_address <= book_address;
+      end else if (mask_issue) begin
+        posterior_read_address <= 7'd96 + 7'(mask_index);
       end else begin
         posterior_read_address <= mem_address[11:5];
       end
 
       // Posterior writes: layer outputs, states, priors or memory port
-      posterior_write_enable <= pulse_valid[11] | read_state_write[5] | init_valid[3] | ((phase == PHASE_MEMORY) & (memory_step == 3'd1) & posterior_access & mem_write & highest_part);
+      posterior_write_enable <= pulse_valid[11] | state_write | init_valid[3] | ((phase == PHASE_MEMORY) & (memory_step == 3'd1) & posterior_access & mem_write & highest_part);
       posterior_write_rotated <= pulse_valid[11];
       if (pulse_valid[11]) begin
         posterior_write_address <= 7'(pulse_word[11]);
-      end else if (read_state_write[5]) begin
-        posterior_write_address <= 7'd48 + 7'(read_word[5]);
+      end else if (state_write) begin
+        posterior_write_address <= 7'd48 + 7'(pulse_word[14]);
       end else if (init_valid[3]) begin
         posterior_write_address <= 7'(init_stage_word[3]);
       end else begin
@@ -1039,6 +1404,10 @@ module bpd_controller
         weight_enable <= 3'd1 << pulse_weight_ram[2];
         weight_write_enable <= 1'b0;
         weight_address <= pulse_weight_address[2];
+      end else if (pulse_prior[9]) begin
+        weight_enable <= 3'd1 << pulse_word[9][5:4];
+        weight_write_enable <= 1'b0;
+        weight_address <= {4'hF, pulse_word[9][3:0]};
       end else if (init_issue) begin
         weight_enable <= 3'd1 << init_word[5:4];
         weight_write_enable <= 1'b0;
@@ -1053,6 +1422,8 @@ module bpd_controller
       end
       if (pulse_valid[4]) begin
         weight_select <= pulse_weight_ram[4];
+      end else if (pulse_prior[11]) begin
+        weight_select <= pulse_word[11][5:4];
       end else if (init_valid[2]) begin
         weight_select <= init_ram[2];
       end else if (phase == PHASE_MEMORY) begin
@@ -1079,8 +1450,12 @@ module bpd_controller
         graph_entry <= mem_entry;
       end
       if ((phase == PHASE_MEMORY) & (memory_step == 3'd1) & graph_access) begin
+        graph_read <= graph_value;
+        mem_done <= mem_write;
+      end
+      if ((phase == PHASE_MEMORY) & (memory_step == 3'd2) & graph_access & !mem_write) begin
         mem_done <= 1'b1;
-        mem_rdata <= {16'd0, graph_value.last, graph_value.layer, 1'b0, 7'(graph_value.third) * 7'd3 + 7'(graph_value.rest), graph_value.column};
+        mem_rdata <= {16'd0, graph_read.last, graph_read.layer, 1'b0, 7'(graph_read.third) * 7'd3 + 7'(graph_read.rest), graph_read.column};
       end
       if ((phase == PHASE_MEMORY) & (memory_step == 3'd1) & !graph_access & mem_write) begin
         mem_done <= 1'b1;
@@ -1137,20 +1512,13 @@ module bpd_controller
       fold_syndrome <= 32'd0;
       store_write_address <= 4'd0;
       store_read_address <= 4'd0;
+      output_step <= 1'b0;
       damping <= 3'd0;
-      post_hold_state <= 1'b0;
-      post_update <= 1'b0;
-      post_decision_write <= 1'b0;
-      post_decision_buffer <= 2'd0;
-      post_decision_entry <= 2'd0;
       post_mask_valid <= 1'b0;
-      post_mask_low_buffer <= 2'd0;
-      post_mask_low_entry <= 2'd0;
-      post_mask_high_buffer <= 2'd0;
-      post_mask_high_entry <= 2'd0;
+      post_mask_number <= 5'd0;
       post_check_valid <= 1'b0;
       post_check_layer <= 3'd0;
-      post_check_buffer <= 2'd0;
+      post_check_column <= 4'd0;
       post_check_entry <= 6'd0;
       post_check_rotation <= 15'd0;
     end else begin
@@ -1165,23 +1533,17 @@ module bpd_controller
 
       // Lane outputs
       store_read_address <= pulse_store[5];
+      output_step <= pulse_valid[5];
       damping <= pulse_damping[6];
 
-      // State update at the pins
-      post_hold_state <= read_hold[2];
-      post_update <= read_update[2];
+      // Masks; the post-stage selects the e-words a cycle ahead of the data
       post_mask_valid <= read_mask[2];
-      {post_mask_low_buffer, post_mask_low_entry, post_mask_high_buffer, post_mask_high_entry} <= read_mask_place[2];
-
-      // Decision words
-      post_decision_write <= read_update[5];
-      post_decision_buffer <= read_buffer[5];
-      post_decision_entry <= read_entry[5];
+      post_mask_number <= read_mask_number[1];
 
       // Recheck
       post_check_valid <= check_valid[5];
       post_check_layer <= check_layer[5];
-      post_check_buffer <= check_stage_buffer[5];
+      post_check_column <= check_column[5];
       post_check_entry <= check_entry[5];
       post_check_rotation <= check_rotation[5];
     end

@@ -5,20 +5,21 @@
 module bpd_post_stage (
   input  logic         clk,
   input  logic [255:0] read_data,
+  input  logic [255:0] layer_write_data,
   input  logic         hold_state,
   input  logic         update,
+  input  logic         p_from_write,
+  input  logic         p_from_prior,
+  input  logic         s_from_read,
+  input  logic         s_from_hold,
   input  logic [2:0]   state_factor,
   input  logic         decision_write,
-  input  logic [1:0]   decision_buffer,
-  input  logic [1:0]   decision_entry,
+  input  logic [5:0]   decision_word,
   input  logic         mask_valid,
-  input  logic [1:0]   mask_low_buffer,
-  input  logic [1:0]   mask_low_entry,
-  input  logic [1:0]   mask_high_buffer,
-  input  logic [1:0]   mask_high_entry,
+  input  logic [4:0]   mask_number,
   input  logic         check_valid,
   input  logic [2:0]   check_layer,
-  input  logic [1:0]   check_buffer,
+  input  logic [3:0]   check_column,
   input  logic [5:0]   check_entry,
   input  logic [14:0]  check_rotation,
   input  logic         clear,
@@ -45,25 +46,14 @@ module bpd_post_stage (
     return total;
   endfunction
 
-  // Buffer and entry 3 do not exist and read 0
-  function automatic logic [31:0] stored_decision(logic [31:0] words [3][3], logic [1:0] buffer, logic [1:0] entry);
-    logic [31:0] value;
-    value = '0;
-    for (int row = 0; row < 3; row++) begin
-      for (int column = 0; column < 3; column++) begin
-        if ((buffer == 2'(row)) & (entry == 2'(column))) begin
-          value = words[row][column];
-        end
-      end
-    end
-    return value;
-  endfunction
-
   // --------------------------------------------------------------------------
   // State update, S = rnd(((8 - b) P + b S_old) / 8) as 8 P + b (S_old - P)
   // --------------------------------------------------------------------------
 
   logic [255:0]  state_data;
+  logic [255:0]  prior_posterior;
+  logic [255:0]  state_source;
+  logic [255:0]  posterior_source;
   logic [287:0]  difference;
   logic [255:0]  posterior_data;
   logic [351:0]  mixed;
@@ -71,12 +61,33 @@ module bpd_post_stage (
   logic [255:0]  rounded;
   logic [255:0]  next_write;
 
-  // S_old is 0 in the passes that read no state, cleared at the pass start
+  // A state read that comes a cycle ahead of its P read is held
   always_ff @(posedge clk) begin
     if (hold_state) begin
       state_data <= read_data;
-    end else if (clear) begin
-      state_data <= '0;
+    end
+  end
+
+  // P is the layer's write data at the write pins, 4 x prior for a column
+  // that no layer names, or a read; S_old is a read, the held read, or 0
+  // where no state is read
+  always_comb begin
+    for (int element = 0; element < 32; element++) begin
+      prior_posterior[8*element +: 8] = {2'b00, prior_data[4*element +: 4], 2'b00};
+    end
+    if (p_from_write) begin
+      posterior_source = layer_write_data;
+    end else if (p_from_prior) begin
+      posterior_source = prior_posterior;
+    end else begin
+      posterior_source = read_data;
+    end
+    if (s_from_read) begin
+      state_source = read_data;
+    end else if (s_from_hold) begin
+      state_source = state_data;
+    end else begin
+      state_source = '0;
     end
   end
 
@@ -84,8 +95,8 @@ module bpd_post_stage (
   always_ff @(posedge clk) begin
     for (int element = 0; element < 32; element++) begin
       if (update) begin
-        difference[9*element +: 9] <= 9'(signed'(state_data[8*element +: 8])) - 9'(signed'(read_data[8*element +: 8]));
-        posterior_data[8*element +: 8] <= read_data[8*element +: 8];
+        difference[9*element +: 9] <= 9'(signed'(state_source[8*element +: 8])) - 9'(signed'(posterior_source[8*element +: 8]));
+        posterior_data[8*element +: 8] <= posterior_source[8*element +: 8];
       end
     end
   end
@@ -124,21 +135,26 @@ module bpd_post_stage (
   end
 
   // --------------------------------------------------------------------------
-  // Decision words of three columns
+  // Decision store, one e-word per posterior word
   // --------------------------------------------------------------------------
 
-  logic [31:0] decision;
-  logic [31:0] decisions [3][3];
+  logic [31:0]   decision;
+  logic [1535:0] decisions;
+  logic [95:0]   column_decisions;
 
-  always_comb begin
+  // The sign bits of the write register, kept apart from it for the load of
+  // the store
+  always_ff @(posedge clk) begin
     for (int element = 0; element < 32; element++) begin
-      decision[element] = write_data[8*element + 7];
+      decision[element] <= next_write[8*element + 7];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decision_write) begin
-      decisions[decision_buffer][decision_entry] <= decision;
+    for (int word = 0; word < 48; word++) begin
+      if (decision_write & (decision_word == 6'(word))) begin
+        decisions[32*word +: 32] <= decision;
+      end
     end
   end
 
@@ -166,8 +182,18 @@ module bpd_post_stage (
   logic [31:0] high_decision;
   logic [3:0]  mask_parity;
 
-  assign low_decision = stored_decision(decisions, mask_low_buffer, mask_low_entry);
-  assign high_decision = stored_decision(decisions, mask_high_buffer, mask_high_entry);
+  // Mask word m covers posterior words 2m and 2m + 1, selected a cycle
+  // ahead of its data; numbers above 23 read 0
+  always_ff @(posedge clk) begin
+    low_decision <= '0;
+    high_decision <= '0;
+    for (int number = 0; number < 24; number++) begin
+      if (mask_number == 5'(number)) begin
+        low_decision <= decisions[64*number +: 32];
+        high_decision <= decisions[64*number + 32 +: 32];
+      end
+    end
+  end
 
   always_comb begin
     mask_parity = 4'd0;
@@ -198,13 +224,28 @@ module bpd_post_stage (
   logic [4:0]   source_lane;
   logic [31:0]  rotated [3];
 
-  // Stage 1, the decision word of each slice
+  // Stage 1, the decision word of each slice from the three of the column;
+  // offset 3 reads 0
+  always_comb begin
+    column_decisions = '0;
+    for (int column = 0; column < 16; column++) begin
+      if (check_column == 4'(column)) begin
+        column_decisions = decisions[96*column +: 96];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     apply_valid <= check_valid;
     apply_layer <= check_layer;
     apply_rotation <= check_rotation;
     for (int slice = 0; slice < 3; slice++) begin
-      source[slice] <= stored_decision(decisions, check_buffer, check_entry[2*slice +: 2]);
+      case (check_entry[2*slice +: 2])
+        2'd0:    source[slice] <= column_decisions[31:0];
+        2'd1:    source[slice] <= column_decisions[63:32];
+        2'd2:    source[slice] <= column_decisions[95:64];
+        default: source[slice] <= '0;
+      endcase
     end
   end
 

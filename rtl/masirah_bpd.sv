@@ -226,20 +226,21 @@ module masirah_bpd (
   logic [3:0]   store_write_address;
   logic [3:0]   store_read_address;
   logic [2:0]   damping;
+  logic         output_step;
   logic         post_hold_state;
   logic         post_update;
+  logic         post_p_from_write;
+  logic         post_p_from_prior;
+  logic         post_s_from_read;
+  logic         post_s_from_hold;
   logic [2:0]   post_state_factor;
   logic         post_decision_write;
-  logic [1:0]   post_decision_buffer;
-  logic [1:0]   post_decision_entry;
+  logic [5:0]   post_decision_word;
   logic         post_mask_valid;
-  logic [1:0]   post_mask_low_buffer;
-  logic [1:0]   post_mask_low_entry;
-  logic [1:0]   post_mask_high_buffer;
-  logic [1:0]   post_mask_high_entry;
+  logic [4:0]   post_mask_number;
   logic         post_check_valid;
   logic [2:0]   post_check_layer;
-  logic [1:0]   post_check_buffer;
+  logic [3:0]   post_check_column;
   logic [5:0]   post_check_entry;
   logic [14:0]  post_check_rotation;
   logic         post_clear;
@@ -305,20 +306,21 @@ module masirah_bpd (
     .store_write_address     (store_write_address),
     .store_read_address      (store_read_address),
     .damping                 (damping),
+    .output_step             (output_step),
     .post_hold_state         (post_hold_state),
     .post_update             (post_update),
+    .post_p_from_write       (post_p_from_write),
+    .post_p_from_prior       (post_p_from_prior),
+    .post_s_from_read        (post_s_from_read),
+    .post_s_from_hold        (post_s_from_hold),
     .post_state_factor       (post_state_factor),
     .post_decision_write     (post_decision_write),
-    .post_decision_buffer    (post_decision_buffer),
-    .post_decision_entry     (post_decision_entry),
+    .post_decision_word      (post_decision_word),
     .post_mask_valid         (post_mask_valid),
-    .post_mask_low_buffer    (post_mask_low_buffer),
-    .post_mask_low_entry     (post_mask_low_entry),
-    .post_mask_high_buffer   (post_mask_high_buffer),
-    .post_mask_high_entry    (post_mask_high_entry),
+    .post_mask_number        (post_mask_number),
     .post_check_valid        (post_check_valid),
     .post_check_layer        (post_check_layer),
-    .post_check_buffer       (post_check_buffer),
+    .post_check_column       (post_check_column),
     .post_check_entry        (post_check_entry),
     .post_check_rotation     (post_check_rotation),
     .post_clear              (post_clear),
@@ -493,6 +495,7 @@ module masirah_bpd (
       .store_write_address (store_write_address),
       .weight              (weight_read_data[4*lane_number +: 4]),
       .store_read_address  (store_read_address),
+      .output_step         (output_step),
       .damping             (damping),
       .posterior_out       (lane_posterior[8*lane_number +: 8]),
       .message_out         (message_write_data[6*lane_number +: 6])
@@ -506,20 +509,21 @@ module masirah_bpd (
   bpd_post_stage u_post_stage (
     .clk              (datapath_clock),
     .read_data        (posterior_read_data),
+    .layer_write_data (rotated_write_data),
     .hold_state       (post_hold_state),
     .update           (post_update),
+    .p_from_write     (post_p_from_write),
+    .p_from_prior     (post_p_from_prior),
+    .s_from_read      (post_s_from_read),
+    .s_from_hold      (post_s_from_hold),
     .state_factor     (post_state_factor),
     .decision_write   (post_decision_write),
-    .decision_buffer  (post_decision_buffer),
-    .decision_entry   (post_decision_entry),
+    .decision_word    (post_decision_word),
     .mask_valid       (post_mask_valid),
-    .mask_low_buffer  (post_mask_low_buffer),
-    .mask_low_entry   (post_mask_low_entry),
-    .mask_high_buffer (post_mask_high_buffer),
-    .mask_high_entry  (post_mask_high_entry),
+    .mask_number      (post_mask_number),
     .check_valid      (post_check_valid),
     .check_layer      (post_check_layer),
-    .check_buffer     (post_check_buffer),
+    .check_column     (post_check_column),
     .check_entry      (post_check_entry),
     .check_rotation   (post_check_rotation),
     .clear            (post_clear),

@@ -16,6 +16,7 @@ module bpd_lane (
   input  logic [15:0] entry_clock,
   input  logic [3:0] weight,
   input  logic [3:0] store_read_address,
+  input  logic       output_step,
   input  logic [2:0] damping,
   output logic [7:0] posterior_out,
   output logic [5:0] message_out
@@ -126,14 +127,14 @@ module bpd_lane (
     end
   end
 
-  // Outputs follow the hold load on consecutive cycles in edge order, so the
-  // edge that holds min1 is the one at which this count reaches zero. The
-  // first edge of a slice has index 0.
+  // Outputs follow the hold load in edge order, with gaps, so the edge that
+  // holds min1 is the one at which this count, stepped by each output,
+  // reaches zero. The first edge of a slice has index 0.
   always_ff @(posedge clk) begin
     if (fold_valid & fold_last) begin
       min1_countdown <= next_min1_index;
       min1_here <= next_min1_first;
-    end else begin
+    end else if (output_step) begin
       min1_countdown <= min1_countdown - 4'd1;
       min1_here <= min1_countdown == 4'd1;
     end
