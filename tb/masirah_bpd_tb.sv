@@ -49,6 +49,9 @@ module masirah_bpd_tb;
   localparam int AXI_TIMEOUT      = 4000;
   localparam int MOST_ERRORS      = 20;
 
+  // Shortest legal axi_rst_n pulse, in axi_clk periods
+  localparam int AXI_RESET_PERIODS = 4;
+
   // Windows of 40 to 79 errors rarely converge in six iterations
   localparam int FAILING_ERRORS   = 40;
 
@@ -754,6 +757,13 @@ module masirah_bpd_tb;
             && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
           fail($sformatf("ready high during reset: awready %b wready %b arready %b", s_axi_awready, s_axi_wready,
                          s_axi_arready));
+        end
+
+        // A master reset by axi_rst_n leaves it at the coming edge, where no
+        // response of an access that the reset cut may still be offered
+        if (axi_rst_n === 1'b1 && previous_in_reset && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+          fail($sformatf("BVALID %b RVALID %b at the master's first axi_clk edge after axi_rst_n", s_axi_bvalid,
+                         s_axi_rvalid));
         end
 
         // Responses only to outstanding accesses
@@ -2918,6 +2928,30 @@ module masirah_bpd_tb;
     release_cycle = cycle;
   endtask
 
+  // Called at a drive point, so the pin is low at exactly that many axi_clk edges. The master in reset also drops
+  // BREADY and RREADY, so a response still offered at its first edge out of reset is seen there, not taken earlier
+  task automatic axi_reset_periods(int periods);
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+    axi_reset_pulse(2 * periods - 1);
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+  endtask
+
+  // Watches the channel of an access cut by axi_rst_n from the release on. The protocol checks judge the master's
+  // first edge out of reset, so this starts at the edge after it
+  task automatic expect_no_late_response(input bit write, input string what);
+    wait_sample_point();
+    for (int edge_number = 2; edge_number <= 40; edge_number++) begin
+      wait_sample_point();
+      if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b0) begin
+        fail($sformatf("%s: %s is %b at axi_clk edge %0d after the master left axi_rst_n", what,
+                       write ? "BVALID" : "RVALID", write ? s_axi_bvalid : s_axi_rvalid, edge_number));
+        break;
+      end
+    end
+  endtask
+
   // The synchronizers release within two cycles of their own clock, and ready rises in the next axi_clk cycle
   function automatic void expect_prompt_accept(string what);
     $display("cycle %0d: %s taken %0d cycles after the release", cycle, what, accept_cycle - release_cycle);
@@ -3021,6 +3055,83 @@ module masirah_bpd_tb;
       end
       write_register(ADDRESS_DAMPING, {14'd0, damping});
     end
+
+    // Valids dropped with axi_rst_n after ready rose but before the handshake
+    // edge. The address and data then on the bus must not be written
+    expect_write(ADDRESS_STATE_FACTOR, 32'h0001_8EB8, 4'hF, OKAY, "STATE_FACTOR write before a dropped write");
+    fork
+      axi_write_access(ADDRESS_DAMPING, 32'h0003_0D64, 4'hF, 1'b0, response, answered);
+      begin
+        do begin
+          wait_drive_point();
+        end while (s_axi_awvalid !== 1'b1 || s_axi_awready !== 1'b1);
+        s_axi_awaddr <= ADDRESS_STATE_FACTOR;
+        s_axi_wdata <= 32'h0000_D3E8;
+        s_axi_wstrb <= 4'hF;
+        axi_reset_periods(AXI_RESET_PERIODS);
+        axi_write_access(ADDRESS_DAMPING, 32'h0003_0D64, 4'hF, 1'b1, first_response, first_answered);
+      end
+    join
+    if (!first_answered || first_response !== OKAY) begin
+      fail($sformatf("DAMPING write in the first cycle after axi_rst_n answered %b", first_response));
+    end
+    expect_prompt_accept("write after a write dropped by axi_rst_n");
+    expect_read(ADDRESS_STATE_FACTOR, 32'h0001_8EB8, OKAY,
+                "STATE_FACTOR after a write dropped by axi_rst_n before its handshake");
+    expect_read(ADDRESS_DAMPING, 32'h0003_0D64, OKAY, "DAMPING written after a write dropped by axi_rst_n");
+
+    // The shortest axi_rst_n pulse just after a write handshake. A read in
+    // the first cycle after it uses the other channel, so any BVALID is late
+    accepts = write_accepts;
+    fork
+      axi_write_access(ADDRESS_DAMPING, 32'h0002_7B7B, 4'hF, 1'b0, response, answered);
+      begin
+        wait (write_accepts != accepts);
+        wait_drive_point();
+        axi_reset_periods(AXI_RESET_PERIODS);
+        fork
+          axi_read_access(ADDRESS_ID, 1'b1, data, first_response, first_answered);
+          expect_no_late_response(1'b1, "write cut by the shortest axi_rst_n pulse");
+        join
+      end
+    join
+    if (answered) begin
+      fail("write cut by the shortest axi_rst_n pulse was answered");
+    end
+    if (!first_answered || first_response !== OKAY || data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after the shortest axi_rst_n pulse answered %b/%08h", first_response,
+                     data));
+    end
+    expect_prompt_accept("read after the shortest axi_rst_n pulse");
+    read_register(ADDRESS_DAMPING, data);
+    if (data !== 32'h0003_0D64 && data !== 32'h0002_7B7B) begin
+      fail($sformatf("DAMPING after a write cut by the shortest axi_rst_n pulse reads %08h", data));
+    end
+
+    // The same after a read handshake, with a write in the first cycle after
+    accepts = read_accepts;
+    fork
+      axi_read_access(ADDRESS_STATE_FACTOR, 1'b0, data, response, answered);
+      begin
+        wait (read_accepts != accepts);
+        wait_drive_point();
+        axi_reset_periods(AXI_RESET_PERIODS);
+        fork
+          axi_write_access(ADDRESS_DAMPING, 32'h0001_3C3C, 4'hF, 1'b1, first_response, first_answered);
+          expect_no_late_response(1'b0, "read cut by the shortest axi_rst_n pulse");
+        join
+      end
+    join
+    if (answered) begin
+      fail("read cut by the shortest axi_rst_n pulse was answered");
+    end
+    if (!first_answered || first_response !== OKAY) begin
+      fail($sformatf("DAMPING write in the first cycle after the shortest axi_rst_n pulse answered %b",
+                     first_response));
+    end
+    expect_prompt_accept("write after the shortest axi_rst_n pulse");
+    expect_read(ADDRESS_DAMPING, 32'h0001_3C3C, OKAY, "DAMPING written after the shortest axi_rst_n pulse");
+    write_register(ADDRESS_DAMPING, {14'd0, damping});
     write_register(ADDRESS_STATE_FACTOR, {14'd0, state_factor});
 
     // No replay of an error clear: after an odd and an even number of accesses
