@@ -35,6 +35,7 @@
       "+test=degree16",
       "+test=saturation",
       "+test=stall",
+      "+test=latency_tables",
       "+test=axi_map",
       "+test=reload",
       "+test=core_reset",

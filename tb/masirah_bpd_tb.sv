@@ -61,9 +61,9 @@ module masirah_bpd_tb;
   localparam int RESET_GAP        = 7;
 
   // Window latencies without early stop, design plan sections 4.5 and 6.3
-  localparam int PLAN_LATENCY_DEGREE16   = 1419;
-  localparam int PLAN_LATENCY_SATURATION = 1371;
-  localparam int PLAN_LATENCY_STALL      = 1451;
+  localparam int PLAN_LATENCY_DEGREE16   = 1152;
+  localparam int PLAN_LATENCY_SATURATION = 1088;
+  localparam int PLAN_LATENCY_STALL      = 1082;
 
   // ==========================================================================
   // Design
@@ -1761,6 +1761,29 @@ module masirah_bpd_tb;
     16'h4592, 16'h40E3, 16'h4234, 16'hC385, 16'h54F0, 16'h5041, 16'h5192, 16'h52E3, 16'h5434, 16'hD585
   };
 
+  // Longest tables that the cycle model's search found for the layer schedule, 1,600 cycles each: layers of degree
+  // 10, 4, 6, 6, 7 and 7, with one column block that no layer names
+  localparam logic [15:0] TABLE_LONGEST [3][40] = '{
+    '{
+      16'h022C, 16'h002B, 16'h05D9, 16'h0564, 16'h04CF, 16'h04FE, 16'h0428, 16'h0351, 16'h03AD, 16'h85EA,
+      16'h11B4, 16'h1125, 16'h1043, 16'h9341, 16'h2123, 16'h2151, 16'h2534, 16'h2565, 16'h21B6, 16'hA3E2,
+      16'h3151, 16'h32A6, 16'h3132, 16'h3365, 16'h3123, 16'hB5C4, 16'h4166, 16'h42E4, 16'h4402, 16'h4480,
+      16'h42C5, 16'h4271, 16'hC4D3, 16'h50A0, 16'h5131, 16'h5336, 16'h5052, 16'h5493, 16'h5075, 16'hD154
+    },
+    '{
+      16'h024E, 16'h02D4, 16'h02BD, 16'h055C, 16'h053B, 16'h0488, 16'h00DF, 16'h04EA, 16'h04F2, 16'h8389,
+      16'h1274, 16'h11F1, 16'h1392, 16'h9013, 16'h2366, 16'h24A5, 16'h25D3, 16'h21D4, 16'h20F1, 16'hA0E2,
+      16'h3461, 16'h3266, 16'h32E2, 16'h3265, 16'h3133, 16'hB4D4, 16'h40D5, 16'h43F3, 16'h4550, 16'h40F2,
+      16'h42C6, 16'h4074, 16'hC3F1, 16'h54B0, 16'h5425, 16'h5433, 16'h55B4, 16'h51E6, 16'h5081, 16'hD4D2
+    },
+    '{
+      16'h02ED, 16'h0538, 16'h03C3, 16'h007B, 16'h04C9, 16'h049A, 16'h0271, 16'h00BC, 16'h031F, 16'h85AE,
+      16'h1321, 16'h1405, 16'h1313, 16'h93F6, 16'h2221, 16'h20A2, 16'h2596, 16'h20C5, 16'h2003, 16'hA134,
+      16'h3506, 16'h31F1, 16'h3532, 16'h3214, 16'h35E5, 16'hB103, 16'h4153, 16'h4062, 16'h4554, 16'h4155,
+      16'h45B0, 16'h4016, 16'hC0D1, 16'h54A0, 16'h54C2, 16'h54E4, 16'h53C5, 16'h50C1, 16'h5106, 16'hD1C3
+    }
+  };
+
   // The loaded table against the graph table rules; the layer degrees are returned for the log
   function automatic bit legal_graph(output string degrees);
     int layers_of_value [8];
@@ -1927,15 +1950,24 @@ module masirah_bpd_tb;
     background_percent = 0;
     correction_background_percent = 0;
     syndrome_pace = 1;
-    for (int trial = 0; trial < 6; trial++) begin
+    for (int trial = 0; trial < 9; trial++) begin
       case (trial)
         0:       graph = TABLE_SPREAD;
         1:       graph = TABLE_REVERSED;
         2:       graph = TABLE_SHARED;
+        3, 4:    random_spread_graph();
         5:       random_degree_graph();
-        default: random_spread_graph();
+        default: graph = TABLE_LONGEST[trial - 6];
       endcase
-      name = (trial < 3) ? $sformatf("%c", 8'h41 + 8'(trial)) : $sformatf("D%0d", trial - 2);
+      if (trial < 3) begin
+        name = $sformatf("%c", 8'h41 + 8'(trial));
+      end
+      else if (trial < 6) begin
+        name = $sformatf("D%0d", trial - 2);
+      end
+      else begin
+        name = $sformatf("%c", 8'h45 + 8'(trial - 6));
+      end
       read_memories = (trial == 1);
       entries = "";
       for (int entry = 0; entry < 40; entry++) begin
@@ -1975,8 +2007,6 @@ module masirah_bpd_tb;
     expect_counters(count, last_local_beat, "after the legal tables");
   endtask
 
-  // Run of its own, outside the design descriptions: the present schedule takes more than 1,600 cycles on these
-  // tables, and the run stays as a listed miss until the schedule is changed
   task automatic test_latency_tables();
     int count;
 

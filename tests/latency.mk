@@ -2,9 +2,9 @@
 # latency.mk  Window latency on further legal graph tables
 # ============================================================================
 
-# Release 1.3's description with the run latency_tables in place of its runs.
-# The run fails on the present schedule, which this target reports as the
-# listed miss that the README names
+# The run latency_tables alone, in Verilator with release 1.3's description,
+# for a quick check of the schedule. Every design description lists the run,
+# so the bench targets and CI make it as well
 LATENCY_BUILD := build/latency
 
 .PHONY: latency-tables
