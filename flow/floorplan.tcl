@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/floorplan.tcl
+
+# A later release may set its own control strip
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+    source $::env(FLOORPLAN_SETTINGS)
+}
 load_stage $::env(FLOW_INPUT)
 
 set block [ord::get_db_block]

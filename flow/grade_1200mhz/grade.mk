@@ -43,7 +43,7 @@ define g20_stage
 	$(if $(5),FLOW_CORNERS="$(5)") \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(2) FLOW_SDC=$(3) \
 	G20_SETTINGS=$(G20_SETTINGS) G20_SHIFT_SDC=$(G20_SHIFT_SDC) \
-	TRIM_SETTINGS=$(G20_SETTINGS) TRIM_STAGE=5_4_window \
+	TRIM_SETTINGS=$(G20_SETTINGS) TRIM_STAGE=5_4_window FLOORPLAN_SETTINGS=$(G20_DIR)/floorplan_settings.tcl \
 	$(LAYOUT_RUN) $(1) > $(G20_LOGS)/$(4).log 2>&1 || \
 	{ tail -20 $(G20_LOGS)/$(4).log; exit 1; }
 endef
@@ -67,7 +67,7 @@ $(G20_NETLIST): $(G20_FLOW)/synth.inputs
 # ----------------------------------------------------------------------------
 
 $(G20_FLOW)/2_1_floorplan.inputs: $(G20_NETLIST) $(G20_FUNC_SDC) $(SETUP) \
-    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl
+    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl $(G20_DIR)/floorplan_settings.tcl
 $(G20_FLOW)/2_1_floorplan.odb: $(G20_FLOW)/2_1_floorplan.inputs
 	$(call g20_stage,$(FLOW_DIR)/floorplan.tcl,$(G20_NETLIST),$(G20_FUNC_SDC),floorplan)
 

@@ -14,12 +14,12 @@ set settings(spare_set)      $eco(spare_set)
 set settings(spare_clusters) $eco(spare_clusters)
 
 # Clock trees: the nominal mean arrival at the registers at SS, estimated
-# from placement, within the tolerance. With the reset mend's netlist, 319 ps
-# put the estimated tree's late end at 350.7 ps, and 316 ps gives 290.1 to
-# 346.4 ps; the window trim then lifts the early branches of the routed tree
-# (design specification, section 13.4). Root buffers start as SLVT and turn
-# LVT, then RVT, to reach the target
-set settings(latency_target)    316
+# from placement, within the tolerance. With the netlist of the schedule of
+# design specification section 5, 316 ps put the routed leaves at 283.0 to
+# 354.0 ps with the derates; the window trim lifts only early branches, so
+# the target moves down by the late end's excess (section 13.4). Root buffers
+# start as SLVT and turn LVT, then RVT, to reach the target
+set settings(latency_target)    311
 set settings(latency_tolerance) 2
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 

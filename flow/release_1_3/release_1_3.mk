@@ -48,7 +48,7 @@ define r13_stage
 	$(if $(5),FLOW_CORNERS="$(5)") \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_INPUT=$(2) FLOW_SDC=$(3) \
 	R13_SETTINGS=$(R13_SETTINGS) R13_SHIFT_SDC=$(R13_SHIFT_SDC) \
-	TRIM_SETTINGS=$(R13_SETTINGS) TRIM_STAGE=5_4_window \
+	TRIM_SETTINGS=$(R13_SETTINGS) TRIM_STAGE=5_4_window FLOORPLAN_SETTINGS=$(R13_DIR)/floorplan_settings.tcl \
 	$(LAYOUT_RUN) $(1) > $(R13_LOGS)/$(4).log 2>&1 || \
 	{ tail -20 $(R13_LOGS)/$(4).log; exit 1; }
 endef
@@ -72,7 +72,7 @@ $(R13_NETLIST): $(R13_FLOW)/synth.inputs
 # ----------------------------------------------------------------------------
 
 $(R13_FLOW)/2_1_floorplan.inputs: $(R13_NETLIST) $(R13_FUNC_SDC) $(SETUP) \
-    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl
+    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/settings/floorplan.tcl $(R13_DIR)/floorplan_settings.tcl
 $(R13_FLOW)/2_1_floorplan.odb: $(R13_FLOW)/2_1_floorplan.inputs
 	$(call r13_stage,$(FLOW_DIR)/floorplan.tcl,$(R13_NETLIST),$(R13_FUNC_SDC),floorplan)
 

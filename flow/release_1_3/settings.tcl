@@ -42,9 +42,12 @@ set settings(gate_rise)        1.0
 # of this list that brings it nearest the target. 322 ps puts both derated
 # ends 2 to 3 ps inside 280 to 350 ps. axi_clk, whose tree has no gate,
 # keeps 1.0's target. With the reset mend and the reset pins' bound, 322 ps
-# put the late end at 352.6 ps, and 317 ps gives 281.3 to 349.1 ps after the
-# window trim (design specification, section 15.3)
-set settings(latency_targets)   {clk 317 axi_clk 316}
+# put the late end at 352.6 ps, and 317 ps gave 281.3 to 349.1 ps after the
+# window trim (design specification, section 15.3). With the netlist of the
+# schedule of section 5, whose controller branch is larger, 317 ps put the
+# mean at 313.8 ps and the late end at 356.7 ps, so the target moves down
+# by the excess and the trim lifts the early branches
+set settings(latency_targets)   {clk 309 axi_clk 316}
 set settings(latency_tolerance) 1
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
