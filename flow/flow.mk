@@ -363,7 +363,7 @@ FLOORPLAN_REPORT   ?= $(FLOW_REPORTS)/check_floorplan.rpt
 FLOORPLAN_LOG      ?= $(FLOW_LOGS)/check_floorplan.log
 
 $(FLOORPLAN_REPORT): $(FLOORPLAN_DATABASE) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
-    $(wildcard $(FLOW_DIR)/settings/*.tcl)
+    $(wildcard $(FLOW_DIR)/settings/*.tcl) $(wildcard $(PROJECT_DIR)/signoff/pending)
 	@mkdir -p $(@D) $(dir $(FLOORPLAN_LOG))
 	CHECK_INPUT=$< $(FLOORPLAN_CHECK) > $(FLOORPLAN_LOG) 2>&1; status=$$?; \
 	grep -h "^check_floorplan" $(FLOORPLAN_LOG) > $@; cat $@; \

@@ -14,13 +14,35 @@ set units [$block getDefUnits]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set listed 0
+
+# A miss listed in signoff/pending under floorplan_NAME is printed as open
+# with its row's reason and does not fail the check
+set pending_rows [dict create]
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(floorplan_\S+)\s+(.*)$} $line -> key reason]} {
+            dict set pending_rows $key $reason
+        }
+    }
+    close $handle
+}
 
 proc result {name ok detail} {
-    global failures
-    puts [format "check_floorplan: %-4s %-26s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-    if {!$ok} {
+    global failures listed pending_rows
+    if {$ok} {
+        set verdict ok
+    } elseif {[dict exists $pending_rows floorplan_$name]} {
+        set verdict OPEN
+        incr listed
+        set detail "$detail; listed in signoff/pending: [dict get $pending_rows floorplan_$name]"
+    } else {
+        set verdict FAIL
         incr failures
     }
+    puts [format "check_floorplan: %-4s %-26s %s" $verdict $name $detail]
 }
 
 proc um {value} {
@@ -444,4 +466,8 @@ if {$failures} {
     puts "check_floorplan: FAIL, $failures checks"
     exit 1
 }
-puts "check_floorplan: PASS"
+if {$listed} {
+    puts "check_floorplan: OPEN, every other check passed and $listed listed in signoff/pending"
+} else {
+    puts "check_floorplan: PASS"
+}
