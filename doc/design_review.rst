@@ -595,15 +595,10 @@ Runs 44 to 51 are named by their record in ``runs/``. The release history
        read of its slice, and reads follow table order. Tables whose layers
        first read what the layer before wrote last take up to 1,946 cycles.
      - Major
-     - None in this release. Reordering the reads within each layer, even
-       with every write time known, leaves legal tables at 1,775 cycles in
-       a search, so the limit for every table needs a shorter read-to-write
-       path, queued slices in place of the degree rule and an earlier post
-       pass, a change of the layer schedule and the data path (design
-       specification, section 15.1).
-     - Run 44: ``make latency-tables`` fails on tables A to C and D3
-       (1,771, 1,946, 1,742 and 1,672 cycles), a listed miss; the cycle
-       model gives the RTL's latency on 39 tables
+     - The layer schedule of finding 47, in every release's RTL. Earlier
+       layouts keep the fault (release history, section 10).
+     - Run 44: up to 1,946 cycles on the earlier schedule. Run 54: the
+       latency tables pass on the new schedule, the longest at 1,600 cycles
    * - 42
      - In test mode a ``rst_n`` pulse that spans a ``clk`` edge and no
        ``axi_clk`` edge cleared the acknowledge toggle and left the request
@@ -662,3 +657,126 @@ Runs 44 to 51 are named by their record in ``runs/``. The release history
        holds at 0 (section 7.3). Same function.
      - Runs 47 and 48: crossings fails. Run 49: the synthesized netlists
        hold the gate. Runs 50 and 51: crossings passes on 1.3.1 and 2.0.1
+
+8 Review of the schedule change and the AXI reset
+=================================================
+
+The layer schedule of the *masirah_bpd Design Specification*, sections 4 and
+5, replaces the schedule of finding 41. It was reviewed as a plan before it
+was built, by working tables and cycle traces through it with the cycle
+model, and findings 48 to 57 are that review's. Finding 46 is a fault of the
+AXI slave of every release, and finding 47 is the architecture change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run, and outcome
+   * - 46
+     - The slave raised AWREADY and WREADY, then ``axi_rst_n`` fell, and the
+       master, reset by the same pin, dropped its valids with other address
+       and data on the bus. The slave took the next edge as a handshake and
+       wrote STATE_FACTOR with what the master drove in reset. A response
+       pending when the pin fell was still offered at the master's first
+       edge out of a reset of two ``axi_clk`` periods.
+     - Major
+     - A transfer needs its valids at the ready edge. ``axi_rst_n`` must be
+       held low for four periods of ``axi_clk``, which covers the
+       synchronizer, an edge of sampling uncertainty and the edge that
+       clears the response (interface specification, section 6).
+     - Run 53: the new checks of ``+test=axi_reset`` fail on commit
+       ad5c6f1 and pass on the mend in every release's description
+   * - 47
+     - Finding 41: legal tables took up to 1,946 cycles, and reordering the
+       reads alone left 1,775.
+     - Major
+     - The state of each word is formed from the layer's last write of it,
+       so the post passes' 528 reads go. Reads within a slice serve the
+       next layer first, column blocks that no layer names take their
+       state from virtual pulses with P from the prior RAM, and the
+       iterations follow each other (sections 4.1, 4.5 and 5). Same results
+       bit for bit.
+     - Run 54: every bench run matches the model, and the latency tables,
+       now in the normal runs, stay within 1,600 cycles
+   * - 48
+     - The first model of the plan left out the cost of column blocks that
+       no layer names: each needs an S read, a P read and a free write
+       slot in every iteration. A table naming 8 blocks took 1,605 to
+       1,686 cycles once these were charged.
+     - Major
+     - P of such a block is its prior, which never changes in a window, so
+       it comes from the prior RAM, whose port a virtual pulse leaves free,
+       and only S is read.
+     - Run 54: tables naming 7 or 8 blocks within 1,600 cycles
+   * - 49
+     - Holding every final pulse until the recheck of the iteration before
+       settles stalled the outputs, and through the degree rule the reads:
+       1,623 cycles on a table with a block named only in layer 0.
+     - Major
+     - A final pulse before the settle forms no state; its word gets a
+       virtual pulse after the settle, which reads S and P.
+     - Run 54
+   * - 50
+     - A state write issued up to 15 cycles before the settle landed after
+       it, so an early stop after iteration ``n`` could find a state of
+       iteration ``n + 1``.
+     - Major
+     - No state pulse of iteration ``n + 1`` is made before the settle of
+       iteration ``n``, and after an early stop no pulse forms a state.
+     - Run 54: ``early_stop`` and the early-stop windows of the case runs
+       match the model's state words
+   * - 51
+     - With gaps in a slice's outputs, reads of the next slice overran the
+       edge store, and its last read overwrote the lanes' fold result while
+       the previous slice still pulsed.
+     - Major
+     - A read waits while the edge store is full, the last read of a slice
+       waits for the previous slice's last pulse, and the lanes' min1 count
+       steps on outputs, not cycles (sections 4.3 to 4.5).
+     - Run 54: the degree-16 run matches the model
+   * - 52
+     - The model restarted the output sequencer and the bookings at each
+       iteration, which iterations back to back don't.
+     - Minor
+     - The model carries them over and matches the RTL.
+     - Run 54
+   * - 53
+     - Registered readiness missed a word set by the read decided in the
+       cycle before, so a read could come before the write of its word.
+     - Major
+     - Each entry's scoreboard bits are registered from the scoreboard's
+       next value, and the word of the read being decided is excluded.
+     - Run 54
+   * - 54
+     - Each pulse's iteration, factor ``b`` and whether it writes came from
+       a pass that no longer exists.
+     - Major
+     - Every pulse carries its iteration and kind to the post-stage.
+     - Run 54
+   * - 55
+     - A table that names a block twice in one slice hung the reads, and a
+       layer of more than 16 entries overran the read list.
+     - Minor
+     - A block already read in the slice is not waited for; the lists wrap
+       as the edge store does, and such tables give an undefined result
+       but finish (interface specification, section 4.4).
+     - Not run; traced through the RTL
+   * - 56
+     - The last layer has no next layer, and the plan's 576 post reads were
+       528.
+     - Minor
+     - Wording.
+     - None
+   * - 57
+     - The decision store and its readers add selects that the plan did not
+       count, and new paths at 833 ps: list to output entry, store to
+       flips, write register to the decision count, settle to state write.
+     - Minor
+     - The output entry is taken from its list a cycle ahead, mask e-words
+       are selected a cycle ahead, the e-words have a register of their
+       own, and the recheck's entry is selected after a registered pop.
+     - Runs 55 and 56: timing at sign-off

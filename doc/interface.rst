@@ -213,8 +213,6 @@ The decode latency of a window is counted from the cycle in which its last
 syndrome beat is at the west pins to the cycle in which its correction beat is
 at the east pins. It is at most 1,600 cycles while windows arrive no more
 often than one every 2,000 cycles and the correction stream has free slots.
-Erratum: every release takes longer on some legal graph tables, up to 1,946
-cycles on those that the design review lists (finding 41).
 
 4 AXI4-Lite slave
 =================

@@ -296,23 +296,31 @@ is a rotation by 0. The syndrome bits of slice
 4.1 Schedule
 ------------
 
-A window runs six iterations. Each iteration is a layer pass over the 40 graph
-table entries in table order, followed by a post pass over the 48 posterior
-words (section 5). A layer is the run of entries that ends at an entry with
-LAST set, or at entry 39. The LAYER field of the layer's entries selects its
+A window runs six iterations. Each iteration is a layer pass over the layers
+of the graph table in table order, and the iterations follow each other
+without a gap. A layer is the run of entries that ends at an entry with LAST
+set, or at entry 39. The LAYER field of the layer's entries selects its
 syndrome bits, and a LAYER value of 6 or 7, which the table rules forbid,
-gives syndrome bits of 0.
+gives syndrome bits of 0. The state of each posterior word is formed from the
+layer's last write of the word in the iteration (section 5.1), so no pass
+over the posterior memory follows the layer passes.
 
-Reads are made slice by slice. Slice 0 of a layer reads one posterior word
-and one message word for each entry of the layer, in table order, then slice
-1 does the same, then slice 2. A layer of degree ``d`` therefore makes ``3d``
-reads, and an iteration 120. All checks of a layer read the posteriors as the
-previous layer left them. The stalls of section 4.5 depend on the table, and
-on some legal tables they take the window over 1,600 cycles: 1,946 cycles on
-one of the tables of run 44, where each layer first reads the words that the
-layer before wrote last. Bounding every legal table needs a shorter path from
-a read to the write of its word, which the present schedule and data path
-don't have (section 15.1).
+Reads are made slice by slice, slice 0, 1 and 2 of each layer. A slice reads
+one posterior word and one message word for each entry of the layer. Within
+a slice the controller first reads the entries whose column block the next
+layer names, then the others, each group in table order, and passes over an
+entry whose word has a write pending while another entry is ready. The
+reads that the next layer waits for are therefore made, and written, first.
+A layer of degree ``d`` makes ``3d`` reads, and an iteration 120. All checks
+of a layer read the posteriors as the previous layer left them. The order
+within a slice changes no result, because a legal layer reads each word
+once, each check's outputs depend only on the set of its edges (section
+2.4), and a tie for min1 gives every edge the same magnitude.
+
+The flags that the order needs, next layer and final for each entry and
+named for each column block, are formed during initialization by one pass
+over the table from entry 39 down. An entry is final where no later entry
+names its column block, and the last layer has no next layer.
 
 4.2 Read pipeline
 -----------------
@@ -371,21 +379,24 @@ last read of a check is made at the end of ``D + 1`` and its first posterior
 write at the end of ``D + 13``, 12 cycles later. A read of the same word can
 be decided in the cycle of the write and reads one cycle later.
 
-Each lane finds the edge that holds min1 with a 4-bit count, loaded with the
-index of min1 when the fold result is held and decremented at every output.
-Since the outputs of a slice are consecutive, the count reaches 0 at that
-edge, and no index is broadcast to the lanes' multipliers.
+The edges of a slice pulse in read order. The controller keeps the entry of
+each read of a slice in one of two lists of 16, which alternate from slice
+to slice, and the output sequencer walks that list. Each lane finds the edge
+that holds min1 with a 4-bit count, loaded with the index of min1 when the
+fold result is held and stepped by each output of the slice, so no index is
+broadcast to the lanes' multipliers although the outputs can have gaps
+(section 5.1).
 
 4.4 Edge store
 --------------
 
 Each lane keeps 16 entries of Q and R_old (14 bits each), enough for a layer
 that names all 16 column blocks. Entries are written in a circular order, one
-per read, and read in the same order, one per output pulse. With the degree
-rule of section 4.5 an edge is held for at most ``d`` cycles between its
-read decision and its pulse, so at most 16 entries are ever occupied. The
-edge store needs no stall of its own, and layers of degree 16 run without
-one.
+per read, and read in the same order, one per output pulse. Because the
+outputs of a slice can have gaps, a read other than the last of its slice
+waits while the edges of the previous slice not yet pulsed and the reads of
+its own slice fill all 16 entries. A layer of degree 16 therefore runs
+without a stall of the edge store once the previous slice has pulsed.
 
 4.5 Scoreboard and stalls
 -------------------------
@@ -394,102 +405,114 @@ The controller holds one scoreboard bit for each of the 48 posterior words. A
 layer read sets the bit of its word when it is decided, and the write of the
 same word clears it at the end of ``c + 11``. Within a layer every word is
 read once, since a layer names each column block at most once, so the
-scoreboard only stalls reads across layer boundaries. The stall rules are:
+scoreboard only stalls reads across layer boundaries. The bits of each
+entry's column block are registered from the scoreboard's next value, and
+the read choice of section 4.1 looks one read ahead of the decision, so a
+read of a word can be decided two cycles after the write of the word. The
+stall rules are:
 
-* a layer read, or a P read of a post pass, stalls while the scoreboard bit of
-  its word is set,
-* the last read of a slice is decided only when at most one output pulse of
-  the previous slice is left, so the outputs of consecutive slices follow
-  each other without overlap,
-* a P read of a first or update post pass waits until the last layer write
-  is at most six cycles from the write port, so that its own state write, six
-  cycles after the read, follows it,
-* nothing else stalls, and layer reads, post reads, initialization and AXI
-  accesses use the read port in separate phases.
+* a layer read is chosen only while its word has no write pending, except a
+  word whose column block the same slice has already read, which only a
+  table that names a column twice in a layer does, and which must still
+  finish,
+* the last read of a slice is decided only when every output pulse of the
+  previous slice has been made, or the last one is made in the same cycle,
+  so the outputs of consecutive slices follow each other without overlap,
+* the edge store rule of section 4.4,
+* no layer read is decided in a cycle that a state read has booked (section
+  5.1).
 
 The second rule costs ``d - d'`` cycles where a slice of degree ``d`` is
 followed by one of degree ``d' < d``, which happens only where the degree
-falls at a layer boundary. The third rule delays the start of each first or
-update post pass by about ``d + 7`` cycles, ``d`` being the degree of the
-last layer. With a read-to-write latency of 12 cycles the base test table
-has no scoreboard stall in its layer passes. The stall test table, the base
-table with the entries of every layer reversed, stalls 84 cycles per window on
-the scoreboard, for a latency of 1,451 cycles.
+falls at a layer boundary, and more where the outputs of the previous slice
+have gaps.
 
 5 Post-stage and early stop
 ===========================
 
-5.1 Post pass
--------------
-
-The post pass follows each layer pass. It takes the column blocks in order 0
-to 15, one slot per column, and reads the words given in the following
-table.
-
-===============  ==========================  ===================================  =======  ========
-Pass             After layer pass            Reads in slot ``j``                  Writes   Result
-                                                                                  S
-===============  ==========================  ===================================  =======  ========
-First            0                           P of the column's three words,       yes      no
-                                             S_old taken as 0
-Update           1 to 4                      S and P of each of the three         yes      no
-                                             words, in turn
-Final            5                           As update, then the masks of         no       yes
-                                             column ``j - 1``
-Closing          ``n``, after an early stop  S of the three words, then the       no       yes
-                                             masks of column ``j - 1``
-===============  ==========================  ===================================  =======  ========
-
-The final and closing passes add a slot 16 that only reads the masks of
-column 15. A slot reads the masks whose higher posterior word ``2m + 1`` lies
-in column ``j - 1``, one mask after an even column and two after an odd one,
-24 in all. A slot lasts as long as its reads or the recheck of column ``j -
-1``, whichever is longer, plus stalls.
+5.1 State update
+----------------
 
 For each element the post-stage forms ``S = rnd(((8 - b) P + b S_old) / 8)``
-in three registered stages, as ``8 P + b (S_old - P)``, then the rounding. The
-state is written to word ``48 + x`` through the posterior write register,
-which also serves initialization and AXI writes, at the end of ``D + 6`` for a
-read decided in ``D``. The sign bits of the new states form the e-word of the
-posterior word, which is kept in a decision buffer of three columns of three
-words, indexed by the column modulo 3. The closing pass feeds each stored
-state through the same stages with ``b`` = 0 and ``S_old`` = 0, which returns
-it unchanged, so every pass uses the same decision, recheck, weight and
-observable hardware.
+in three registered stages, as ``8 P + b (S_old - P)``, then the rounding,
+with the factor ``b`` of the iteration. ``S_old`` is 0 in iteration 0. The
+state is written to word ``48 + x`` in iterations 0 to 4, and its sign bits
+form the e-word of the posterior word. A pulse that forms a state is called
+a state pulse, and the following table gives the kinds and the cycles, after
+the pulse in cycle ``c``, in which they read.
+
+=====================  ========================================  ====================================
+State pulse            Words                                     Reads
+=====================  ========================================  ====================================
+Layer pulse of a       The words of final entries                S in ``c + 9`` (iterations 1 to
+final entry                                                      5), P is the write data at the
+                                                                 write pins in ``c + 12``
+Virtual, column not    The words of column blocks that no        S in ``c + 9`` (iterations 1 to 5),
+named                  layer names                               4 x prior from the prior RAM in
+                                                                 ``c + 10``
+Virtual, deferred      A final entry's word whose pulse came     S in ``c + 8`` (iterations 1 to 5)
+                       before the recheck of the previous        and P in ``c + 9``
+                       iteration settled
+Virtual, closing       Every word, in the closing pass           S in ``c + 9``, taken as P with
+                                                                 ``b`` = 0 and ``S_old`` = 0
+=====================  ========================================  ====================================
+
+Every read reaches the post-stage in ``c + 12``, or ``c + 11`` for an S read
+that is held a cycle, and the state is written at the end of ``c + 15``.
+The reads are booked: no layer read is decided in a booked cycle. The output
+sequencer leaves out the layer pulse in ``c + 3`` after a state pulse that
+writes, so that the write port is free in ``c + 15``, and the layer pulse in
+``c + 7`` after a virtual pulse of a column not named, whose prior read
+takes that pulse's weight read. A virtual pulse takes a cycle in which no
+layer pulse is made, and a deferred one does not follow a state pulse, so
+that its S read does not meet that pulse's. Each pulse carries its
+iteration to the post-stage.
+
+The words of a column block that no layer names keep their priors as P for
+the whole window, since initialization writes every P as 4 x prior and no
+layer writes them. Their states still change in every iteration. A deferred
+word waits for the layer write of its P. An iteration ends, and the next
+one's reads start, when its reads are decided, its virtual pulses are made,
+and no layer pulse of it can still be deferred.
 
 5.2 Recheck, observables and counts
 -----------------------------------
 
-The recheck of column ``j - 1`` runs during slot ``j``, one circulant of the
-column per cycle. For each circulant the three e-words of the column are
-turned as the read rotator would turn them for the three slices, and added
-modulo 2 into a 576-bit accumulator at detectors ``96 i + 3t + k`` of the
-circulant's layer. Each mask word read is ANDed with the e-words of its two
-posterior words into the four observable parities. The correction weight is
-the sum of the counts of ones of all e-words. After the final or closing
-pass, the accumulator is compared with the syndrome one layer of 96 checks
-per cycle, to count the unsatisfied checks, and the correction beat follows
-15 cycles after the last slot.
+The e-words of all 48 words are kept in a decision store of 1,536 bits. Once
+the three e-words of a column block are in, its circulants are queued for
+the recheck, one per cycle. For each circulant the three e-words of the
+column are turned as the read rotator would turn them for the three slices,
+and added modulo 2 into a 576-bit accumulator at detectors ``96 i + 3t + k``
+of the circulant's layer. The correction weight is the sum of the counts of
+ones of the iteration's e-words. When 48 e-words of an iteration are in and
+the queue is empty, the recheck settles 9 cycles later, and the accumulator,
+the counts and the store's column counts are cleared for the next iteration.
+No state of an iteration is formed before the recheck of the iteration
+before it has settled.
+
+After iteration 5, once its 48 e-words are in, the 24 mask words are read,
+and each is ANDed with the e-words of its two posterior words into the four
+observable parities. The accumulator is then compared with the syndrome one
+layer of 96 checks per cycle, to count the unsatisfied checks, and the
+correction beat follows.
 
 5.3 Early stop and closing pass
 -------------------------------
 
-After the last slot of a first or update pass, the next layer pass starts at
-once, and the recheck of column 15 finishes in the background. The recheck of
-pass ``n`` settles 9 cycles after its last circulant. If the decision then
-satisfies the syndrome and early stop is enabled, layer pass ``n + 1`` is
-abandoned at once. Slices whose last read was decided still finish their
-outputs and P writes, so part of P has been rewritten, and a partial slice
-never writes. The closing pass therefore reads S and the masks only (72
-reads) and reports ``n + 1`` iterations. The scoreboard is cleared as a
-whole once every write has landed, at the end of the window.
+When the recheck of iteration ``n`` (0 to 4) settles, its decision satisfies
+the syndrome and early stop is enabled, the window stops. Reads stop at once,
+slices whose last read was decided still finish their outputs and P writes,
+and a partial slice never writes. No state of iteration ``n + 1`` has been
+formed, so the state memory holds the states of iteration ``n``. The closing
+pass makes a virtual pulse for each of the 48 words, which reads S and forms
+its e-word unchanged, then reads the masks, and the window reports ``n + 1``
+iterations. The scoreboard is cleared as a whole once every write has
+landed, at the end of the window.
 
-After layer pass 5 the final pass reads P, S and the masks (120 reads), forms
-the final state without writing it back, and produces the correction beat. If
-iteration 5 is the first whose decision satisfies the syndrome, the window
-runs the final pass and reports six iterations, and the state memory holds
-the state of iteration 4, as without early stop. The reference model follows
-the same rules, so both report the same decision.
+If iteration 5 is the first whose decision satisfies the syndrome, the window
+runs to its end and reports six iterations, and the state memory holds the
+state of iteration 4, as without early stop. The reference model follows the
+same rules, so both report the same decision.
 
 6 Window control and cycle budget
 =================================
@@ -529,32 +552,16 @@ registers.
 6.3 Cycle budget
 ----------------
 
-The cycle budget of one window at 32 lanes and six iterations without early
-stop, on the base test table, is given in the following table. It was
-measured in a simulation of the RTL, from the last syndrome beat at the west
-pins to the correction beat at the east pins.
-
-===========================================================================  ========
-Part                                                                         Cycles
-===========================================================================  ========
-Layer passes, 6 x (120 reads + 1)                                            726
-Post passes, 48 + 4 x 96 + 120 reads, 3 idle cycles in slot 16 and 71        626
-stall cycles
-Count of unsatisfied checks and correction beat                              15
-Capture, window start, stream registers and queue                            5
-Window latency                                                               1,372
-===========================================================================  ========
-
-The table with a layer of degree 16 takes 1,419 cycles (72 cycles of degree
-stalls) and the saturation table 1,371. The ``degree16``, ``saturation`` and
-``stall`` bench runs hold the first window of their table to these latencies
-and to that of section 4.5, and passed in run 07. The margin against 1,600
-cycles is therefore 181 cycles on the degree-16 table and 228 on the base
-table. Window cycles scale inversely with the lane count. In run 07 the
-``+test=workload`` bench run printed ``FIGURE window_cycles 1373``, the
-largest latency over its windows, which share the correction stream with
-other instances' beats. The figures above are those of a window that starts
-on an idle, initialized decoder with no passing correction beats.
+A window's latency is the number of cycles of its layer passes and its final
+tail, plus 21 cycles of capture, window start, counting, queue and stream
+registers. It was measured in simulations of the RTL from the last syndrome
+beat at the west pins to the correction beat at the east pins, each window
+starting on an idle, initialized decoder with no passing correction beats.
+The base table takes 1,082 cycles, the stall table 1,082, the degree-16 table
+1,152 and the saturation table 1,088. The ``degree16``, ``saturation`` and
+``stall`` bench runs hold the first window of their table to these
+latencies, and the ``latency_tables`` run holds nine further tables to 1,600
+cycles (section 16.1). Window cycles scale inversely with the lane count.
 
 7 Clocks, resets and modes
 ==========================
@@ -585,6 +592,15 @@ and does not toggle for it. A reset of one domain, of any length, therefore
 never replays an access. The slave holds AWREADY, WREADY and ARREADY low while
 it samples either reset, and answers SLVERR to an access that ``rst_n`` cuts
 off.
+
+Ready is registered, so the slave raises it one cycle after it sees the
+valids, and a transfer takes place only at an edge where the valids are
+still high. Until the synchronized ``axi_rst_n`` reaches the slave, two or
+three edges after the pin falls, a master that the same pin resets has
+already dropped its valids, so no access is taken from it. A response pending
+then is cleared at the edge after the synchronized reset is asserted, which
+is why ``axi_rst_n`` must be held low for four periods of ``axi_clk``
+(*masirah_bpd Interface Specification*, section 6).
 
 7.3 Resets
 ----------
@@ -2170,29 +2186,23 @@ release run go on from the best routed database.
 15 Reset mend and window latency
 ================================
 
-This section records a mend of the reset logic in every release's RTL, the
-new layouts of releases 1.3 and 2.0 that carry it, and the latency fault of
-the layer schedule, which is not mended. The mended layouts are named 1.3.1
-and 2.0.1, with the ports, pins, pin order, outline, LEF, ID and
-configurations of 1.3 and 2.0. Both are signed off (runs 50 and 51).
+This section records a mend of the reset logic in every release's RTL and
+the layouts of releases 1.3 and 2.0 that carry it, named 1.3.1 and 2.0.1,
+with the ports, pins, pin order, outline, LEF, ID and configurations of 1.3
+and 2.0. Both are signed off (runs 50 and 51). They keep the layer schedule
+of the earlier releases, which section 16 replaces.
 
 15.1 Window latency
 -------------------
 
-A layer read waits for the write of its word, which lands 13 + ``i`` cycles
-after the decision of the last read of its slice for the slice's ``i``-th
-edge (sections 4.3 and 4.5), and reads follow table order. On tables whose
-layers first read the words that the layer before wrote last, each layer
-boundary waits up to about 13 + ``d`` cycles, and a window takes up to 1,946
-cycles (run 44). The cycle model ``scripts/latency_model.py`` gives the
-RTL's latency on every table that was run, and a search with it finds legal
-tables of 1,775 cycles even when each layer's reads are sorted by the time
-their words are written. Meeting 1,600 cycles on every legal table therefore
-needs three changes together: the posterior write forwarded into the read
-rotator, so that a read can follow the write of its word by a few cycles;
-slices queued behind the outputs of a longer slice instead of the degree
-rule; and reads ordered by write time within each layer. None is made in
-1.3.1 or 2.0.1, and ``make latency-tables`` stays a listed miss.
+In the earlier schedule a layer read waited for the write of its word, which
+landed 13 + ``i`` cycles after the decision of the last read of its slice
+for the slice's ``i``-th edge, reads followed table order, and a post pass
+of up to 120 reads followed each layer pass. On tables whose layers first
+read the words that the layer before wrote last, each layer boundary waited
+up to about 13 + ``d`` cycles, and a window took up to 1,946 cycles (run 44).
+The cycle model ``scripts/latency_model.py`` keeps that schedule as its
+policy ``table``.
 
 15.2 Resets
 -----------
@@ -2234,3 +2244,72 @@ Release      Tree target  Drivers turned  ``clk`` leaves with derates,   Layout 
 1.3.1        317 ps       0               281.7 to 345.8 ps              +101.5 ps, +10.8 ps
 2.0.1        316 ps       88              281.2 to 344.9 ps              +54.2 ps, +11.0 ps
 ===========  ===========  ==============  =============================  ============================
+
+16 Schedule mend and AXI reset: releases 1.3.2 and 2.0.2
+========================================================
+
+This section records the change of the layer schedule to that of sections
+4 and 5, in every release's RTL, the mend of the AXI slave of every release
+(section 7.2), and the layouts of releases 1.3 and 2.0 that carry both,
+named 1.3.2 and 2.0.2, with the ports, pins, pin order, outline, LEF, ID and
+configurations of 1.3 and 2.0.
+
+16.1 Window latency
+-------------------
+
+The earlier schedule spent 528 reads of a window on post passes after the
+layer passes, and on tables A and B of run 44 its layer passes stalled a
+further 413 and 569 cycles. The new schedule forms each state from the
+layer's last write of its word, so those reads go, and it orders the reads
+of each slice for the layer that follows. The cycle model's policy
+``lookahead`` reproduces the RTL's latency on every table compared (874
+legal tables, seven of them cycle by cycle against a trace of the
+controller). The latencies of the RTL are given in the following table
+(run 54).
+
+========================  =====================  ==========================
+Table                     Earlier schedule       Schedule of sections 4, 5
+========================  =====================  ==========================
+Base                      1,373                  1,082
+Stall                     1,451                  1,082
+Degree 16                 1,419                  1,152
+Saturation                1,371                  1,088
+A (run 44)                1,771                  1,198
+B (run 44)                1,946                  1,508
+C (run 44)                1,742                  1,508
+Longest found by search   1,941                  1,600
+========================  =====================  ==========================
+
+The search is the model's hill climb and annealing over legal tables,
+started from random tables and from the tables of run 44 and the review. Its
+longest tables take exactly 1,600 cycles, have layers of degree 10, 4, 6, 6,
+7 and 7, and leave one column block unnamed, whose virtual pulses wait for
+the recheck of the iteration before, so each iteration waits for that
+recheck. The search is not a proof, and it leaves no margin. The bench holds
+three of these tables, with A to C and three random tables, to 1,600 cycles
+in every release's runs.
+
+16.2 Layouts
+------------
+
+The controller's logic is about three times its earlier size. With release
+1.0's control strip of 15 um its fenced registers drew that logic into the
+middle of the south edge, where detailed routing stalled at some 160 errors
+(1.3) and 20 errors (2.0). Each release now sets a strip of 27 um in a file
+of its own that the floorplan reads. The larger controller branch also moved
+the routed ``clk`` leaves late, so the tree targets move from 317 to 309 ps
+(1.3) and from 316 to 311 ps (2.0), and the window trim of section 15.3
+lifts the early branches. The results are given in the following table.
+
+===========  ===========  ==============  =============================  ============================
+Release      Tree target  Drivers turned  ``clk`` leaves with derates,   Layout tool, setup at SS
+                                          routed, extracted              and hold at FF after ECO
+===========  ===========  ==============  =============================  ============================
+1.3.2        309 ps       483             276.7 to 349.7 ps              +23.4 ps, +10.1 ps
+2.0.2        311 ps       370             280.6 to 344.3 ps              +26.6 ps, +10.3 ps
+===========  ===========  ==============  =============================  ============================
+
+1.3.2's spread of 73 ps with the derates exceeds the window's 70 ps, so its
+early end stays 3.3 ps under 280 ps and it is not signed off. The late
+branch is the controller's gated clock, whose subtree grew with the
+controller; splitting that gate's loads is the next step.
