@@ -8,7 +8,8 @@ controller abuts eight instances in one row: syndrome and correction streams
 pass from the west edge to the east edge of every instance, and AXI4-Lite,
 clocks, resets and scan use the south edge. A window arrives every 2,000
 cycles, and the requirements limit its decoding to 1,600 cycles: it takes
-1,373 on the base table, but more than 1,600 on some legal tables.
+1,082 on the base table, and at most 1,600 on every legal table run or found
+by search.
 
 Releases 1.0, 1.1 and 1.2 run at 1.0 GHz; release 2.0 (commit 9d6e7f8) is a
 1.2 GHz grade of release 1.2, for a DAC at 2.4 GS/s, laid out anew and closed
@@ -21,10 +22,12 @@ every SRAM clock pin (section 14).
 Releases 1.3.1 and 2.0.1 are 1.3 and 2.0 with a mend of the resets, laid
 out anew by the same flows, with the ports, pins, pin order, outline, LEF,
 ID and sign-off configurations of 1.3 and 2.0 (section 15), and signed off
-(runs 50 and 51); they take the places of 1.3 and 2.0. Every release
-carries a latency fault of the layer schedule that is not mended: some legal
-graph tables take a window over 1,600 cycles (up to 1,946), against the
-interface's limit for every table.
+(runs 50 and 51). Releases 1.3.2 and 2.0.2 add a new layer schedule, which
+bounds the window latency, and a mend of the AXI slave under `axi_rst_n`
+(section 16). Neither is signed off: 2.0.2's whole sign-off (run 55) passed
+29 checks and failed only the mutant score, 80% against 85%, now listed in
+`signoff/pending`; 1.3.2 is laid out but misses the `clk` insertion window
+by 3.3 ps at its early end.
 
 ![Final layout of release 1.3.1](runs/release_1_3_layout.png)
 
@@ -39,7 +42,8 @@ releases 1.0 to 1.2 and 2.0 are given in
 
 | Fault | Carried by | Mended in |
 |---|---|---|
-| Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | every release | none; `make latency-tables` is a listed miss |
+| Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit f122c3e (finding 47); laid out in 2.0.2 and 1.3.2 |
+| A transfer whose valids a master in `axi_rst_n` dropped is carried out, and a response to an access cut by a two-period reset is offered after it (finding 46) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit 7092feb, with `axi_rst_n` held for four periods; laid out in 2.0.2 and 1.3.2 |
 | In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; signed off in 1.3.1 and 2.0.1 |
 | A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c, 7aa5f74 and 886c464 (the test bypass kept through synthesis, finding 45); signed off in 1.3.1 and 2.0.1 |
 
@@ -142,15 +146,18 @@ Each release rebuilds from a clean checkout into `build/`, which is not committe
   and `make signoff-1.3`, and the `release` targets of each. At later
   commits the stages of 1.1 and 1.2 stop with a message naming that commit,
   and `make signoff` lays out 1.0's mended RTL, which was not signed off.
-- `make latency-tables` runs the bench's latency run on six further legal
-  tables with 1.3's sources, and fails (section "Closed and open").
+- `make latency-tables` runs the bench's latency run alone with 1.3's
+  sources; every release's bench also runs it.
 
 The project needs these installed tools: `signoff` (1.6d), the project's
 sign-off, whose `SIGNOFF PASS` verdict alone signs a design off; the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst); and Verilator, OpenROAD, OpenSTA,
-KLayout's Python module, make, Tcl and Python 3 with NumPy. Nothing is
-pending, so `signoff/pending` is absent.
+KLayout's Python module, make, Tcl and Python 3 with NumPy.
+`signoff/pending` holds one row of the project's own: the placed
+utilization, 59.2% in 1.0's flow and 59.5% in 2.0.2 against the floorplan
+target of 52% +- 4%, which the frozen outline and the new schedule's 13,000
+more cells leave out of reach. The floorplan check prints it as open.
 
 The test command, which `.ci/run` calls after installing what it needs, is
 
@@ -176,8 +183,6 @@ records, the recorded figures and the pictures, which no part of `make ci`
 reads. The lock check is N/A in a clone, since a clone outside the project folder
 has no locked copy to compare, and `signoff lock` passes in the project.
 
-`make latency-tables` is a listed miss outside `make ci`: it fails on the
-present schedule (section "Closed and open").
 
 ## Closed and open
 
