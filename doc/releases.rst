@@ -598,15 +598,21 @@ released are those of commit 98bea22.
 10.1 Faults and the releases that carry them
 --------------------------------------------
 
-Three faults were found in every release (*masirah_bpd Design Review*,
-findings 41 to 43). The releases that carry each are given in the following
-table.
+Four faults were found in every release (*masirah_bpd Design Review*,
+findings 41 to 43 and 46). The releases that carry each are given in the
+following table.
 
 =========================================  ===============================  ==================================
 Fault                                      Carried by                       Mended in
 =========================================  ===============================  ==================================
-Window latency over 1,600 cycles on        1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1   None; ``make latency-tables`` is a
-legal graph tables (up to 1,946)           and 2.0.1                        listed miss
+Window latency over 1,600 cycles on        1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1   The RTL of every release from
+legal graph tables (up to 1,946)           and 2.0.1                        commit f122c3e (finding 47); laid
+                                                                            out in 2.0.2 and 1.3.2
+A transfer whose valids a master in        1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1   The RTL of every release from
+``axi_rst_n`` dropped is carried out,      and 2.0.1                        commit 7092feb, with
+and a response to an access cut by a                                        ``axi_rst_n`` held for four
+two-period reset is offered after it                                        periods; laid out in 2.0.2 and
+                                                                            1.3.2
 A short ``rst_n`` pulse in test mode       1.0, 1.1, 1.2, 1.3 and 2.0       The RTL of every release from
 replays the last access, and an access                                      commit cecae6c; signed off in
 in flight answers OKAY                                                      1.3.1 and 2.0.1

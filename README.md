@@ -192,11 +192,11 @@ gate with `test_mode` on a kept net, so that in mode `func` the pin reaches
 only the synchronizer (finding 45). Releases 1.3 and 2.0 as released carry
 the reset faults; their views and figures are those of commit 98bea22.
 
-Open for 1.3.1 and 2.0.1, and for every release:
+Open for 1.3.1 and 2.0.1:
 
-- The window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44). `make latency-tables` fails on four of its six tables and stays a listed miss; bounding every legal table needs a change of the layer schedule and the data path (design specification, section 15.1), which was not made.
+- Their layouts carry the earlier layer schedule, whose window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44), and the AXI slave of finding 46. The RTL of every release carries both mends, as the faults table above gives.
 - The `clk` window leaves 1.7 ps at its early end and 4.2 ps at its late end in 1.3.1, and 1.2 and 5.1 ps in 2.0.1, where the window trim turned 88 clock drivers to a slower flavour (run 49).
-- A reset pin must be held low across two periods of its running clock: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
+- `rst_n` must be held low across two periods of `clk`, and `axi_rst_n` across four periods of `axi_clk`, while the clocks run: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
 - Releases 1.0, 1.1 and 1.2 carry the mend in their RTL, which CI checks, but were not laid out again.
 - ID reads 0x4250_4403 in 1.3.1 and 2.0.1 as in 1.2, 1.3 and 2.0, so software can't tell a mended release from the others.
 - 2.0.1 has no release run (`make release-1200mhz` was not run on it); 1.3.1's passed (run 52).
