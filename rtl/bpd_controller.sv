@@ -438,7 +438,7 @@ module bpd_controller
   logic [5:0]   unpulsed;
 
   assign unpulsed = output_remaining - 6'(pulse);
-  assign layer_issue = (phase == PHASE_LAYER) & candidate_valid & !booked & !(candidate_last & (unpulsed != 6'd0)) & !((unpulsed != 6'd0) & (unpulsed + candidate_index >= 6'd16)) & !abandon;
+  assign layer_issue = (phase == PHASE_LAYER) & candidate_valid & !booked & !(candidate_last & (unpulsed != 6'd0)) & !((unpulsed != 6'd0) & (7'(unpulsed) + 7'(candidate_index) >= 7'd16)) & !abandon;
 
   always_ff @(posedge control_clock) begin
     if (!core_reset_n) begin
@@ -535,8 +535,17 @@ module bpd_controller
   // ==========================================================================
 
   // The edges of a slice pulse in read order, so the entry of each read is
-  // kept in one of two lists, which alternate from slice to slice
+  // kept in one of two lists, which alternate from slice to slice. A legal
+  // layer has at most 16 circulants. The reads of a longer slice, which only
+  // a table that names a column twice in a layer makes, are kept from the
+  // 17th on as a set of entries, which pulse after the first 16 in entry
+  // order: every entry read still pulses, so its word is written and the
+  // window finishes.
   logic [5:0]   read_list [2][16];
+  logic [39:0]  read_overflow [2];
+  logic [39:0]  overflow_first;
+  logic [39:0]  candidate_onehot;
+  logic         candidate_overflow;
   logic [5:0]   output_position;
   logic         output_list;
   logic [1:0]   output_slice;
@@ -579,6 +588,14 @@ module bpd_controller
   logic [2:0]   pulse_iteration [1:12];
 
   assign next_position = output_position + 6'd1;
+  assign overflow_first = lowest(read_overflow[output_list]);
+  assign candidate_overflow = candidate_index[5:4] != 2'd0;
+
+  always_comb begin
+    for (int entry = 0; entry < 40; entry++) begin
+      candidate_onehot[entry] = candidate_entry == 6'(entry);
+    end
+  end
   assign output_value = lookup(table_entry, output_entry);
   assign output_final = entry_flag(final_flags, output_entry) & !closing;
   assign output_state = output_final & (output_iteration <= settled);
@@ -627,6 +644,7 @@ module bpd_controller
         for (int position = 0; position < 16; position++) begin
           read_list[list][position] <= 6'd0;
         end
+        read_overflow[list] <= 40'd0;
       end
       output_remaining <= 6'd0;
       output_position <= 6'd0;
@@ -637,8 +655,19 @@ module bpd_controller
       virtual_words <= 48'd0;
       reads_done <= 1'b0;
     end else begin
-      if (layer_issue) begin
+      if (layer_issue & !candidate_overflow) begin
         read_list[candidate_list][candidate_index[3:0]] <= candidate_entry;
+      end
+      // A slice's first read empties its set: the slice two before, which
+      // used the list, has pulsed every edge by then
+      for (int list = 0; list < 2; list++) begin
+        if (layer_issue & candidate_first & (candidate_list == 1'(list))) begin
+          read_overflow[list] <= 40'd0;
+        end else begin
+          read_overflow[list] <= (read_overflow[list]
+              & ~((pulse & (next_position[5:4] != 2'd0) & (output_list == 1'(list))) ? overflow_first : 40'd0))
+              | ((layer_issue & candidate_overflow & (candidate_list == 1'(list))) ? candidate_onehot : 40'd0);
+        end
       end
       // The entry of the next pulse is taken from its list a cycle ahead
       if (layer_issue & candidate_last) begin
@@ -651,7 +680,7 @@ module bpd_controller
       end else if (pulse) begin
         output_remaining <= output_remaining - 6'd1;
         output_position <= next_position;
-        output_entry <= read_list[output_list][next_position[3:0]];
+        output_entry <= (next_position[5:4] != 2'd0) ? encode(overflow_first) : read_list[output_list][next_position[3:0]];
       end
 
       // Reads of an iteration
