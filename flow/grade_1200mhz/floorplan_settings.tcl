@@ -3,7 +3,15 @@
 # ============================================================================
 
 # The controller's logic grew about threefold with the layer schedule of
-# design specification section 5. With release 1.0's strip of 15 um its
-# fenced registers pulled that logic into the middle of the south edge,
-# where detailed routing stalled at some 15 to 20 shorts and spacing errors.
-set settings(control_strip)   27.0
+# design specification section 5, to some 20,000 cells. The strip's fence
+# holds only the registers of its units, since synthesis keeps no names on
+# their logic, and keeps every other cell out, the tree and repair buffers
+# of those registers included. The controller's logic and buffers then
+# piled against the fence's north edge: 72% of the row there was filled,
+# against 37% inside the strip, and detailed routing left shorts on that
+# edge with strips of 15 and 27 um. The controller is therefore placed
+# without a fence, beside the datapath that it drives, and the strip holds
+# the syndrome buffer, the AXI slave and the reset synchronizers at release
+# 1.0's height.
+set settings(control_units)   {u_syndrome_buffer.* u_axi_slave.* u_core_reset.* u_axi_reset.*}
+set settings(control_strip)   15.0

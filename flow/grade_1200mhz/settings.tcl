@@ -14,14 +14,12 @@ set settings(spare_set)      $eco(spare_set)
 set settings(spare_clusters) $eco(spare_clusters)
 
 # Clock trees: the nominal mean arrival at the registers at SS, estimated
-# from placement, within the tolerance. With the netlist of the schedule of
-# design specification section 5, 316 ps put the routed leaves at 283.0 to
-# 354.0 ps with the derates; the window trim lifts only early branches, so
-# the target moves down by the late end's excess (section 13.4). 311 ps gave
-# 280.6 to 344.3 ps after the trim, whose early branches had run out of
-# slower flavours, so 313 ps centres both ends. Root buffers start as SLVT
-# and turn LVT, then RVT, to reach the target
-set settings(latency_target)    313
+# from placement, within the tolerance. With the controller of design
+# specification section 5 placed without a fence, 313 ps put the routed
+# leaves at 281.3 to 337.1 ps with the derates after the window trim, so
+# 316 ps, release 2.0.1's target, centres them (section 13.4). Root buffers
+# start as SLVT and turn LVT, then RVT, to reach the target
+set settings(latency_target)    316
 set settings(latency_tolerance) 2
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 

@@ -45,10 +45,11 @@ set settings(gate_rise)        1.0
 # put the late end at 352.6 ps, and 317 ps gave 281.3 to 349.1 ps after the
 # window trim (design specification, section 15.3). With the netlist of the
 # schedule of section 5, whose controller branch is larger, 317 ps put the
-# mean at 313.8 ps and the late end at 356.7 ps, so the target moves down
-# by the excess and the trim lifts the early branches. 309 ps gave 276.7 to
-# 349.7 ps after the trim, so 307 ps leaves the late end some margin
-set settings(latency_targets)   {clk 307 axi_clk 316}
+# mean at 313.8 ps and the late end at 356.7 ps with the controller in the
+# control strip. Placed without a fence, the controller's branch is shorter:
+# 307 ps gave 276.4 to 341.6 ps after the trim, whose early branches had run
+# out of slower flavours, so the target moves up by 5 ps
+set settings(latency_targets)   {clk 312 axi_clk 316}
 set settings(latency_tolerance) 1
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
@@ -64,13 +65,9 @@ set settings(eco_hold_cell)  HB3xp67_ASAP7_75t_R
 # Window trim after the limits stage: a driver of clk leaves under the
 # window's early end by the margin turns to a slower flavour, where its
 # leaves then fit and the design keeps these floors of setup at SS and hold
-# at FF in ps (design specification, section 8.7). The hold stage after the
-# trim puts a delay cell at each endpoint under eco_hold_bound, so the trim
-# may take hold at FF down to -4 ps: with a floor of 5 ps, eight branches of
-# 1.3.2's tree stayed early for a loss of 0.1 ps of hold, and the early end
-# was 276.7 ps
+# at FF in ps (design specification, section 8.7)
 set settings(window_low)         280
 set settings(window_high)        350
 set settings(window_margin)      1.5
 set settings(window_setup_floor) 10
-set settings(window_hold_floor)  -4
+set settings(window_hold_floor)  5
