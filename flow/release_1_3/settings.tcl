@@ -48,8 +48,9 @@ set settings(gate_rise)        1.0
 # mean at 313.8 ps and the late end at 356.7 ps with the controller in the
 # control strip. Placed without a fence, the controller's branch is shorter:
 # 307 ps gave 276.4 to 341.6 ps after the trim, whose early branches had run
-# out of slower flavours, so the target moves up by 5 ps
-set settings(latency_targets)   {clk 312 axi_clk 316}
+# out of slower flavours, and 312 ps gave 280.7 to 342.2 ps, so the target
+# moves up by a further 2 ps
+set settings(latency_targets)   {clk 314 axi_clk 316}
 set settings(latency_tolerance) 1
 set settings(delay_flavours)    {{_SL _L} {_L _R}}
 set settings(delay_cells)       {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
