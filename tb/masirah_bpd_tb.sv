@@ -49,6 +49,9 @@ module masirah_bpd_tb;
   localparam int AXI_TIMEOUT      = 4000;
   localparam int MOST_ERRORS      = 20;
 
+  // Tables outside the graph table rules have no latency limit, so this bound only tells a hung window
+  localparam int UNDEFINED_LATENCY_LIMIT = 2 * WINDOW_PERIOD;
+
   // Shortest legal axi_rst_n pulse, in axi_clk periods
   localparam int AXI_RESET_PERIODS = 4;
 
@@ -243,6 +246,7 @@ module masirah_bpd_tb;
     // FAILURES as the model counts it since the last rst_n, or from release 1.2
     // on since the last read of it, and the run's windows
     static logic [15:0]       failures_expected = 16'd0;
+    static bit                failures_unknown = 1'b0;
     static int                expected_windows = 0;
     static int                failing_windows = 0;
 
@@ -452,6 +456,7 @@ module masirah_bpd_tb;
   int          axi_reset_low_cycles;
   int          last_sent_cycle;
   int          exact_latency [int];
+  int          undefined_window;
 
   logic        history_syn_valid [4];
   logic [7:0]  history_syn_tag [4];
@@ -472,6 +477,7 @@ module masirah_bpd_tb;
     core_reset_low_cycles = 0;
     axi_reset_low_cycles = 0;
     last_sent_cycle = 0;
+    undefined_window = -1;
     error_count = 0;
     cycle = 0;
     for (int h = 0; h < 4; h++) begin
@@ -489,6 +495,25 @@ module masirah_bpd_tb;
     int        latency;
 
     last_local_beat = beat;
+
+    // Window of a table outside the rules, content not compared
+    if (plan::expected_fifo.size() == 0 && undefined_window >= 0) begin
+      if (!last_beat_cycle.exists(undefined_window)) begin
+        fail($sformatf("window %0d correction before its last syndrome beat", undefined_window));
+      end
+      else begin
+        local_cycle[undefined_window] = cycle;
+        $display("cycle %0d: window %0d correction %010h after %0d cycles, content undefined", cycle, undefined_window,
+                 beat, cycle - last_beat_cycle[undefined_window]);
+      end
+      plan::failures_expected = failures_after(plan::failures_expected, beat);
+      plan::failures_unknown = plan::failures_unknown || $isunknown(beat[5]);
+      plan::expected_windows = plan::expected_windows + 1;
+      plan::failing_windows = plan::failing_windows + int'(beat[5] !== 1'b1);
+      undefined_window = -1;
+      return;
+    end
+
     if (plan::expected_fifo.size() == 0) begin
       fail($sformatf("unexpected local correction beat %s", plan::correction_text(beat)));
       return;
@@ -539,6 +564,7 @@ module masirah_bpd_tb;
     core_reset_low_cycles = (rst_n === 1'b0) ? core_reset_low_cycles + 1 : 0;
     if (rst_n === 1'b0) begin
       plan::failures_expected = 16'd0;
+      plan::failures_unknown = 1'b0;
     end
     axi_reset_low_cycles = (axi_rst_n === 1'b0) ? axi_reset_low_cycles + 1 : 0;
     // A reset acts at the second or third rising edge of its clock after the
@@ -1342,8 +1368,14 @@ module masirah_bpd_tb;
 
   // From release 1.2 on the read clears FAILURES. The bench reads it only
   // while no beat is on its way to the queue, so nothing is counted between
-  // the read and its reply
+  // the read and its reply. A beat with unknown bits, which only a table
+  // outside the rules gives in a four-state simulation, leaves FAILURES
+  // unknown until rst_n, so it is not read then
   task automatic expect_failures(string what);
+    if (plan::failures_unknown) begin
+      $display("cycle %0d: %s, FAILURES not read, since it counted a beat of unknown content", cycle, what);
+      return;
+    end
     expect_register(ADDRESS_FAILURES, {16'd0, plan::failures_expected}, {what, ", FAILURES"});
     if (RELEASE_1_2) begin
       plan::failures_expected = 16'd0;
@@ -1355,6 +1387,10 @@ module masirah_bpd_tb;
     expect_register(ADDRESS_WINDOWS, 32'(count % 65536), {what, ", WINDOWS"});
     if (RELEASE_1_1) begin
       expect_failures(what);
+    end
+    if ($isunknown(last)) begin
+      $display("cycle %0d: %s, LAST_CORRECTION not read, since the last beat has unknown bits", cycle, what);
+      return;
     end
     expect_register(ADDRESS_LAST_CORRECTION, last[31:0], {what, ", LAST_CORRECTION"});
     expect_register(ADDRESS_LAST_CORRECTION_HI, {24'd0, last[39:32]}, {what, ", LAST_CORRECTION_HI"});
@@ -1761,6 +1797,14 @@ module masirah_bpd_tb;
     16'h4592, 16'h40E3, 16'h4234, 16'hC385, 16'h54F0, 16'h5041, 16'h5192, 16'h52E3, 16'h5434, 16'hD585
   };
 
+  // TABLE_REVERSED with column blocks 0, 1 and 5 renamed 5, 13 and 0
+  localparam logic [15:0] TABLE_RENAMED [40] = '{
+    16'h0005, 16'h003D, 16'h0062, 16'h0093, 16'h00C4, 16'h00F0, 16'h8126, 16'h1116, 16'h1140, 16'h1174,
+    16'h11A3, 16'h11D2, 16'h120D, 16'h9235, 16'h21F5, 16'h222D, 16'h2252, 16'h2283, 16'h22B4, 16'h22E0,
+    16'hA316, 16'h32D6, 16'h3300, 16'h3334, 16'h3363, 16'h3392, 16'h33CD, 16'hB3F5, 16'h43E5, 16'h441D,
+    16'h4442, 16'h4473, 16'h44A4, 16'hC4D0, 16'h54C0, 16'h54F4, 16'h5523, 16'h5552, 16'h558D, 16'hD5B5
+  };
+
   // Longest tables that the cycle model's search found for the layer schedule, 1,600 cycles each: layers of degree
   // 10, 4, 6, 6, 7 and 7, with one column block that no layer names
   localparam logic [15:0] TABLE_LONGEST [3][40] = '{
@@ -1950,13 +1994,14 @@ module masirah_bpd_tb;
     background_percent = 0;
     correction_background_percent = 0;
     syndrome_pace = 1;
-    for (int trial = 0; trial < 9; trial++) begin
+    for (int trial = 0; trial < 10; trial++) begin
       case (trial)
         0:       graph = TABLE_SPREAD;
         1:       graph = TABLE_REVERSED;
         2:       graph = TABLE_SHARED;
         3, 4:    random_spread_graph();
         5:       random_degree_graph();
+        9:       graph = TABLE_RENAMED;
         default: graph = TABLE_LONGEST[trial - 6];
       endcase
       if (trial < 3) begin
@@ -1968,7 +2013,7 @@ module masirah_bpd_tb;
       else begin
         name = $sformatf("%c", 8'h45 + 8'(trial - 6));
       end
-      read_memories = (trial == 1);
+      read_memories = (trial == 1 || trial == 9);
       entries = "";
       for (int entry = 0; entry < 40; entry++) begin
         entries = {entries, $sformatf(" %04h", graph[entry])};
@@ -1985,8 +2030,14 @@ module masirah_bpd_tb;
       enable_decoder(1'b0);
       wait_initialized();
 
-      // One window; B is disabled while it runs, so its memories stay for reading
-      beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b1, window);
+      // One window; B and H are disabled while they run, so their memories stay for reading. H's window does not
+      // converge, because saturated posteriors would hide a read that came before the word's pending write
+      if (trial == 9) begin
+        failing_window(1'b1, window, beat);
+      end
+      else begin
+        beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b1, window);
+      end
       if (read_memories) begin
         wait_beats_sent();
         wait_started();
@@ -2007,17 +2058,117 @@ module masirah_bpd_tb;
     expect_counters(count, last_local_beat, "after the legal tables");
   endtask
 
+  // First layer of the given degree, 17 to 40, and further layers of at most 16 circulants. Entry e has shift e and
+  // names column block p mod 16 at position p of its layer, and entry 39 has no LAST bit
+  function automatic void long_layer_graph(int first_degree);
+    int layer;
+    int start;
+    bit last;
+
+    for (int entry = 0; entry < 40; entry++) begin
+      layer = (entry < first_degree) ? 0 : 1 + (entry - first_degree) / 16;
+      start = (layer == 0) ? 0 : first_degree + 16 * (layer - 1);
+      last = (entry == first_degree - 1 || entry >= first_degree && (entry - first_degree) % 16 == 15) && entry != 39;
+      graph[entry] = {last, 3'(layer), 1'b0, 7'(entry), 4'(entry - start)};
+    end
+  endfunction
+
+  // Tables outside the rules decode to an undefined result, but every window must finish. A window that hangs
+  // leaves the decoder busy for good, so rst_n clears it before the next table
+  task automatic long_layer_windows(inout int count);
+    localparam int FIRST_DEGREES [6] = '{17, 18, 20, 24, 32, 40};
+    logic [575:0] syndrome;
+    logic [31:0]  status;
+    string        name;
+    string        degrees;
+    string        entries;
+
+    background_percent = 0;
+    correction_background_percent = 0;
+    syndrome_pace = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      long_layer_graph(FIRST_DEGREES[trial]);
+      entries = "";
+      for (int entry = 0; entry < 40; entry++) begin
+        entries = {entries, $sformatf(" %04h", graph[entry])};
+      end
+      if (legal_graph(degrees)) begin
+        fail($sformatf("table of a first layer of %0d circulants keeps the graph table rules", FIRST_DEGREES[trial]));
+      end
+      name = $sformatf("L%0d", FIRST_DEGREES[trial]);
+      $display("cycle %0d: table %s, layer degrees%s:%s", cycle, name, degrees, entries);
+
+      // Load while disabled and idle
+      disable_decoder();
+      wait_status(STATUS_BUSY, 32'h0, 2000, {"busy before table ", name});
+      load_graph();
+      enable_decoder(1'b0);
+      wait_initialized();
+
+      // One window, any content
+      if (plan::expected_fifo.size() != 0) begin
+        fail($sformatf("table %s: %0d beats still expected", name, plan::expected_fifo.size()));
+      end
+      syndrome = syndrome_of(plan::random_errors(1 + plan::random_below(8)));
+      undefined_window = plan::next_window;
+      plan::next_window = plan::next_window + 1;
+      plan::send_window(plan::local_patch, plan::next_sequence, syndrome, undefined_window);
+      plan::next_sequence = plan::next_sequence + 2'd1;
+      wait_beats_sent();
+      while (undefined_window >= 0 && cycle - last_sent_cycle <= UNDEFINED_LATENCY_LIMIT) begin
+        @(negedge clk);
+      end
+
+      // Hung window
+      if (undefined_window >= 0) begin
+        read_register(ADDRESS_STATUS, status);
+        fail($sformatf("table %s: no correction beat %0d cycles after the window's last beat, STATUS %08h", name,
+                       UNDEFINED_LATENCY_LIMIT, status));
+        undefined_window = -1;
+        core_reset_pulse(8);
+        wait_cycles(8);
+        control_value = 32'h0;
+        last_local_beat = '0;
+        count = 0;
+        load_registers();
+        continue;
+      end
+      count = count + 1;
+      wait_status(STATUS_BUSY | STATUS_INITIALIZED | STATUS_QUEUE, STATUS_INITIALIZED, 2000,
+                  {"idle after the window of table ", name});
+    end
+    syndrome_pace = 0;
+    expect_counters(count, last_local_beat, "after the tables outside the rules");
+  endtask
+
   task automatic test_latency_tables();
-    int count;
+    int          count;
+    int          window;
+    logic [39:0] beat;
+    logic [15:0] case_graph [40];
 
     start_run();
     plan::local_patch = 3'(plan::random_word());
     configure("stall");
+    case_graph = graph;
     clear_saturations();
     enable_decoder(1'b0);
     wait_initialized();
     count = 0;
     legal_table_windows(count);
+    long_layer_windows(count);
+
+    // The case's own table decodes as the model gives it
+    graph = case_graph;
+    disable_decoder();
+    wait_status(STATUS_BUSY, 32'h0, 2000, "busy before the case's table");
+    load_graph();
+    enable_decoder(1'b0);
+    wait_initialized();
+    beat = plan::error_window(1 + plan::random_below(8), 1'b0, 1'b1, window);
+    wait_corrections(2 * WINDOW_PERIOD, "window of the case's table after the tables outside the rules");
+    count = count + 1;
+    expect_counters(count, beat, "after the case's table");
   endtask
 
   task automatic test_case_windows(string case_name, int most_errors, bit read_memories, int plan_latency);
