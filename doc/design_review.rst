@@ -761,10 +761,14 @@ AXI slave of every release, and finding 47 is the architecture change.
      - A table that names a block twice in one slice hung the reads, and a
        layer of more than 16 entries overran the read list.
      - Minor
-     - A block already read in the slice is not waited for; the lists wrap
-       as the edge store does, and such tables give an undefined result
-       but finish (interface specification, section 4.4).
-     - Not run; traced through the RTL
+     - A block already read in the slice is not waited for. Reads of a
+       slice from the 17th on are kept as a set of entries beside the read
+       list and pulse after the first 16 (section 4.3), so such tables give
+       an undefined result but finish (interface specification, section
+       4.4). The list of the first build wrapped, so the first reads of a
+       longer slice never pulsed and the decoder hung.
+     - Run 55: windows on tables whose first layer has 17 to 40 circulants
+       finish; on the first build those of 18 and more hung
    * - 56
      - The last layer has no next layer, and the plan's 576 post reads were
        528.
@@ -779,4 +783,4 @@ AXI slave of every release, and finding 47 is the architecture change.
      - The output entry is taken from its list a cycle ahead, mask e-words
        are selected a cycle ahead, the e-words have a register of their
        own, and the recheck's entry is selected after a registered pop.
-     - Runs 55 and 56: timing at sign-off
+     - Runs 57 and 58: timing at sign-off

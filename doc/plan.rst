@@ -381,7 +381,13 @@ be decided in the cycle of the write and reads one cycle later.
 
 The edges of a slice pulse in read order. The controller keeps the entry of
 each read of a slice in one of two lists of 16, which alternate from slice
-to slice, and the output sequencer walks that list. Each lane finds the edge
+to slice, and the output sequencer walks that list. A legal layer has at
+most 16 circulants. A table that names a column block twice in a layer can
+make a longer slice, whose reads from the 17th on are kept as a set of 40
+entry bits beside the list and pulse after the first 16 in entry order.
+Every read of such a slice is then pulsed and its word written, so the
+window finishes with an undefined result, as the *masirah_bpd Interface
+Specification*, section 4.4, requires. Each lane finds the edge
 that holds min1 with a 4-bit count, loaded with the index of min1 when the
 fold result is held and stepped by each output of the slice, so no index is
 broadcast to the lanes' multipliers although the outputs can have gaps
