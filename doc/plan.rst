@@ -2298,24 +2298,27 @@ in every release's runs.
 16.2 Layouts
 ------------
 
-The controller's logic is about three times its earlier size. With release
-1.0's control strip of 15 um its fenced registers drew that logic into the
-middle of the south edge, where detailed routing stalled at some 160 errors
-(1.3) and 20 errors (2.0). Each release now sets a strip of 27 um in a file
-of its own that the floorplan reads. The larger controller branch also moved
-the routed ``clk`` leaves late, so the tree targets move from 317 to 309 ps
-(1.3) and from 316 to 311 ps (2.0), and the window trim of section 15.3
-lifts the early branches. The results are given in the following table.
+The controller's logic is about three times its earlier size, some 20,000
+cells. Release 1.0's control strip fences the registers of its units, and
+the fence keeps every other cell out, the controller's logic and its tree
+and repair buffers included. That logic then piled against the fence's north
+edge, where detailed routing left shorts with strips of 15 and 27 um. In
+1.3.2 and 2.0.2 the controller is therefore placed without a fence, beside
+the datapath that it drives, and the strip keeps the syndrome buffer, the
+AXI slave and the reset synchronizers at 1.0's height of 15 um, in a file of
+each release that the floorplan reads (run 56). The controller's clock
+branch is then shorter, so the tree targets are 314 ps (1.3) and 316 ps
+(2.0). The results are given in the following table, from the layout tool's
+extraction.
 
-===========  ===========  ==============  =============================  ============================
-Release      Tree target  Drivers turned  ``clk`` leaves with derates,   Layout tool, setup at SS
-                                          routed, extracted              and hold at FF after ECO
-===========  ===========  ==============  =============================  ============================
-1.3.2        309 ps       483             276.7 to 349.7 ps              +23.4 ps, +10.1 ps
-2.0.2        311 ps       370             280.6 to 344.3 ps              +26.6 ps, +10.3 ps
-===========  ===========  ==============  =============================  ============================
+===========  ===========  ==============  ======================  ==========================
+Release      Tree target  Drivers turned  ``clk`` leaves with     Setup at SS, hold at FF
+                                          the derates             at the limits stage
+===========  ===========  ==============  ======================  ==========================
+1.3.2        314 ps       377             281.3 to 341.5 ps       +101.8 ps, +12.0 ps
+2.0.2        316 ps       0               283.7 to 339.7 ps       +21.4 ps, +11.8 ps
+===========  ===========  ==============  ======================  ==========================
 
-1.3.2's spread of 73 ps with the derates exceeds the window's 70 ps, so its
-early end stays 3.3 ps under 280 ps and it is not signed off. The late
-branch is the controller's gated clock, whose subtree grew with the
-controller; splitting that gate's loads is the next step.
+The first global route's overflow fell from 4,669 tracks with the fence to
+1,739 without it (2.0.2), no area is above the router's capacity, and
+detailed routing ends with no violation.

@@ -121,6 +121,16 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (PASS)                                                           0 deck
 52        1.3.1 release run    +107.8    0         +10.4       n/a         0 deck       13,178.6
           (PASS)
+53        AXI reset faults in  n/a       n/a       n/a         n/a         n/a          n/a
+          the bench
+54        Layer schedule:      n/a       n/a       n/a         n/a         n/a          n/a
+          bench and model
+55        Tables with long     n/a       n/a       n/a         n/a         n/a          n/a
+          layers: bench
+56        2.0.2 layout,        +21.4*    0         +11.8*      0           0 router     n/r
+          controller unfenced
+56        1.3.2 layout,        +101.8*   0         +12.0*      0           0 router     n/r
+          controller unfenced
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -135,7 +145,8 @@ figures of runs 30 to 39 are the layout tool's extraction at SS after its
 repair on extracted wires and at FF after the hold stage, in mode ``func``;
 run 32 repaired with the slow corner alone. Those of run 46 are the layout
 tool's for 1.3.1's final layout, setup at the window trim and hold after the
-hold stage, and those of run 49 the layout tool's at 1.3.1's window trim. The ECO routes only
+hold stage, and those of run 49 the layout tool's at 1.3.1's window trim. Those of run 56 are the
+layout tool's at the limits stage, at SS and FF, at the grade's clocks for 2.0.2. The ECO routes only
 the touched nets and runs no global route of the whole design, so no
 overflow figure is given for it. The overflow of a
 routed run is that of the last round of global routing. This table first
@@ -196,6 +207,14 @@ Record                     Decided
                            the tree targets
 ``47_signoff_1_3_1``       1.3.1's whole sign-offs: failed on crossings
 ``48_signoff_2_0_1``       2.0.1's whole sign-off: failed on crossings
+``49_kept_bypass``         The reset synchronizers' test bypass kept through synthesis
+``50_signoff_1_3_1``       Release 1.3.1: sign-off and own checks: passed
+``51_signoff_2_0_1``       Release 2.0.1: sign-off and own checks: passed
+``52_release_1_3_1``       The release run of release 1.3.1: passed
+``53_axi_reset``           The AXI slave's handshake and the four-period ``axi_rst_n``
+``54_schedule``            The layer schedule with the state formed at the last write
+``55_long_layers``         Tables with a layer of more than 16 circulants finish
+``56_layouts_unfenced``    1.3.2 and 2.0.2 with the controller placed without a fence
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by
