@@ -8,7 +8,9 @@
 include = "signoff/masirah_bpd_1200mhz.limits.toml"
 name = "masirah_bpd_1200mhz"
 design = "design_1200mhz.json"
-patience = 3.0
+# The RTL check's first reading of the RTL took about six minutes beside the
+# other checks with the controller of the layer schedule, and was cut off
+patience = 6.0
 
 # axi_clk is clk divided by two outside the macro, with a fixed phase
 related_clocks = [["clk", "axi_clk"]]

@@ -10,7 +10,9 @@
 include = "signoff/masirah_bpd_1_3.limits.toml"
 name = "masirah_bpd_1_3"
 design = "design_1_3.json"
-patience = 3.0
+# The RTL check's first reading of the RTL took about six minutes beside the
+# other checks with the controller of the layer schedule, and was cut off
+patience = 6.0
 
 # axi_clk is clk divided by two outside the macro, with a fixed phase
 related_clocks = [["clk", "axi_clk"]]
