@@ -44,6 +44,7 @@ releases 1.0 to 1.2 and 2.0 are given in
 |---|---|---|
 | Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit f122c3e (finding 47); laid out in 2.0.2 and 1.3.2 |
 | A transfer whose valids a master in `axi_rst_n` dropped is carried out, and a response to an access cut by a two-period reset is offered after it (finding 46) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit 7092feb, with `axi_rst_n` held for four periods; laid out in 2.0.2 and 1.3.2 |
+| A window on a table with a layer of 18 or more circulants, which the graph table rules forbid, never finishes (finding 55) | The RTL of every release from commit f122c3e to 48cd191; no released layout | RTL of every release from commit 7711ac9; laid out in 2.0.2 and 1.3.2 |
 | In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; signed off in 1.3.1 and 2.0.1 |
 | A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c, 7aa5f74 and 886c464 (the test bypass kept through synthesis, finding 45); signed off in 1.3.1 and 2.0.1 |
 
@@ -133,12 +134,14 @@ branches, 1,373 cycles on the workload.
 
 Each release rebuilds from a clean checkout into `build/`, which is not committed.
 
-- Releases 1.3.1 and 2.0.1: `make signoff-1.3` and `make signoff-1200mhz`
+- Releases 1.3.2 and 2.0.2: `make signoff-1.3` and `make signoff-1200mhz`
   build each from synthesis to GDS, with its views and picture, and run the
   whole sign-off and every own check on it; `make views-1.3` and `make
-  views-1200mhz` write their views. Both first build release
-  1.2's final layout as released, the reference of their `[frozen]` check,
-  from the files of commit 98bea22 in `build/release_1_2_released`.
+  views-1200mhz` write their views. Both first build release 1.2's final
+  layout as released, the reference of their `[frozen]` check, from the
+  files of commit 98bea22 in `build/release_1_2_released`.
+- Releases 1.3.1 and 2.0.1 as signed off, with their views and figures: the
+  same targets at commit ad5c6f1.
 - Releases 1.0, 1.1, 1.2, 1.3 and 2.0 as released, with their views and
   figures: at commit 98bea22,
   `make signoff`, `make signoff-1.1` (the ECO on 1.0's final database),
@@ -155,7 +158,7 @@ synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst); and Verilator, OpenROAD, OpenSTA,
 KLayout's Python module, make, Tcl and Python 3 with NumPy.
 `signoff/pending` holds one row of the project's own: the placed
-utilization, 59.2% in 1.0's flow and 59.5% in 2.0.2 against the floorplan
+utilization, 59.2% in 1.0's flow and 59.7% in 2.0.2 against the floorplan
 target of 52% +- 4%, which the frozen outline and the new schedule's 13,000
 more cells leave out of reach. The floorplan check prints it as open.
 
@@ -175,12 +178,14 @@ flow through global placement with the endpoint and supply checks, proves
 that netlist equal to the RTL and runs `signoff run --early` on the placed
 DEF; for 1.3 it also runs the register file test and the gate test of
 `tests/mutants_1_3` with its mutants. A failure of any part fails `make ci`
-after the other parts have finished. A clean clone of commit 5ae75d6 ran
-`.ci/run` with an empty HOME, with 6 jobs and 4 threads for the sign-off and
-early runs, beside release 2.0.1's whole sign-off, and passed in 28 min 48 s
-with all 25 parts passing. The commits after 5ae75d6 change documents, run
-records, the recorded figures and the pictures, which no part of `make ci`
-reads. The lock check is N/A in a clone, since a clone outside the project folder
+after the other parts have finished. A clean clone of commit 050b9a6 ran
+`.ci/run` with an empty HOME, with 5 jobs and 3 threads for the sign-off and
+early runs, beside release 2.0.2's whole sign-off (run 57), and passed in
+52 min 13 s with all 25 parts passing. The commits after 050b9a6 change
+documents, run records, the sign-off configurations' patience, the recorded
+figures and the pictures; no part of `make ci` reads a changed file except
+the configurations of 1.3 and the grade, whose `--only lock,design,bench`
+runs do not depend on patience. The lock check is N/A in a clone, since a clone outside the project folder
 has no locked copy to compare, and `signoff lock` passes in the project.
 
 
