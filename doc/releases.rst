@@ -685,3 +685,42 @@ views of 1.3.1 (commit 867f8bb) and 2.0.1 (commit e3fd64d): the LEF equals
 registers, since the synchronizers and ``channel_live`` are scanned.
 Software can't tell 1.3.1 and 2.0.1 from 1.3 and 2.0 by ID, which reads
 0x4250_4403 in all four.
+
+11 Releases 1.3.2 and 2.0.2: layer schedule and AXI mend
+========================================================
+
+Releases 1.3.2 and 2.0.2 are releases 1.3 and 2.0 with the layer schedule
+of the *masirah_bpd Design Specification* (sections 4, 5 and 16), the mend
+of the AXI slave under ``axi_rst_n`` and the mend for slices of more than
+16 reads, laid out anew with the ports, pins, pin order, outline, LEF, ID
+and sign-off configurations of 1.3 and 2.0. Their views replace those of
+1.3.1 and 2.0.1 in ``views/release_1_3`` and ``views/grade_1200mhz``; the
+views, figures and pictures of 1.3.1 and 2.0.1 are those of commit
+ad5c6f1, and ``runs/signoff.csv`` still holds the figures of 1.3.1 and
+2.0.1.
+
+11.1 What changed
+-----------------
+
+* RTL of every release: the layer schedule (commit f122c3e), the AXI
+  slave's handshake with ``axi_rst_n`` held for four periods (7092feb) and
+  the read set of long slices (7711ac9).
+* Bench: the latency tables in every release's runs, the ``axi_rst_n``
+  tests, the tables with a layer of 17 to 40 circulants and table H (runs
+  53 to 55).
+* Flows of 1.3 and 2.0: the controller is placed without a fence, with a
+  control strip of 15 um for the other control units, and ``clk`` tree
+  targets of 314 ps (1.3) and 316 ps (2.0) (run 56).
+* Sign-off configurations of 1.3 and 2.0: patience 6 (run 57).
+
+11.2 Closure and sign-off
+-------------------------
+
+The layouts are those that the files of commit 0398ec1 build (final DEFs
+``1a7349c5`` for 1.3.2 and ``e9870d37`` for 2.0.2), with the views of
+commits 75147f8 and 172faf6. Routing ends with no violation, and the
+window trim turned 377 ``clk`` drivers in 1.3.2 and none in 2.0.2.
+
+2.0.2's whole sign-off (run 57) passed 29 checks and failed ``rtl``, whose
+unoptimised reading of the RTL was cut off under load; the same check run
+alone with patience 6 passed. 2.0.2 is therefore not signed off by one run.

@@ -107,4 +107,16 @@ views' estimate.
 =================
 
 ``signoff run signoff/masirah_bpd_1200mhz.toml --only rtl --out
-build/signoff/rtl_1200mhz -j 2``, with patience 6, beside run 58.
+build/signoff/rtl_1200mhz -j 2``, with patience 6, on the same layout,
+from 20:58 beside run 58 and a CI run, passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1872 s
+           note: not a full proof: 20 of 68140 compare points rest on 20000 random cycles
+           (u_post_stage.decision_count[0], ... and 17 more)
+   SIGNOFF PARTIAL masirah_bpd_1200mhz (not signed off): 1 passed
+
+Every check of the configuration has thus passed on 2.0.2's layout, but in
+two runs: a whole sign-off with ``SIGNOFF PASS`` was not made, so 2.0.2 is
+not signed off.
