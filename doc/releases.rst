@@ -724,3 +724,7 @@ window trim turned 377 ``clk`` drivers in 1.3.2 and none in 2.0.2.
 2.0.2's whole sign-off (run 57) passed 29 checks and failed ``rtl``, whose
 unoptimised reading of the RTL was cut off under load; the same check run
 alone with patience 6 passed. 2.0.2 is therefore not signed off by one run.
+1.3.2's whole sign-off (run 58) passed 29 checks and failed ``rtl`` in the
+same way; that check was not run alone on 1.3.2. Neither release is signed
+off, and no release run was made. The figures of both runs are given in the
+README and in the run records.

@@ -131,6 +131,10 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           controller unfenced
 56        1.3.2 layout,        +101.8*   0         +12.0*      0           0 router     n/r
           controller unfenced
+57        2.0.2 sign-off       +32.8     0         +10.9       n/r         0 router,    16,141.4
+          (FAIL, rtl)                                                      0 deck
+58        1.3.2 sign-off       +107.5    0         +10.8       n/r         0 router,    15,466.9
+          (FAIL, rtl)                                                      0 deck
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -215,6 +219,9 @@ Record                     Decided
 ``54_schedule``            The layer schedule with the state formed at the last write
 ``55_long_layers``         Tables with a layer of more than 16 circulants finish
 ``56_layouts_unfenced``    1.3.2 and 2.0.2 with the controller placed without a fence
+``57_signoff_2_0_2``       2.0.2's whole sign-off: failed on the RTL check, which passed
+                           alone
+``58_signoff_1_3_2``       1.3.2's whole sign-off: failed on the RTL check
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 09, made by

@@ -23,11 +23,14 @@ Releases 1.3.1 and 2.0.1 are 1.3 and 2.0 with a mend of the resets, laid
 out anew by the same flows, with the ports, pins, pin order, outline, LEF,
 ID and sign-off configurations of 1.3 and 2.0 (section 15), and signed off
 (runs 50 and 51). Releases 1.3.2 and 2.0.2 add a new layer schedule, which
-bounds the window latency, and a mend of the AXI slave under `axi_rst_n`
-(section 16). Neither is signed off: 2.0.2's whole sign-off (run 55) passed
-29 checks and failed only the mutant score, 80% against 85%, now listed in
-`signoff/pending`; 1.3.2 is laid out but misses the `clk` insertion window
-by 3.3 ps at its early end.
+bounds the window latency, a mend of the AXI slave under `axi_rst_n` and a
+mend for tables with a layer of more than 16 circulants (section 16), laid
+out with the controller placed without a fence (run 56). Neither is signed
+off. The whole sign-offs of 2.0.2 (run 57) and 1.3.2 (run 58) each passed
+29 checks and failed the RTL check, whose first, unoptimised reading of the
+RTL was dropped, so that the graph table's registers found no partner in the
+netlist. That check passed alone on 2.0.2's layout; on 1.3.2's it was not
+run alone.
 
 ![Final layout of release 1.3.1](runs/release_1_3_layout.png)
 
@@ -130,6 +133,24 @@ branches, 1,373 cycles on the workload.
 | Cells | 61,819 after synthesis, 79,703 placed | 75,547 after synthesis, 84,894 placed |
 | Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20; survivors 9, 20, 91, 102, 104 and 109 (`tb/mutants.rst`, section 5) | 28 of 30, 16 of 20; the same survivors, the datapath gate's numbered 10 |
 
+The figures of releases 1.3.2 and 2.0.2 are from runs 58 (`make
+signoff-1.3`) and 57 (`make signoff-1200mhz`) on the layouts that the files
+of commit 0398ec1 build. Neither run gave `SIGNOFF PASS` (above), and the
+figures are not recorded in `runs/signoff.csv`.
+
+| Target (specification) | Release 1.3.2 | Release 2.0.2 |
+|---|---|---|
+| Setup at SS (`func`), TT, FF | +107.5 ps at 1.0 GHz; +289.3 ps, +338.6 ps | +32.8 ps at 1.2 GHz (833 ps); +176.4 ps, +240.9 ps |
+| Hold at SS, TT, FF | +32.8, +20.5, +10.8 ps | +29.2, +18.7, +10.9 ps |
+| Scan shift setup at SS | +1,634.2 ps | +1,420.0 ps |
+| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV | `clk` 281.3 to 341.5 ps (layout tool, run 56) | `clk` 283.7 to 339.7 ps, skew 56.0 ps; `axi_clk` 297.3 to 339.5 ps (own check) |
+| Static IR drop at most 2% per rail (estimate) | 0.76% on the worst rail | 0.98% on the worst rail |
+| Power at full load (1.3: at most 75.0 mW, 25.0 mW in the standard cells) | 62.89 mW at TT, 21.42 mW in the standard cells (estimate) | 92.93 mW at TT, 32.91 mW in the standard cells (estimate) |
+| Window decoded in at most 1,600 cycles | 1,082 cycles on the workload; at most 1,600 on the bench's latency tables | as 1.3.2 |
+| Cells | 76,198 after synthesis, 97,110 placed | 91,134 after synthesis, 102,898 placed |
+| Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| DRC | 0 | 0 |
+
 ## Rebuilding
 
 Each release rebuilds from a clean checkout into `build/`, which is not committed.
@@ -190,6 +211,26 @@ has no locked copy to compare, and `signoff lock` passes in the project.
 
 
 ## Closed and open
+
+Releases 1.3.2 and 2.0.2 carry every mend of the faults table and meet every
+target in the table above, but neither is signed off: the RTL check failed
+in both whole sign-offs (runs 57 and 58), and passed alone only on 2.0.2.
+Open for them:
+
+- A whole sign-off of each that passes the RTL check. Why that check drops
+  its first reading of the RTL in a whole run was not found.
+- The window latency is at most 1,600 cycles on every table that the bench
+  runs and that the cycle model's search found, with no margin and no proof
+  (design specification, section 16.1).
+- The placed utilization, 59.7% in 2.0.2, is listed in `signoff/pending`.
+- Four mutants of the new controller survive in each draw (`tb/mutants.rst`,
+  section 6); none was proved equivalent by a tool.
+- In the four-state simulator the windows of tables with layers of 32 and
+  40 circulants leave unknown bits in LAST_CORRECTION and FAILURES, whose
+  source was not traced (run 55).
+- 1.3.2's own checks of run 58 were not read to the end, and `clk`'s window
+  of 1.3.2 is the layout tool's (281.3 ps at the early end).
+- No release run of either was made.
 
 Releases 1.3.1 and 2.0.1 are signed off (runs 50 and 51) and close the two
 reset faults. Each synchronizer's test bypass passes its pin through one
