@@ -143,7 +143,7 @@ figures are not recorded in `runs/signoff.csv`.
 | Setup at SS (`func`), TT, FF | +107.5 ps at 1.0 GHz; +289.3 ps, +338.6 ps | +32.8 ps at 1.2 GHz (833 ps); +176.4 ps, +240.9 ps |
 | Hold at SS, TT, FF | +32.8, +20.5, +10.8 ps | +29.2, +18.7, +10.9 ps |
 | Scan shift setup at SS | +1,634.2 ps | +1,420.0 ps |
-| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV | `clk` 281.3 to 341.5 ps (layout tool, run 56) | `clk` 283.7 to 339.7 ps, skew 56.0 ps; `axi_clk` 297.3 to 339.5 ps (own check) |
+| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV | `clk` 281.3 to 341.5 ps, skew 60.2 ps; `axi_clk` 299.1 to 340.7 ps (own check) | `clk` 283.7 to 339.7 ps, skew 56.0 ps; `axi_clk` 297.3 to 339.5 ps (own check) |
 | Static IR drop at most 2% per rail (estimate) | 0.76% on the worst rail | 0.98% on the worst rail |
 | Power at full load (1.3: at most 75.0 mW, 25.0 mW in the standard cells) | 62.89 mW at TT, 21.42 mW in the standard cells (estimate) | 92.93 mW at TT, 32.91 mW in the standard cells (estimate) |
 | Window decoded in at most 1,600 cycles | 1,082 cycles on the workload; at most 1,600 on the bench's latency tables | as 1.3.2 |
@@ -222,14 +222,15 @@ Open for them:
 - The window latency is at most 1,600 cycles on every table that the bench
   runs and that the cycle model's search found, with no margin and no proof
   (design specification, section 16.1).
-- The placed utilization, 59.7% in 2.0.2, is listed in `signoff/pending`.
+- The placed utilization, 59.7% in 2.0.2 and 56.3% in 1.3.2, is listed in `signoff/pending`.
 - Four mutants of the new controller survive in each draw (`tb/mutants.rst`,
   section 6); none was proved equivalent by a tool.
 - In the four-state simulator the windows of tables with layers of 32 and
   40 circulants leave unknown bits in LAST_CORRECTION and FAILURES, whose
   source was not traced (run 55).
-- 1.3.2's own checks of run 58 were not read to the end, and `clk`'s window
-  of 1.3.2 is the layout tool's (281.3 ps at the early end).
+- 1.3.2's own checks of run 58 were not read to the end; its clock window,
+  SLVT share and floorplan checks passed (the utilization, 56.3%, open with
+  the pending row).
 - No release run of either was made.
 
 Releases 1.3.1 and 2.0.1 are signed off (runs 50 and 51) and close the two
