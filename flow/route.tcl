@@ -35,4 +35,12 @@ detailed_route \
     -droute_end_iter $settings(route_effort) \
     -output_drc $::env(FLOW_BUILD)/reports/route_drc.rpt
 
+# A route that did not close stops here, with its count, rather than at the
+# extraction of a later stage
+set violations [route_violations $::env(FLOW_BUILD)/reports/route_drc.rpt]
+puts "route: $violations violations left after detailed routing"
+if {$violations > 0} {
+    error "route: $violations violations left after detailed routing, listed in $::env(FLOW_BUILD)/reports/route_drc.rpt"
+}
+
 save_stage 5_1_route

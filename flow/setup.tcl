@@ -79,6 +79,18 @@ proc extract_wires {spef} {
     }
 }
 
+# Violations that the detailed router left, counted from its report. A
+# missing report fails, since the count could not be read
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "route: no violation report $report"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 proc save_stage {name} {
     set build $::env(FLOW_BUILD)
     write_db $build/$name.odb

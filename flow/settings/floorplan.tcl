@@ -48,9 +48,15 @@ set settings(edge_registers)  {
     east {u_stream.east_*}
 }
 
-# Control units in a strip along the south edge, taller if their cells need it
+# Control units in a strip along the south edge, taller if their cells need
+# it. The strip's fence holds only the registers of its units, since
+# synthesis keeps no names on their logic, and keeps every other cell out.
+# The controller, some 20,000 cells with the layer schedule of design
+# specification section 5, is placed without a fence beside the datapath
+# that it drives: fenced, its logic and buffers piled against the strip's
+# north edge, and detailed routing did not converge there
 set settings(control_strip)   15.0
-set settings(control_units)   {u_controller.* u_syndrome_buffer.* u_axi_slave.* u_core_reset.* u_axi_reset.*}
+set settings(control_units)   {u_syndrome_buffer.* u_axi_slave.* u_core_reset.* u_axi_reset.*}
 set settings(region_density)  0.70
 
 # Pins: streams on the side edges, the rest on the south edge
