@@ -130,12 +130,18 @@ $(FLOW_BUILD)/5_3_hold.inputs: $(FLOW_BUILD)/5_2_eco.odb $(FUNC_SDC) $(SETUP) \
 $(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_hold.inputs
 	$(call run_stage,hold,$(FLOW_BUILD)/5_2_eco.odb,$(FUNC_SDC),ff)
 
+# Hold of mode shift, with the fast corner alone
+$(FLOW_BUILD)/5_3_hold_shift.inputs: $(FLOW_BUILD)/5_3_hold.odb $(SHIFT_SDC) $(SETUP) \
+    $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl
+$(FLOW_BUILD)/5_3_hold_shift.odb: $(FLOW_BUILD)/5_3_hold_shift.inputs
+	$(call run_stage,hold_shift,$(FLOW_BUILD)/5_3_hold.odb,$(SHIFT_SDC),ff)
+
 # Slew and capacitance of the nets behind the ports under case analysis
-$(FLOW_BUILD)/5_4_limits.inputs: $(FLOW_BUILD)/5_3_hold.odb $(FUNC_SDC) $(SETUP) \
+$(FLOW_BUILD)/5_4_limits.inputs: $(FLOW_BUILD)/5_3_hold_shift.odb $(FUNC_SDC) $(SETUP) \
     $(FLOW_DIR)/limits.tcl $(FLOW_DIR)/settings/clock_tree.tcl $(FLOW_DIR)/settings/route.tcl \
     $(FLOW_DIR)/settings/place.tcl
 $(FLOW_BUILD)/5_4_limits.odb: $(FLOW_BUILD)/5_4_limits.inputs
-	$(call run_stage,limits,$(FLOW_BUILD)/5_3_hold.odb,$(FUNC_SDC))
+	$(call run_stage,limits,$(FLOW_BUILD)/5_3_hold_shift.odb,$(FUNC_SDC))
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
