@@ -1,21 +1,22 @@
 name,figure,value
-masirah_bpd,bench_full_load_end_ns,43566
-masirah_bpd,bench_full_load_start_ns,33566
-masirah_bpd,bench_idle_end_ns,47766
-masirah_bpd,bench_idle_start_ns,43766
-masirah_bpd,bench_window_cycles,1373
-masirah_bpd,cell_area_um2,13821.8
+masirah_bpd,bench_full_load_end_ns,43567
+masirah_bpd,bench_full_load_start_ns,33567
+masirah_bpd,bench_idle_end_ns,47767
+masirah_bpd,bench_idle_start_ns,43767
+masirah_bpd,bench_window_cycles,1082
+masirah_bpd,cell_area_um2,15930.8
 masirah_bpd,core_area_um2,36858.9
 masirah_bpd,die_area_um2,38559.8
-masirah_bpd,excepted_endpoints,0
-masirah_bpd,exceptions,4
-masirah_bpd,hold_slack_ns,0.009596
+masirah_bpd,excepted_endpoints,8
+masirah_bpd,exceptions,7
+masirah_bpd,hold_slack_ns,0.010776
+masirah_bpd,max_delays_ns,6
 masirah_bpd,period_ns,1
-masirah_bpd,power_mw,86.2869
-masirah_bpd,setup_slack_ns,0.04887
-masirah_bpd,synth_cells,76518
-masirah_bpd,timed_endpoints,81800
-masirah_bpd,wire_length_um,747136
+masirah_bpd,power_mw,77.4498
+masirah_bpd,setup_slack_ns,0.088143
+masirah_bpd,synth_cells,90509
+masirah_bpd,timed_endpoints,90866
+masirah_bpd,wire_length_um,807127
 masirah_bpd_1200mhz,bench_full_load_end_ns,36334.9
 masirah_bpd_1200mhz,bench_full_load_start_ns,27994.9
 masirah_bpd_1200mhz,bench_idle_end_ns,39833.5

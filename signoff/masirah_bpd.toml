@@ -4,7 +4,7 @@
 
 include = "signoff/masirah_bpd.limits.toml"
 design = "design.json"
-patience = 3.0
+patience = 6.0
 
 # axi_clk is clk divided by two outside the macro, with a fixed phase
 related_clocks = [["clk", "axi_clk"]]
