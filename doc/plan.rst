@@ -2322,3 +2322,12 @@ Release      Tree target  Drivers turned  ``clk`` leaves with     Setup at SS, h
 The first global route's overflow fell from 4,669 tracks with the fence to
 1,739 without it (2.0.2), no area is above the router's capacity, and
 detailed routing ends with no violation.
+
+Release 1.0's flow places the controller without a fence too, in its own
+floorplan settings, for release 1.0.2: fenced, its detailed routing left 29
+violations (run 59). Its tree target stays at 316 ps, and ``clk`` leaves
+282.8 to 340.0 ps with the derates. It also gains the hold stage of mode
+shift that the flows of 1.3 and 2.0 have, since the reset pins' budgets in
+that mode follow the mean clock arrival while each synchronizer's first
+stage hangs on a late leaf. The route stage of every flow stops on any
+violation that detailed routing leaves.

@@ -8,8 +8,10 @@ masirah_bpd Releases
 
 masirah_bpd is released as one full layout (1.0), as changes made on that
 layout (1.1 and 1.2), as a second grade laid out anew at 1.2 GHz (2.0), as
-1.2's function with clock gates laid out anew (1.3), and as 1.3 and 2.0
-with a mend of the resets (1.3.1 and 2.0.1), and every release builds from
+1.2's function with clock gates laid out anew (1.3), as 1.3 and 2.0
+with a mend of the resets (1.3.1 and 2.0.1), as 1.3 and 2.0 with the layer
+schedule and the other mends (1.3.2 and 2.0.2), and as 1.0 with the same
+mends laid out anew by 1.0's flow (1.0.2), and every release builds from
 committed files. This
 document gives the content, sign-off, release run, views and open items of
 each release, and the README keeps the summary.
@@ -20,6 +22,7 @@ The releases are listed in the following table.
 Release  Commit   Layout                            Sign-off  Release run  Configuration                     Views
 =======  =======  ================================  ========  ===========  ================================  ========================
 1.0      4a6816a  Full flow                         Run 09    Run 10       ``signoff/masirah_bpd.toml``      ``views/``
+                                                                                                             at 98bea22
 1.1      339bf10  Functional ECO on 1.0's layout    Run 13    Run 14       ``signoff/masirah_bpd_1_1.toml``  ``views/release_1_1/``
 1.2      ac077b0  Metal-only fix on 1.1's layout    Run 18    Run 19       ``signoff/masirah_bpd_1_2.toml``  ``views/release_1_2/``
 2.0      9d6e7f8  1.2's RTL laid out at 1.2 GHz     Run 24    Run 25       ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
@@ -27,9 +30,11 @@ Release  Commit   Layout                            Sign-off  Release run  Confi
 1.3      b750c01  1.2's function, clock gates,      Run 40    Run 41       ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
                   laid out anew                                                                              at 98bea22
 1.3.1    0d1d2fa  1.3 with the reset mend, laid     Run 50    Run 52       ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
-                  out anew
+                  out anew                                                                                   at ad5c6f1
 2.0.1    4fa9fd8  2.0 with the reset mend, laid     Run 51    n/r          ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
-                  out anew                                                 ``.toml``
+                  out anew                                                 ``.toml``                         at ad5c6f1
+1.0.2    ee3b463  1.0 with every mend, laid out     Run 59    n/r          ``signoff/masirah_bpd.toml``      ``views/``
+                  anew by 1.0's flow
 =======  =======  ================================  ========  ===========  ================================  ========================
 
 The configurations of 1.0 to 1.2 include the specification's locked limits,
@@ -728,3 +733,42 @@ alone with patience 6 passed. 2.0.2 is therefore not signed off by one run.
 same way; that check was not run alone on 1.3.2. Neither release is signed
 off, and no release run was made. The figures of both runs are given in the
 README and in the run records.
+
+12 Release 1.0.2: release 1.0 with every mend
+=============================================
+
+Release 1.0.2 is release 1.0's RTL with every mend of the README's faults
+table, those of 1.3.1 and of 1.3.2, laid out anew by 1.0's flow with the
+ports, pins, pin order, outline, LEF, ID and sign-off configuration of 1.0.
+Its views replace those of 1.0 in ``views/``; the views, figures and
+picture of 1.0 as released are those of commit 98bea22.
+
+12.1 What changed
+-----------------
+
+* RTL: the mends of 1.3.1 and 1.3.2 (sections 10.2 and 11.1) in 1.0's modules.
+* Flow of 1.0: the controller is placed without a fence, with the control
+  strip of 15 um for the other control units (commit 6dbb54e); the route
+  stage stops on any violation that detailed routing leaves; and the stage
+  ``5_3_hold_shift`` repairs hold of mode shift at FF after the hold stage
+  of mode func (commit 5897a99).
+* Sign-off configuration: patience 6.
+
+12.2 Closure and sign-off
+-------------------------
+
+With the fence of 1.0, detailed routing ended with 29 violations and the
+limits stage's extraction refused the layout; without it routing closed
+with none. The first whole sign-off failed only hold of mode shift, by 10
+ps from ``rst_n`` and ``axi_rst_n`` to their synchronizers' first stages,
+which the new stage mends. The whole sign-off of the flows of commit
+5897a99 (run 59, ``make signoff``) gave ``SIGNOFF PASS`` with 29 checks,
+and every own check passed but the utilization, 59.4% placed, which is open
+with the pending row. Its figures are recorded in ``runs/signoff.csv`` under
+``masirah_bpd``, and commit ee3b463 holds them with the views and picture.
+No release run of 1.0.2 was made.
+
+Open for 1.0.2: the window latency bound without margin or proof, the four
+surviving mutants of the controller and the unknown bits of the four-state
+simulator on tables with layers of 32 and 40 circulants, as for 1.3.2 and
+2.0.2 (README), and the utilization row.

@@ -135,6 +135,11 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (FAIL, rtl)                                                      0 deck
 58        1.3.2 sign-off       +107.5    0         +10.8       n/r         0 router,    15,466.9
           (FAIL, rtl)                                                      0 deck
+59        1.0.2, fenced        n/a       n/a       n/a         0           29 router    n/a
+          controller (route
+          not closed)
+59        1.0.2 sign-off       +88.1     0         +10.8       n/r         0 router,    15,930.8
+          (PASS)                                                           0 deck
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -222,16 +227,21 @@ Record                     Decided
 ``57_signoff_2_0_2``       2.0.2's whole sign-off: failed on the RTL check, which passed
                            alone
 ``58_signoff_1_3_2``       1.3.2's whole sign-off: failed on the RTL check
+``59_signoff_1_0_2``       1.0's flow on the mended RTL: controller unfenced, hold of
+                           mode shift repaired, signed off
 =========================  ============================================================
 
-``final_layout.png`` is the picture of the final layout of run 09, made by
-``make runs/final_layout.png`` (``flow/picture_units.py``) within
-``make signoff``, and ``release_1_1_layout.png`` that of run 13, made within
+``final_layout.png`` is the picture of the final layout of run 59 (release
+1.0.2), made by ``make runs/final_layout.png`` (``flow/picture_units.py``)
+within ``make signoff``; that of run 09 (release 1.0) is in the file at
+commit 98bea22. ``release_1_1_layout.png`` is that of run 13, made within
 ``make signoff-1.1`` with the ECO's cells and the spares marked.
-``signoff.csv`` holds the figures that runs 09 (``masirah_bpd``), 13
-(``masirah_bpd_1_1``) and 18 (``masirah_bpd_1_2``) recorded (``signoff run
---record``), to which later runs are held; runs 15, 16 and 20 recorded 1.0's and
-1.1's again, unchanged. ``release_1_2_layout.png`` is the picture of run 18,
+``signoff.csv`` holds the figures that runs 59 (``masirah_bpd``, release
+1.0.2), 13 (``masirah_bpd_1_1``) and 18 (``masirah_bpd_1_2``) recorded
+(``signoff run --record``), to which later runs are held; those of run 09
+(release 1.0) are in the file at commit 98bea22, and runs 15, 16 and 20
+recorded 1.0's and 1.1's again, unchanged. The rows of 1.1 and 1.2 are
+figures of layouts that only the files of commit 98bea22 build. ``release_1_2_layout.png`` is the picture of run 18,
 made within ``make signoff-1.2`` with the spares in use marked. ``grade_1200mhz_layout.png`` is the picture of
 run 51's layout of release 2.0.1, made within ``make signoff-1200mhz`` with
 the SLVT cells cyan and the spare clusters white, and ``signoff.csv`` holds

@@ -30,7 +30,9 @@ off. The whole sign-offs of 2.0.2 (run 57) and 1.3.2 (run 58) each passed
 29 checks and failed the RTL check, whose first, unoptimised reading of the
 RTL was dropped, so that the graph table's registers found no partner in the
 netlist. That check passed alone on 2.0.2's layout; on 1.3.2's it was not
-run alone.
+run alone. Release 1.0.2 is release 1.0's RTL with the same mends, laid out
+anew by 1.0's flow with the controller unfenced and hold of mode shift
+repaired, and is signed off: `make signoff` gave `SIGNOFF PASS` (run 59).
 
 ![Final layout of release 1.3.1](runs/release_1_3_layout.png)
 
@@ -45,17 +47,18 @@ releases 1.0 to 1.2 and 2.0 are given in
 
 | Fault | Carried by | Mended in |
 |---|---|---|
-| Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit f122c3e (finding 47); laid out in 2.0.2 and 1.3.2 |
-| A transfer whose valids a master in `axi_rst_n` dropped is carried out, and a response to an access cut by a two-period reset is offered after it (finding 46) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit 7092feb, with `axi_rst_n` held for four periods; laid out in 2.0.2 and 1.3.2 |
-| A window on a table with a layer of 18 or more circulants, which the graph table rules forbid, never finishes (finding 55) | The RTL of every release from commit f122c3e to 48cd191; no released layout | RTL of every release from commit 7711ac9; laid out in 2.0.2 and 1.3.2 |
-| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; signed off in 1.3.1 and 2.0.1 |
-| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c, 7aa5f74 and 886c464 (the test bypass kept through synthesis, finding 45); signed off in 1.3.1 and 2.0.1 |
+| Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit f122c3e (finding 47); laid out in 1.0.2, 1.3.2 and 2.0.2; signed off in 1.0.2 |
+| A transfer whose valids a master in `axi_rst_n` dropped is carried out, and a response to an access cut by a two-period reset is offered after it (finding 46) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit 7092feb, with `axi_rst_n` held for four periods; laid out in 1.0.2, 1.3.2 and 2.0.2; signed off in 1.0.2 |
+| A window on a table with a layer of 18 or more circulants, which the graph table rules forbid, never finishes (finding 55) | The RTL of every release from commit f122c3e to 48cd191; no released layout | RTL of every release from commit 7711ac9; laid out in 1.0.2, 1.3.2 and 2.0.2; signed off in 1.0.2 |
+| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; signed off in 1.3.1, 2.0.1 and 1.0.2 |
+| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c, 7aa5f74 and 886c464 (the test bypass kept through synthesis, finding 45); signed off in 1.3.1, 2.0.1 and 1.0.2 |
 
-The RTL of 1.0, 1.1 and 1.2 carries the mend, and CI checks it, but those
-releases were not laid out again: 1.3.1 replaces 1.2 in the row, and the
-ECO and metal-only stages of 1.1 and 1.2 fit only 1.0's layout of commit
-98bea22, at which every release as released rebuilds (`doc/releases.rst`,
-sections 6 and 10).
+The RTL of 1.0, 1.1 and 1.2 carries every mend, and CI checks it. 1.0's is
+laid out anew and signed off as release 1.0.2 (run 59). 1.1 and 1.2 were
+not laid out again: their ECO and metal-only stages fit only 1.0's layout of
+commit 98bea22, at which every release as released rebuilds
+(`doc/releases.rst`, sections 6 and 10), and 1.3.1 and 1.3.2 replace 1.2 in
+the row.
 
 ## Documents
 
@@ -133,6 +136,31 @@ branches, 1,373 cycles on the workload.
 | Cells | 61,819 after synthesis, 79,703 placed | 75,547 after synthesis, 84,894 placed |
 | Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20; survivors 9, 20, 91, 102, 104 and 109 (`tb/mutants.rst`, section 5) | 28 of 30, 16 of 20; the same survivors, the datapath gate's numbered 10 |
 
+The figures of release 1.0.2 are from run 59 (`make signoff` on the flows
+of commit 5897a99; figures, views and picture in commit ee3b463), which gave
+`SIGNOFF PASS` with 29 checks; every own check passed but the utilization,
+open with the pending row. Targets that the table leaves out are met as by
+1.0: outline, pins and pin order equal 1.0's, with the LEF unchanged,
+signals on M1 to M7, DRC and LVS clean.
+
+| Target (specification) | Release 1.0.2 |
+|---|---|
+| Setup at SS (`func`), TT, FF | +88.1 ps at 1.0 GHz; +277.8 ps, +335.1 ps |
+| Hold at SS, TT, FF | +32.8, +19.9, +10.8 ps |
+| Scan shift setup at SS | +2,136.7 ps |
+| Port skew of `clk` at SS | 6.1 ps |
+| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV (own check) | `clk` 282.8 to 340.0 ps, skew 57.2 ps; `axi_clk` 288.4 to 328.9 ps |
+| Static IR drop at most 2% per rail (estimate) | 0.55% on VDD, 0.82% on VSS |
+| SLVT at most 25% of cells (own check) | 3.40% of 101,604 cells |
+| Idle standard-cell power at most 15% of full load (own check) | 2.523 mW against 27.534 mW, 9.2% |
+| Power at full load (no target) | 77.45 mW at TT, 27.23 mW in the standard cells, 50.22 mW in the SRAM macros (estimate) |
+| Liberty models within 5 ps of flat timing (own check) | worst setup 0.62, 0.66, 0.87 ps, hold 0.51, 0.38, 0.42 ps; hand-off SDC within 0.12 ps |
+| Window decoded in at most 1,600 cycles | 1,082 cycles on the workload; at most 1,600 on the bench's latency tables |
+| Cells | 90,509 after synthesis, 101,604 placed |
+| Coverage at least 90% of lines and branches | 99.91% of lines, 99.21% of branches |
+| Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (`tb/mutants.rst`, section 6) |
+| Utilization 52% +- 4% | 59.4% placed, open (`signoff/pending`) |
+
 The figures of releases 1.3.2 and 2.0.2 are from runs 58 (`make
 signoff-1.3`) and 57 (`make signoff-1200mhz`) on the layouts that the files
 of commit 0398ec1 build. Neither run gave `SIGNOFF PASS` (above), and the
@@ -155,6 +183,9 @@ figures are not recorded in `runs/signoff.csv`.
 
 Each release rebuilds from a clean checkout into `build/`, which is not committed.
 
+- Release 1.0.2: `make signoff` builds it from synthesis to GDS, with its
+  views and picture, and runs the whole sign-off and every own check on it;
+  `make views` writes its views.
 - Releases 1.3.2 and 2.0.2: `make signoff-1.3` and `make signoff-1200mhz`
   build each from synthesis to GDS, with its views and picture, and run the
   whole sign-off and every own check on it; `make views-1.3` and `make
@@ -169,7 +200,8 @@ Each release rebuilds from a clean checkout into `build/`, which is not committe
   `make signoff-1.2` (the metal-only stage on 1.1's), `make signoff-1200mhz`
   and `make signoff-1.3`, and the `release` targets of each. At later
   commits the stages of 1.1 and 1.2 stop with a message naming that commit,
-  and `make signoff` lays out 1.0's mended RTL, which was not signed off.
+  so `make signoff-1.1` and `make signoff-1.2` sign nothing off here, and
+  `make signoff` lays out release 1.0.2.
 - `make latency-tables` runs the bench's latency run alone with 1.3's
   sources; every release's bench also runs it.
 
@@ -179,7 +211,7 @@ synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst); and Verilator, OpenROAD, OpenSTA,
 KLayout's Python module, make, Tcl and Python 3 with NumPy.
 `signoff/pending` holds one row of the project's own: the placed
-utilization, 59.2% in 1.0's flow and 59.7% in 2.0.2 against the floorplan
+utilization, 59.4% in 1.0.2, 56.3% in 1.3.2 and 59.7% in 2.0.2 against the floorplan
 target of 52% +- 4%, which the frozen outline and the new schedule's 13,000
 more cells leave out of reach. The floorplan check prints it as open.
 
@@ -211,6 +243,25 @@ has no locked copy to compare, and `signoff lock` passes in the project.
 
 
 ## Closed and open
+
+Release 1.0.2 is signed off (run 59, `make signoff`: `SIGNOFF PASS`, 29
+checks) and carries every mend of the faults table. Its flow places the
+controller without a fence, whose fence had left the route unclosed and
+stopped the limits stage's extraction (RCX-0577), repairs hold of mode
+shift, which had missed by 10 ps at the reset synchronizers, and stops at
+the route stage on any violation left. Open for 1.0.2:
+
+- The placed utilization, 59.4%, is listed in `signoff/pending`.
+- The window latency bound, the four surviving mutants and the unknown bits
+  of the four-state simulator, as for 1.3.2 and 2.0.2 below.
+- No release run (`make release`) was made.
+
+Releases 1.1 and 1.2 are not signed off at this commit: `make signoff-1.1`
+and `make signoff-1.2` stop with a message naming commit 98bea22, since
+their ECO and metal-only stages fit only 1.0's layout of that commit. Their
+rows in `runs/signoff.csv` are the figures of runs 13 and 18, which the
+files of commit 98bea22 rebuild. Their RTL here carries every mend and
+passes CI's sign-off checks of RTL and bench, but no layout of it was made.
 
 Releases 1.3.2 and 2.0.2 carry every mend of the faults table and meet every
 target in the table above, but neither is signed off: the RTL check failed
@@ -244,7 +295,7 @@ Open for 1.3.1 and 2.0.1:
 - Their layouts carry the earlier layer schedule, whose window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44), and the AXI slave of finding 46. The RTL of every release carries both mends, as the faults table above gives.
 - The `clk` window leaves 1.7 ps at its early end and 4.2 ps at its late end in 1.3.1, and 1.2 and 5.1 ps in 2.0.1, where the window trim turned 88 clock drivers to a slower flavour (run 49).
 - `rst_n` must be held low across two periods of `clk`, and `axi_rst_n` across four periods of `axi_clk`, while the clocks run: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
-- Releases 1.0, 1.1 and 1.2 carry the mend in their RTL, which CI checks, but were not laid out again.
+- Releases 1.1 and 1.2 carry the mends in their RTL, which CI checks, but were not laid out again; 1.0's RTL is laid out as 1.0.2.
 - ID reads 0x4250_4403 in 1.3.1 and 2.0.1 as in 1.2, 1.3 and 2.0, so software can't tell a mended release from the others.
 - 2.0.1 has no release run (`make release-1200mhz` was not run on it); 1.3.1's passed (run 52).
 - The items below on mutants, the typical-only SRAM views, the hand-off SDC check's Liberty copies and the bench's time hold for 1.3.1 and 2.0.1 as well.
