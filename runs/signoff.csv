@@ -73,18 +73,18 @@ masirah_bpd_1_3,bench_full_load_end_ns,43567
 masirah_bpd_1_3,bench_full_load_start_ns,33567
 masirah_bpd_1_3,bench_idle_end_ns,47767
 masirah_bpd_1_3,bench_idle_start_ns,43767
-masirah_bpd_1_3,bench_window_cycles,1373
-masirah_bpd_1_3,cell_area_um2,13178.6
+masirah_bpd_1_3,bench_window_cycles,1082
+masirah_bpd_1_3,cell_area_um2,15466.9
 masirah_bpd_1_3,core_area_um2,36858.9
 masirah_bpd_1_3,die_area_um2,38559.8
 masirah_bpd_1_3,excepted_endpoints,8
 masirah_bpd_1_3,exceptions,6
-masirah_bpd_1_3,hold_slack_ns,0.010402
+masirah_bpd_1_3,hold_slack_ns,0.01081
 masirah_bpd_1_3,max_delays_ns,6
 masirah_bpd_1_3,period_ns,1
-masirah_bpd_1_3,power_mw,64.7622
-masirah_bpd_1_3,setup_slack_ns,0.107821
-masirah_bpd_1_3,standard_cell_power_mw,21.7104
-masirah_bpd_1_3,synth_cells,61819
-masirah_bpd_1_3,timed_endpoints,101875
-masirah_bpd_1_3,wire_length_um,683332
+masirah_bpd_1_3,power_mw,62.8871
+masirah_bpd_1_3,setup_slack_ns,0.107498
+masirah_bpd_1_3,standard_cell_power_mw,21.419
+masirah_bpd_1_3,synth_cells,76198
+masirah_bpd_1_3,timed_endpoints,113215
+masirah_bpd_1_3,wire_length_um,767005
