@@ -21,20 +21,20 @@ masirah_bpd_1200mhz,bench_full_load_end_ns,36334.9
 masirah_bpd_1200mhz,bench_full_load_start_ns,27994.9
 masirah_bpd_1200mhz,bench_idle_end_ns,39833.5
 masirah_bpd_1200mhz,bench_idle_start_ns,36501.5
-masirah_bpd_1200mhz,bench_window_cycles,1373
-masirah_bpd_1200mhz,cell_area_um2,13853.8
+masirah_bpd_1200mhz,bench_window_cycles,1082
+masirah_bpd_1200mhz,cell_area_um2,16141.4
 masirah_bpd_1200mhz,core_area_um2,36858.9
 masirah_bpd_1200mhz,die_area_um2,38559.8
 masirah_bpd_1200mhz,excepted_endpoints,8
 masirah_bpd_1200mhz,exceptions,6
-masirah_bpd_1200mhz,hold_slack_ns,0.010747
+masirah_bpd_1200mhz,hold_slack_ns,0.010883
 masirah_bpd_1200mhz,max_delays_ns,4.998
 masirah_bpd_1200mhz,period_ns,0.833
-masirah_bpd_1200mhz,power_mw,103.282
-masirah_bpd_1200mhz,setup_slack_ns,0.060256
-masirah_bpd_1200mhz,synth_cells,75547
-masirah_bpd_1200mhz,timed_endpoints,101776
-masirah_bpd_1200mhz,wire_length_um,766724
+masirah_bpd_1200mhz,power_mw,92.9277
+masirah_bpd_1200mhz,setup_slack_ns,0.032829
+masirah_bpd_1200mhz,synth_cells,91134
+masirah_bpd_1200mhz,timed_endpoints,113116
+masirah_bpd_1200mhz,wire_length_um,827767
 masirah_bpd_1_1,bench_full_load_end_ns,43566
 masirah_bpd_1_1,bench_full_load_start_ns,33566
 masirah_bpd_1_1,bench_idle_end_ns,47766
