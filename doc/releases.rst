@@ -35,6 +35,10 @@ Release  Commit   Layout                            Sign-off  Release run  Confi
                   out anew                                                 ``.toml``                         at ad5c6f1
 1.0.2    ee3b463  1.0 with every mend, laid out     Run 59    n/r          ``signoff/masirah_bpd.toml``      ``views/``
                   anew by 1.0's flow
+1.3.2    74f3444  1.3 with every mend, laid out     Run 60    n/r          ``signoff/masirah_bpd_1_3.toml``  ``views/release_1_3/``
+                  anew
+2.0.2    c37ebdb  2.0 with every mend, laid out     Run 61    n/r          ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
+                  anew                                                     ``.toml``
 =======  =======  ================================  ========  ===========  ================================  ========================
 
 The configurations of 1.0 to 1.2 include the specification's locked limits,
@@ -72,7 +76,7 @@ The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the routed netlist
 with and without supply pins, SPEF, the SDC of ``func`` and ``shift`` and the
 pin table. They are described in ``views/README.rst`` and in the *masirah_bpd
 Integration Notes*. The layout picture of run 09 is
-``runs/final_layout.png``.
+``runs/final_layout.png`` at commit 98bea22.
 
 1.3 Closed
 ----------
@@ -323,10 +327,10 @@ saturates and clears when read, and ID reads 0x4250_4403.
 
 This section gives the rebuilds of releases 1.0 to 1.2 at their commits. At
 commit 98bea22 every release as released rebuilds with the commands below.
-Since the reset mend (section 10), ``make signoff-1.3`` and ``make
-signoff-1200mhz`` build and sign off 1.3.1 and 2.0.1, the stages of 1.1 and
-1.2 stop with a message naming commit 98bea22, and ``make signoff`` lays
-out 1.0's mended RTL, which was not signed off.
+At this commit ``make signoff-1.3`` and ``make signoff-1200mhz`` build and
+sign off 1.3.2 and 2.0.2 (section 11), ``make signoff`` builds and signs off
+1.0.2 (section 12), and the stages of 1.1 and 1.2 stop with a message
+naming commit 98bea22, so 1.1 and 1.2 are signed off only there.
 
 ``make signoff`` rebuilds every result of release 1.0 from a clean checkout:
 synthesis, layout to GDS, the layout picture, the hand-off views, the whole
@@ -561,7 +565,7 @@ commit 92146e4 passed ``.ci/run`` with an empty HOME in 11 min 32 s.
 
 The views are in ``views/release_1_3/`` (``make views-1.3``); the LEF
 equals 1.2's. The layout picture of run 40 is
-``runs/release_1_3_layout.png``, with the 33 new gates bright green, the
+``runs/release_1_3_layout.png`` at commit 98bea22, with the 33 new gates bright green, the
 SLVT cells cyan and the spare clusters white. Open:
 
 * The window of ``clk`` leaves 3.0 ps at its early end and 1.8 ps at its
@@ -698,11 +702,10 @@ Releases 1.3.2 and 2.0.2 are releases 1.3 and 2.0 with the layer schedule
 of the *masirah_bpd Design Specification* (sections 4, 5 and 16), the mend
 of the AXI slave under ``axi_rst_n`` and the mend for slices of more than
 16 reads, laid out anew with the ports, pins, pin order, outline, LEF, ID
-and sign-off configurations of 1.3 and 2.0. Their views replace those of
-1.3.1 and 2.0.1 in ``views/release_1_3`` and ``views/grade_1200mhz``; the
-views, figures and pictures of 1.3.1 and 2.0.1 are those of commit
-ad5c6f1, and ``runs/signoff.csv`` still holds the figures of 1.3.1 and
-2.0.1.
+and sign-off configurations of 1.3 and 2.0. Their views, figures and
+pictures replace those of 1.3.1 and 2.0.1 in ``views/release_1_3``,
+``views/grade_1200mhz``, ``runs/signoff.csv`` and ``runs/``; the views,
+figures and pictures of 1.3.1 and 2.0.1 are those of commit ad5c6f1.
 
 11.1 What changed
 -----------------
@@ -726,13 +729,16 @@ The layouts are those that the files of commit 0398ec1 build (final DEFs
 commits 75147f8 and 172faf6. Routing ends with no violation, and the
 window trim turned 377 ``clk`` drivers in 1.3.2 and none in 2.0.2.
 
-2.0.2's whole sign-off (run 57) passed 29 checks and failed ``rtl``, whose
-unoptimised reading of the RTL was cut off under load; the same check run
-alone with patience 6 passed. 2.0.2 is therefore not signed off by one run.
-1.3.2's whole sign-off (run 58) passed 29 checks and failed ``rtl`` in the
-same way; that check was not run alone on 1.3.2. Neither release is signed
-off, and no release run was made. The figures of both runs are given in the
-README and in the run records.
+2.0.2's first whole sign-off (run 57) passed 29 checks and failed
+``rtl``, whose unoptimised reading of the RTL was cut off beside a CI run;
+1.3.2's (run 58) failed in the same way. The layouts, rebuilt byte for byte
+by the flows of commit d5a1f15, were then signed off by whole runs with no
+other sign-off beside them: 1.3.2 by run 60 (``make signoff-1.3``) and
+2.0.2 by run 61 (``make signoff-1200mhz``), each ``SIGNOFF PASS`` with 30
+checks, and every own check passed on each but the utilization, open with
+the pending row. Their figures are those of runs 58 and 57, recorded in
+``runs/signoff.csv``, and are given in the README and in the run records.
+No release run was made.
 
 12 Release 1.0.2: release 1.0 with every mend
 =============================================

@@ -140,6 +140,10 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           not closed)
 59        1.0.2 sign-off       +88.1     0         +10.8       n/r         0 router,    15,930.8
           (PASS)                                                           0 deck
+60        1.3.2 sign-off       +107.5    0         +10.8       n/r         0 router,    15,466.9
+          (PASS)                                                           0 deck
+61        2.0.2 sign-off       +32.8     0         +10.9       n/r         0 router,    16,141.4
+          (PASS)                                                           0 deck
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -229,6 +233,8 @@ Record                     Decided
 ``58_signoff_1_3_2``       1.3.2's whole sign-off: failed on the RTL check
 ``59_signoff_1_0_2``       1.0's flow on the mended RTL: controller unfenced, hold of
                            mode shift repaired, signed off
+``60_signoff_1_3_2``       1.3.2's whole sign-off, alone: passed
+``61_signoff_2_0_2``       2.0.2's whole sign-off: passed
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 59 (release
@@ -243,14 +249,15 @@ commit 98bea22. ``release_1_1_layout.png`` is that of run 13, made within
 recorded 1.0's and 1.1's again, unchanged. The rows of 1.1 and 1.2 are
 figures of layouts that only the files of commit 98bea22 build. ``release_1_2_layout.png`` is the picture of run 18,
 made within ``make signoff-1.2`` with the spares in use marked. ``grade_1200mhz_layout.png`` is the picture of
-run 51's layout of release 2.0.1, made within ``make signoff-1200mhz`` with
+run 61's layout of release 2.0.2, made within ``make signoff-1200mhz`` with
 the SLVT cells cyan and the spare clusters white, and ``signoff.csv`` holds
-the figures that run 51 recorded under ``masirah_bpd_1200mhz``; those of
-run 24 (release 2.0) are in the file at commit 98bea22.
-``release_1_3_layout.png`` is the picture of run 50's layout of release
-1.3.1, made within ``make signoff-1.3`` (``make runs/release_1_3_layout.png``
+the figures that run 61 recorded under ``masirah_bpd_1200mhz``; those of
+run 51 (release 2.0.1) are in the file at commit ad5c6f1 and those of run
+24 (release 2.0) at commit 98bea22.
+``release_1_3_layout.png`` is the picture of run 60's layout of release
+1.3.2, made within ``make signoff-1.3`` (``make runs/release_1_3_layout.png``
 makes it alone), with the 33 clock gates of 1.3 bright green at the
 datapath's centre, the SLVT cells cyan and the spare clusters white, and
-``signoff.csv`` holds the figures that run 50 recorded under
-``masirah_bpd_1_3``; those of run 40 (release 1.3) are in the file at commit
-98bea22.
+``signoff.csv`` holds the figures that run 60 recorded under
+``masirah_bpd_1_3``; those of run 50 (release 1.3.1) are in the file at
+commit ad5c6f1 and those of run 40 (release 1.3) at commit 98bea22.

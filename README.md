@@ -25,18 +25,17 @@ ID and sign-off configurations of 1.3 and 2.0 (section 15), and signed off
 (runs 50 and 51). Releases 1.3.2 and 2.0.2 add a new layer schedule, which
 bounds the window latency, a mend of the AXI slave under `axi_rst_n` and a
 mend for tables with a layer of more than 16 circulants (section 16), laid
-out with the controller placed without a fence (run 56). Neither is signed
-off. The whole sign-offs of 2.0.2 (run 57) and 1.3.2 (run 58) each passed
-29 checks and failed the RTL check, whose first, unoptimised reading of the
-RTL was dropped, so that the graph table's registers found no partner in the
-netlist. That check passed alone on 2.0.2's layout; on 1.3.2's it was not
-run alone. Release 1.0.2 is release 1.0's RTL with the same mends, laid out
-anew by 1.0's flow with the controller unfenced and hold of mode shift
-repaired, and is signed off: `make signoff` gave `SIGNOFF PASS` (run 59).
+out with the controller placed without a fence (run 56), and are signed
+off: `make signoff-1.3` and `make signoff-1200mhz`, each run with no other
+sign-off beside it, gave `SIGNOFF PASS` with 30 checks (runs 60 and 61).
+Release 1.0.2 is release 1.0's RTL with the same mends, laid out anew by
+1.0's flow with the controller unfenced and hold of mode shift repaired,
+and is signed off: `make signoff` gave `SIGNOFF PASS` with 29 checks (run
+59). Releases 1.1 and 1.2 are not signed off at this commit (below).
 
-![Final layout of release 1.3.1](runs/release_1_3_layout.png)
+![Final layout of release 1.3.2](runs/release_1_3_layout.png)
 
-*Final layout of release 1.3.1 (run 50), without filler cells. Registers are
+*Final layout of release 1.3.2 (run 60), without filler cells. Registers are
 coloured by unit, the SRAM macros are dark green along the north edge and the
 sides, the 33 clock gates of 1.3 are bright green near the clock root, the SLVT
 cells cyan and the spare clusters white. The full key and the pictures of
@@ -161,10 +160,13 @@ signals on M1 to M7, DRC and LVS clean.
 | Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (`tb/mutants.rst`, section 6) |
 | Utilization 52% +- 4% | 59.4% placed, open (`signoff/pending`) |
 
-The figures of releases 1.3.2 and 2.0.2 are from runs 58 (`make
-signoff-1.3`) and 57 (`make signoff-1200mhz`) on the layouts that the files
-of commit 0398ec1 build. Neither run gave `SIGNOFF PASS` (above), and the
-figures are not recorded in `runs/signoff.csv`.
+The figures of releases 1.3.2 and 2.0.2 are from runs 60 (`make
+signoff-1.3`) and 61 (`make signoff-1200mhz`), which gave `SIGNOFF PASS` on
+the layouts that the files of commit 0398ec1 build and those of commit
+d5a1f15 rebuild byte for byte; runs 58 and 57 on the same layouts gave the
+same figures. They are recorded in `runs/signoff.csv` under
+`masirah_bpd_1_3` and `masirah_bpd_1200mhz`, in place of those of 1.3.1 and
+2.0.1, which are in the file at commit ad5c6f1.
 
 | Target (specification) | Release 1.3.2 | Release 2.0.2 |
 |---|---|---|
@@ -263,13 +265,15 @@ rows in `runs/signoff.csv` are the figures of runs 13 and 18, which the
 files of commit 98bea22 rebuild. Their RTL here carries every mend and
 passes CI's sign-off checks of RTL and bench, but no layout of it was made.
 
-Releases 1.3.2 and 2.0.2 carry every mend of the faults table and meet every
-target in the table above, but neither is signed off: the RTL check failed
-in both whole sign-offs (runs 57 and 58), and passed alone only on 2.0.2.
-Open for them:
+Releases 1.3.2 and 2.0.2 carry every mend of the faults table, meet every
+target in the table above and are signed off (runs 60 and 61), and every
+own check passed on each but the utilization. Open for them:
 
-- A whole sign-off of each that passes the RTL check. Why that check drops
-  its first reading of the RTL in a whole run was not found.
+- In runs 57 and 58, beside a CI run and another RTL check, the RTL check
+  dropped its first, unoptimised reading of the RTL and failed; run alone or
+  beside own checks only (runs 59 to 61) it kept that reading and passed.
+  Why it drops the reading under load was not found, so a whole sign-off
+  runs with no other sign-off or CI run beside it.
 - The window latency is at most 1,600 cycles on every table that the bench
   runs and that the cycle model's search found, with no margin and no proof
   (design specification, section 16.1).
@@ -279,9 +283,6 @@ Open for them:
 - In the four-state simulator the windows of tables with layers of 32 and
   40 circulants leave unknown bits in LAST_CORRECTION and FAILURES, whose
   source was not traced (run 55).
-- 1.3.2's own checks of run 58 were not read to the end; its clock window,
-  SLVT share and floorplan checks passed (the utilization, 56.3%, open with
-  the pending row).
 - No release run of either was made.
 
 Releases 1.3.1 and 2.0.1 are signed off (runs 50 and 51) and close the two
