@@ -784,3 +784,17 @@ AXI slave of every release, and finding 47 is the architecture change.
        are selected a cycle ahead, the e-words have a register of their
        own, and the recheck's entry is selected after a registered pop.
      - Runs 57 and 58: timing at sign-off
+   * - 58
+     - Release 1.0's flow, run on the RTL with the layer schedule, kept the
+       fence of the control strip round the controller. Detailed routing
+       left 29 violations, the route stage saved the layout all the same,
+       and the limits stage's extraction refused it (32 faults of the
+       layout), so ``make signoff`` stopped.
+     - Major
+     - 1.0's flow places the controller without a fence, as those of 1.3
+       and 2.0 do; the route stage of every flow stops on any violation
+       left; a hold stage of mode shift mends the reset pins' hold, which
+       missed by 10 ps once the layout was routed.
+     - Run 59: route closed with no violation, ``make signoff`` gave
+       ``SIGNOFF PASS``; the route check stopped on a route cut to one
+       iteration (4,434 violations)

@@ -254,6 +254,8 @@ shift, which had missed by 10 ps at the reset synchronizers, and stops at
 the route stage on any violation left. Open for 1.0.2:
 
 - The placed utilization, 59.4%, is listed in `signoff/pending`.
+- The `clk` window leaves 2.8 ps at its early end (282.8 ps) and 10.0 ps at
+  its late end (340.0 ps) with the derates.
 - The window latency bound, the four surviving mutants and the unknown bits
   of the four-state simulator, as for 1.3.2 and 2.0.2 below.
 - No release run (`make release`) was made.
@@ -278,6 +280,8 @@ own check passed on each but the utilization. Open for them:
   runs and that the cycle model's search found, with no margin and no proof
   (design specification, section 16.1).
 - The placed utilization, 59.7% in 2.0.2 and 56.3% in 1.3.2, is listed in `signoff/pending`.
+- The `clk` window leaves 1.3 ps at its early end in 1.3.2 (281.3 ps) and
+  3.7 ps in 2.0.2 (283.7 ps), with the derates.
 - Four mutants of the new controller survive in each draw (`tb/mutants.rst`,
   section 6); none was proved equivalent by a tool.
 - In the four-state simulator the windows of tables with layers of 32 and
