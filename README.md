@@ -233,14 +233,10 @@ flow through global placement with the endpoint and supply checks, proves
 that netlist equal to the RTL and runs `signoff run --early` on the placed
 DEF; for 1.3 it also runs the register file test and the gate test of
 `tests/mutants_1_3` with its mutants. A failure of any part fails `make ci`
-after the other parts have finished. A clean clone of commit 050b9a6 ran
-`.ci/run` with an empty HOME, with 5 jobs and 3 threads for the sign-off and
-early runs, beside release 2.0.2's whole sign-off (run 57), and passed in
-52 min 13 s with all 25 parts passing. The commits after 050b9a6 change
-documents, run records, the sign-off configurations' patience, the recorded
-figures and the pictures; no part of `make ci` reads a changed file except
-the configurations of 1.3 and the grade, whose `--only lock,design,bench`
-runs do not depend on patience. The lock check is N/A in a clone, since a clone outside the project folder
+after the other parts have finished. A clean clone of commit c37ebdb ran
+`.ci/run` with an empty HOME and the default 9 jobs, with nothing else
+running, and passed in 17 min 57 s with all 25 parts passing. The commits
+after c37ebdb change documents and run records only. The lock check is N/A in a clone, since a clone outside the project folder
 has no locked copy to compare, and `signoff lock` passes in the project.
 
 
