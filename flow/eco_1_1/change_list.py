@@ -23,19 +23,20 @@
 # Read mux and response, where 1.0 and 1.1 differ (1.0's logic on the
 # registers' data pins stays):
 #   la    = access_address[15:6] == 0 and access_address[1:0] == 0
-#   fin   = (request ^ acknowledge) & axi_reset_n & core_reset_n & !mem_pending
+#   fin   = (request ^ acknowledge) & channel_live & core_reset_n & !mem_pending
 #           | mem_done, the RTL's finish wherever the address lies in the
 #           register space, since forward is 0 there
-#   M10   = fin & !mem_pending & la & index == 10 & read
-#   M0    = fin & !mem_pending & la & index == 0 & read
-#   H     = la & index == 10 & (access_strobe | read)
+#   M10   = core_reset_n & fin & !mem_pending & la & index == 10 & read
+#   M0    = core_reset_n & fin & !mem_pending & la & index == 0 & read
+#   H     = core_reset_n & la & index == 10 & (access_strobe | read)
 #   reply_data[i] |= M10 & failures[i], i = 0 to 15 (1.0 reads 0 there)
 #   reply_data[0] &= !M0, reply_data[1] |= M0 (ID 0x4250_4401 to 0x4250_4402)
 #   reply_error   &= !(fin & H) (index 10 is legal)
 #
-# axi_reset_n and core_reset_n are the synchronizers' outputs with the
-# test_mode bypass of bpd_reset_sync. Registers are read at QN, which holds
-# the complement of the register.
+# core_reset_n is the synchronizer's output, test_reset_n | (!test_mode &
+# second_stage), formed again from the synchronizer's kept net test_reset_n,
+# so that rst_n still reaches only the first stage and that AND gate.
+# Registers are read at QN, which holds the complement of the register.
 #
 # Output lines, read by flow/eco_1_1/edit.tcl:
 #   register NAME MASTER PIN=REF ...   a new register (its scan twin is placed)
@@ -44,7 +45,8 @@
 # REF is new:NET (a new net), out:INSTANCE:PIN (a net of the start
 # database), new_out:INSTANCE:PIN (an output of a new register),
 # old:INSTANCE:PIN (the net on that pin in the start database), port:NAME
-# (an input port, behind its buffer) or clock (chosen by the edit stage).
+# (an input port, behind its buffer), net:NAME (a named net of the start
+# database) or clock (chosen by the edit stage).
 # ============================================================================
 
 import sys
@@ -78,13 +80,11 @@ MEM_PENDING = qn("u_axi_slave.mem_pending$_DFF_P_")
 READ = qn("u_axi_slave.access_write$_DFF_P_")
 
 # ----------------------------------------------------------------------------
-# Resets with the test bypass, shared by both parts
+# Core reset with the test bypass, shared by both parts
 # ----------------------------------------------------------------------------
 
-cell("crst_a", "NOR2x1", A="port:test_mode", B=qn("u_core_reset.second_stage$_DFF_PN0_"), Y=new("crst_a"))
-cell("crst", "AO21x2", A1="port:test_mode", A2="port:rst_n", B=new("crst_a"), Y=new("crst"))
-cell("arst_a", "NOR2x1", A="port:test_mode", B=qn("u_axi_reset.second_stage$_DFF_PN0_"), Y=new("arst_a"))
-cell("arst", "AO21x1", A1="port:test_mode", A2="port:axi_rst_n", B=new("arst_a"), Y=new("arst"))
+cell("crst_a", "NOR2x1", A="port:test_mode", B=qn("u_core_reset.second_stage$_DFF_P_"), Y=new("crst_a"))
+cell("crst", "OR2x2", A="net:u_core_reset.test_reset_n", B=new("crst_a"), Y=new("crst"))
 
 # ----------------------------------------------------------------------------
 # FAILURES
@@ -154,17 +154,18 @@ cell("mux_i10", "AND3x1", A=new("mux_i10_a"), B=address(4), C=address(2), Y=new(
 cell("mux_i0", "AND4x1", A=address(5), B=address(4), C=address(3), D=address(2), Y=new("mux_i0"))
 cell("mux_open", "XOR2x1", A=qn("u_axi_slave.request$_DFF_P_"), B=qn("u_axi_slave.acknowledge$_DFFE_PP_"),
      Y=new("mux_open"))
-cell("mux_start", "AND4x1", A=new("mux_open"), B=new("crst"), C=new("arst"), D=MEM_PENDING, Y=new("mux_start"))
+cell("mux_live", "INVx1", A=qn("u_axi_slave.channel_live$_SDFF_PP1_"), Y=new("mux_live"))
+cell("mux_start", "AND4x1", A=new("mux_open"), B=new("crst"), C=new("mux_live"), D=MEM_PENDING, Y=new("mux_start"))
 cell("mux_done", "INVx1", A=qn("u_controller.mem_done$_DFF_P_"), Y=new("mux_done"))
 cell("mux_fin", "OR2x2", A=new("mux_start"), B=new("mux_done"), Y=new("mux_fin"))
-cell("mux_k10", "AND3x1", A=new("mux_la"), B=new("mux_i10"), C=READ, Y=new("mux_k10"))
+cell("mux_k10", "AND4x1", A=new("mux_la"), B=new("mux_i10"), C=READ, D=new("crst"), Y=new("mux_k10"))
 cell("mux_m10_n", "NAND3x1", A=new("mux_fin"), B=MEM_PENDING, C=new("mux_k10"), Y=new("mux_m10_n"))
-cell("mux_k0", "AND3x1", A=new("mux_la"), B=new("mux_i0"), C=READ, Y=new("mux_k0"))
+cell("mux_k0", "AND4x1", A=new("mux_la"), B=new("mux_i0"), C=READ, D=new("crst"), Y=new("mux_k0"))
 cell("mux_m0_n", "NAND3x1", A=new("mux_fin"), B=MEM_PENDING, C=new("mux_k0"), Y=new("mux_m0_n"))
 cell("mux_m0", "INVx1", A=new("mux_m0_n"), Y=new("mux_m0"))
 cell("mux_write", "INVx1", A=READ, Y=new("mux_write"))
 cell("mux_sw", "NAND2x1", A=qn("u_axi_slave.access_strobe$_DFFE_PP_"), B=new("mux_write"), Y=new("mux_sw"))
-cell("mux_h", "AND3x1", A=new("mux_la"), B=new("mux_i10"), C=new("mux_sw"), Y=new("mux_h"))
+cell("mux_h", "AND4x1", A=new("mux_la"), B=new("mux_i10"), C=new("mux_sw"), D=new("crst"), Y=new("mux_h"))
 cell("mux_e_n", "NAND2x1", A=new("mux_fin"), B=new("mux_h"), Y=new("mux_e_n"))
 
 error = "u_axi_slave.reply_error$_DFFE_PP_"

@@ -74,14 +74,7 @@ $(E11_FLOW)/change.txt: $(E11_DIR)/change_list.py
 	@mkdir -p $(E11_LOGS)
 	python3 $< $@
 
-# The change list fits release 1.0's final layout as the RTL of commit 98bea22 builds
-# it. The reset mend that followed changed that netlist, so this stage runs
-# only at that commit and is no part of the present build or of ci
-.PHONY: eco-1.1-retired
-eco-1.1-retired:
-	@echo "eco-1.1: this stage runs at commit 98bea22, on release 1.0's final layout of that commit"; exit 1
-
-$(E11_FLOW)/7_1_edit.inputs: $(E11_START) $(E11_START_CHAINS) $(E11_FLOW)/change.txt eco-1.1-retired \
+$(E11_FLOW)/7_1_edit.inputs: $(E11_START) $(E11_START_CHAINS) $(E11_FLOW)/change.txt \
     $(E11_DIR)/edit.tcl $(E11_DIR)/splice_chain.tcl $(E11_SETTINGS)
 $(E11_FLOW)/7_1_edit.odb $(E11_FLOW)/scan_chains.txt &: $(E11_FLOW)/7_1_edit.inputs
 	$(call e11_stage,edit,$(E11_START))

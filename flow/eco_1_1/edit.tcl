@@ -109,6 +109,13 @@ proc reference {ref} {
         port {
             return [port_net [lindex $parts 1]]
         }
+        net {
+            set net [[ord::get_db_block] findNet [db_name [join [lrange $parts 1 end] :]]]
+            if {$net eq "NULL"} {
+                error "edit: no net [join [lrange $parts 1 end] :] in the start database"
+            }
+            return $net
+        }
         default {
             error "edit: unknown reference $ref"
         }
@@ -457,7 +464,10 @@ puts [format "edit: new registers and their leaf at %.2f %.2f um, %.1f um2 of fi
     [expr {$best_area / $units / $units}]]
 
 # Each cluster goes to the point of its unit's search grid with the most
-# free sites around it, so that it takes no site that logic needs
+# free sites around it, so that it takes no site that logic needs. The grids
+# of neighbouring clusters overlap, and a point once taken is not offered
+# again, so that no two clusters share a place
+set taken {}
 set spare_cells {}
 set spare_ties {}
 set clusters {}
@@ -480,6 +490,9 @@ foreach cluster $eco(spare_clusters) {
         foreach dy {-0.1 0 0.1} {
             set x [expr {round([$area_box xMin] + min(0.95, max(0.05, $fx + $dx)) * [$area_box dx])}]
             set y [expr {round([$area_box yMin] + min(0.9, max(0.1, $fy + $dy)) * [$area_box dy])}]
+            if {[list $x $y] in $taken} {
+                continue
+            }
             set area [filler_area $x $y [expr {round($eco(spare_search) * $units)}]]
             if {$area > $best_area} {
                 set best_area $area
@@ -488,6 +501,7 @@ foreach cluster $eco(spare_clusters) {
         }
     }
     lassign $best x y
+    lappend taken $best
     if {$best_area < $eco(spare_free_min) * $units * $units} {
         error "edit: spare cluster $name finds only [expr {$best_area / $units / $units}] um2 of fillers"
     }

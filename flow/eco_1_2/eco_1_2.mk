@@ -70,14 +70,7 @@ synth-1.2: $(E12_NETLIST)
 E12_COMMON := $(E12_DIR)/common.tcl $(E12_DIR)/eco_settings.tcl $(E12_DIR)/change_list.txt $(SETUP) \
     $(FUNC_SDC) $(FLOW_DIR)/settings/route.tcl
 
-# The change list fits release 1.1's final layout as the RTL of commit 98bea22 builds
-# it. The reset mend that followed changed that netlist, so this stage runs
-# only at that commit and is no part of the present build or of ci
-.PHONY: eco-1.2-retired
-eco-1.2-retired:
-	@echo "eco-1.2: this stage runs at commit 98bea22, on release 1.1's final layout of that commit"; exit 1
-
-$(E12_FLOW)/8_1_trim.inputs: $(E12_START) $(E12_DIR)/trim.tcl $(E12_COMMON) eco-1.2-retired
+$(E12_FLOW)/8_1_trim.inputs: $(E12_START) $(E12_DIR)/trim.tcl $(E12_COMMON)
 $(E12_FLOW)/8_1_trim.odb: $(E12_FLOW)/8_1_trim.inputs
 	$(call e12_stage,trim,$(E12_START))
 
