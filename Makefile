@@ -27,7 +27,7 @@ SIGNOFF_CONFIG := signoff/masirah_bpd.toml
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_FLAGS  ?= --record
 
-.PHONY: all cases bench model-check ci ci-signoff ci-signoff-1.1 ci-early signoff release views clean
+.PHONY: all cases bench model-check ci ci-signoff ci-signoff-1.1 ci-early signoff signoff-1.0 release views clean
 
 all: place
 
@@ -120,15 +120,29 @@ views: handoff handoff-models
 	mkdir -p views
 	cp $(VIEWS_BUILT) views/
 
-# Every result from a clean checkout: the layout and its picture, the
-# hand-off views, the whole sign-off run with its figures recorded, and the
-# project's own checks with the scan shift on the final netlist. The own
-# checks run even where sign-off fails, and either failure fails the target
+# Every result from a clean checkout, for every design whose figures
+# runs/signoff.csv records: its layout and picture, its hand-off views, its
+# whole sign-off run with its figures recorded, and the project's own checks
+# with the scan shift on its final netlist. The own checks run even where
+# sign-off fails, and either failure fails the target
 OWN_CHECKS := check-floorplan reset-x scan-shift checks-pd
 
-signoff: final gds handoff handoff-models runs/final_layout.png
+signoff-1.0: final gds handoff handoff-models runs/final_layout.png
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) report-paths SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
+	exit $$status
+
+# One whole sign-off at a time, since the RTL check's unoptimised reading of
+# the RTL is cut off when a second run shares the cores. Release 1.1 starts
+# from 1.0's final layout and 1.2 from 1.1's, so they follow 1.0. A failure
+# stops none of the later runs
+SIGNOFF_TARGETS := signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1200mhz
+
+signoff:
+	status=0; \
+	for target in $(SIGNOFF_TARGETS); do \
+	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # The release bars on the signed-off layout, held to the recorded figures
