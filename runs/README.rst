@@ -144,6 +144,10 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (PASS)                                                           0 deck
 61        2.0.2 sign-off       +32.8     0         +10.9       n/r         0 router,    16,141.4
           (PASS)                                                           0 deck
+62        1.1.2 sign-off       +88.1     0         +10.5       n/r         0 router,    15,982.8
+          (PASS)                                                           0 deck
+63        1.2.2 sign-off       +29.4     0         +10.4       n/r         0 router,    15,982.8
+          (PASS)                                                           0 deck
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -235,20 +239,22 @@ Record                     Decided
                            mode shift repaired, signed off
 ``60_signoff_1_3_2``       1.3.2's whole sign-off, alone: passed
 ``61_signoff_2_0_2``       2.0.2's whole sign-off: passed
+``62_signoff_1_1_2``       1.1's ECO made again on 1.0.2's layout, whole sign-off: passed
+``63_signoff_1_2_2``       1.2's metal-only fix made again on 1.1.2, whole sign-off: passed
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 59 (release
 1.0.2), made by ``make runs/final_layout.png`` (``flow/picture_units.py``)
-within ``make signoff``; that of run 09 (release 1.0) is in the file at
-commit 98bea22. ``release_1_1_layout.png`` is that of run 13, made within
-``make signoff-1.1`` with the ECO's cells and the spares marked.
+within ``make signoff-1.0``; that of run 09 (release 1.0) is in the file at
+commit 98bea22. ``release_1_1_layout.png`` is that of run 62 (release
+1.1.2), made within ``make signoff-1.1`` with the ECO's cells and the
+spares marked, and ``release_1_2_layout.png`` that of run 63 (release
+1.2.2), made within ``make signoff-1.2`` with the spares in use marked.
 ``signoff.csv`` holds the figures that runs 59 (``masirah_bpd``, release
-1.0.2), 13 (``masirah_bpd_1_1``) and 18 (``masirah_bpd_1_2``) recorded
-(``signoff run --record``), to which later runs are held; those of run 09
-(release 1.0) are in the file at commit 98bea22, and runs 15, 16 and 20
-recorded 1.0's and 1.1's again, unchanged. The rows of 1.1 and 1.2 are
-figures of layouts that only the files of commit 98bea22 build. ``release_1_2_layout.png`` is the picture of run 18,
-made within ``make signoff-1.2`` with the spares in use marked. ``grade_1200mhz_layout.png`` is the picture of
+1.0.2), 62 (``masirah_bpd_1_1``, release 1.1.2) and 63
+(``masirah_bpd_1_2``, release 1.2.2) recorded (``signoff run
+--record``), to which later runs are held; those of runs 09, 13 and 18
+(releases 1.0, 1.1 and 1.2) are in the file at commit 98bea22. ``grade_1200mhz_layout.png`` is the picture of
 run 61's layout of release 2.0.2, made within ``make signoff-1200mhz`` with
 the SLVT cells cyan and the spare clusters white, and ``signoff.csv`` holds
 the figures that run 61 recorded under ``masirah_bpd_1200mhz``; those of

@@ -35,40 +35,42 @@ masirah_bpd_1200mhz,setup_slack_ns,0.032829
 masirah_bpd_1200mhz,synth_cells,91134
 masirah_bpd_1200mhz,timed_endpoints,113116
 masirah_bpd_1200mhz,wire_length_um,827767
-masirah_bpd_1_1,bench_full_load_end_ns,43566
-masirah_bpd_1_1,bench_full_load_start_ns,33566
-masirah_bpd_1_1,bench_idle_end_ns,47766
-masirah_bpd_1_1,bench_idle_start_ns,43766
-masirah_bpd_1_1,bench_window_cycles,1373
-masirah_bpd_1_1,cell_area_um2,13873.8
+masirah_bpd_1_1,bench_full_load_end_ns,43567
+masirah_bpd_1_1,bench_full_load_start_ns,33567
+masirah_bpd_1_1,bench_idle_end_ns,47767
+masirah_bpd_1_1,bench_idle_start_ns,43767
+masirah_bpd_1_1,bench_window_cycles,1082
+masirah_bpd_1_1,cell_area_um2,15982.8
 masirah_bpd_1_1,core_area_um2,36858.9
 masirah_bpd_1_1,die_area_um2,38559.8
-masirah_bpd_1_1,excepted_endpoints,0
-masirah_bpd_1_1,exceptions,4
-masirah_bpd_1_1,hold_slack_ns,0.009597
+masirah_bpd_1_1,excepted_endpoints,8
+masirah_bpd_1_1,exceptions,7
+masirah_bpd_1_1,hold_slack_ns,0.010538
+masirah_bpd_1_1,max_delays_ns,6
 masirah_bpd_1_1,period_ns,1
-masirah_bpd_1_1,power_mw,86.2891
-masirah_bpd_1_1,setup_slack_ns,0.0487
-masirah_bpd_1_1,synth_cells,76173
-masirah_bpd_1_1,timed_endpoints,81864
-masirah_bpd_1_1,wire_length_um,748301
-masirah_bpd_1_2,bench_full_load_end_ns,43566
-masirah_bpd_1_2,bench_full_load_start_ns,33566
-masirah_bpd_1_2,bench_idle_end_ns,47766
-masirah_bpd_1_2,bench_idle_start_ns,43766
-masirah_bpd_1_2,bench_window_cycles,1373
-masirah_bpd_1_2,cell_area_um2,13873.8
+masirah_bpd_1_1,power_mw,77.4508
+masirah_bpd_1_1,setup_slack_ns,0.088143
+masirah_bpd_1_1,synth_cells,90495
+masirah_bpd_1_1,timed_endpoints,90930
+masirah_bpd_1_1,wire_length_um,808638
+masirah_bpd_1_2,bench_full_load_end_ns,43567
+masirah_bpd_1_2,bench_full_load_start_ns,33567
+masirah_bpd_1_2,bench_idle_end_ns,47767
+masirah_bpd_1_2,bench_idle_start_ns,43767
+masirah_bpd_1_2,bench_window_cycles,1082
+masirah_bpd_1_2,cell_area_um2,15982.8
 masirah_bpd_1_2,core_area_um2,36858.9
 masirah_bpd_1_2,die_area_um2,38559.8
-masirah_bpd_1_2,excepted_endpoints,0
-masirah_bpd_1_2,exceptions,4
-masirah_bpd_1_2,hold_slack_ns,0.009597
+masirah_bpd_1_2,excepted_endpoints,8
+masirah_bpd_1_2,exceptions,7
+masirah_bpd_1_2,hold_slack_ns,0.010358
+masirah_bpd_1_2,max_delays_ns,6
 masirah_bpd_1_2,period_ns,1
-masirah_bpd_1_2,power_mw,86.2897
-masirah_bpd_1_2,setup_slack_ns,0.048654
-masirah_bpd_1_2,synth_cells,76067
-masirah_bpd_1_2,timed_endpoints,81864
-masirah_bpd_1_2,wire_length_um,748530
+masirah_bpd_1_2,power_mw,77.4512
+masirah_bpd_1_2,setup_slack_ns,0.02938
+masirah_bpd_1_2,synth_cells,90537
+masirah_bpd_1_2,timed_endpoints,90930
+masirah_bpd_1_2,wire_length_um,808866
 masirah_bpd_1_3,bench_full_load_end_ns,43567
 masirah_bpd_1_3,bench_full_load_start_ns,33567
 masirah_bpd_1_3,bench_idle_end_ns,47767
