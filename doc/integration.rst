@@ -372,20 +372,20 @@ run 09 are given in *Hand-off views*.
 Release 1.1 is a functional ECO on the layout of release 1.0 (*masirah_bpd
 Design Specification*, section 11). For the row it changes only the
 following; outline, pins, pin order, clocks, budgets, resets, streams and
-supplies are 1.0's, and ``[frozen]`` of its sign-off holds them so (run 13).
+supplies are 1.0's, and ``[frozen]`` of its sign-off holds them so (run 62).
 
 * The register file gains FAILURES at 0x0028, and ID reads 0x4250_4402
   (*masirah_bpd Interface Specification*, sections 4.2 and 4.3). Software
   tells the releases apart by ID.
-* Chain 3 holds 2,843 flops, 16 more than in 1.0; the other chains are
+* Chain 1 holds 3,169 flops, 16 more than in 1.0; the other chains are
   unchanged. The pin table of 1.1 gives the lengths.
 * The views of 1.1 are in ``views/release_1_1/``, beside 1.0's, and are built
   by ``make handoff-1.1 handoff-models-1.1`` into ``build/release_1_1/handoff``.
-* The figures of 1.1 (run 13): setup +48.7 ps and hold +9.6 ps at SS and FF;
-  ``clk`` leaves 281.5 to 346.9 ps at SS with the derates (nominal 303.4 to
-  323.7 ps), ``axi_clk`` 291.0 to 330.6 ps; clock latency 312.6 ps at SS;
-  86.29 mW at TT; static IR drop 0.94% on the worst rail; the Liberty models
-  within 0.97 ps of flat timing.
+* The figures of 1.1 (run 62): setup +88.1 ps and hold +10.5 ps at SS and
+  FF; ``clk`` leaves 282.9 to 341.1 ps at SS with the derates (nominal 304.3
+  to 318.9 ps), ``axi_clk`` 288.5 to 329.0 ps; clock latency 313.4 ps at SS;
+  77.45 mW at TT; static IR drop 0.82% on the worst rail; the Liberty models
+  within 0.87 ps of flat timing.
 * The macro holds 266 spare cells named ``spare_*`` in 14 clusters, with
   inputs tied low and outputs open, for later metal-only fixes. Their two
   flops per cluster are in no scan chain.
@@ -406,9 +406,12 @@ placement, base layers, the clock tree and the wires from V4 up.
   Software that polls FAILURES reads the count since its last read, and
   0xFFFF means 65,535 or more.
 * The scan chains are 1.1's. Six of the 252 spare cells are in use, all in
-  cluster ``datapath_2``; the clusters keep the rest.
+  cluster ``control_m``; the clusters keep the rest.
 * The views of 1.2 are in ``views/release_1_2/`` and are built by ``make
   handoff-1.2 handoff-models-1.2`` into ``build/release_1_2/handoff``.
+* The figures of 1.2 (run 63): setup +29.4 ps at SS, on the change's own
+  saturation path, and hold +10.4 ps at FF; ``clk`` leaves 282.9 to 341.2 ps
+  at SS with the derates; power, IR drop and the Liberty models as in 1.1.
 
 13 Release 2.0, the 1.2 GHz grade
 =================================

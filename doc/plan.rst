@@ -1203,13 +1203,14 @@ list replaced it:
 =====================  ======================================================  =====
 Part                   Logic                                                   Cells
 =====================  ======================================================  =====
-Resets                 ``core_reset_n`` and ``axi_reset_n`` with the           4
-                       ``test_mode`` bypass of ``bpd_reset_sync``
+Reset                  ``core_reset_n`` with the ``test_mode`` bypass,         2
+                       formed again from the synchronizer's kept net
+                       ``test_reset_n``
 FAILURES               ``en = result_valid & !tail_valid & !result_data[5]``,  84
                        a lookahead of at most three gates for the carries,
                        ``failures[i] <= core_reset_n & (failures[i] ^ (en &
                        p[i]))``, and 16 scan registers
-Read mux and response  Added only where 1.0 and 1.1 differ: at index 10 the    53
+Read mux and response  Added only where 1.0 and 1.1 differ: at index 10 the    54
                        reply takes ``failures`` and ``reply_error`` is 0, at
                        index 0 bits 1:0 of the reply are 2'b10; 1.0's logic
                        on the registers' data pins stays
@@ -1221,7 +1222,12 @@ The change removes no cell of 1.0. It rewires the data pins of
 ``reply_error`` and ``reply_data[15:0]`` to its new gates, which read 1.0's
 nets on those pins. ``la``, ``fin``, ``M10`` and ``M0`` in the generator's
 header state the conditions; ``fin`` equals the RTL's ``finish`` wherever
-the address lies in the register space, since ``forward`` is 0 there.
+the address lies in the register space, since ``forward`` is 0 there. An
+access starts only while ``channel_live`` is set, as in the RTL, and
+``core_reset_n`` enters each read strobe and the error term, so that every
+rewired data pin equals the 1.1 RTL's next state whatever the registers
+hold. ``rst_n`` still reaches only its synchronizer's first stage and the
+AND gate of the bypass.
 
 11.3 Placement, routing and repair
 ----------------------------------
@@ -1257,10 +1263,11 @@ cells. The clock window and the floorplan and scan checks run on
 11.4 Clock leaves
 -----------------
 
-In 1.0 the register file's gated clock has eleven leaves of ``BUFx8`` (SLVT)
-with 9 to 15 sinks, whose sinks arrive at 295.5 to 342.2 ps at SS with the
-derates on 1.0's extracted wires; ``build/release_1_1/flow/clock_leaves.txt``
-lists them. A trial that hung the new registers on those leaves, at most
+In 1.0 the register file's gated clock has six leaves of ``BUFx12f``
+(SLVT) with 20 to 22 sinks, whose sinks arrive at 291.4 to 336.9 ps at SS
+with the derates on 1.0's extracted wires;
+``build/release_1_1/flow/clock_leaves.txt`` lists them. On the first layout
+of 1.0, a trial that hung the new registers on the existing leaves, at most
 four on each, moved those leaves' sinks up to 8.8 ps later, since the
 legalized registers lay up to 15 um from their leaves, and the late end of
 the window went to 350.4 ps. The new registers therefore get a leaf of
@@ -1274,14 +1281,14 @@ tree in 1.1's ``[frozen]`` table.
 
 The new registers are scan flops on the register file's gated clock, spliced
 by a script of its own (``flow/eco_1_1/splice_chain.tcl``, which the edit
-stage sources) into chain 3, the ``clk`` chain of the 1.0 flop of that
-clock nearest to them (``cfg_state_factor[3]``), in a path from that flop.
+stage sources) into chain 1, the ``clk`` chain of the 1.0 flop of that
+clock nearest to them (``cfg_state_factor[0]``), in a path from that flop.
 Had the old hop to the next flop run through hold buffers alone, those
 buffers would follow the last new register; here it did not, and the next
 flop's SI moves behind the last new register. Rerunning the stitcher would re-sort every
 chain, so the stitcher does not run; the splice script writes the new chain
 list ``build/release_1_1/flow/scan_chains.txt``, from which the pin table
-takes the chain lengths. Chain 3 holds 2,843 flops in 1.1, the others as in
+takes the chain lengths. Chain 1 holds 3,169 flops in 1.1, the others as in
 1.0.
 
 11.6 Spare cells
@@ -1310,9 +1317,10 @@ Cells                               Use in a fix
 Every input of a cluster's spares, the flops' clock pins too, is tied low
 by its tie cell, and every output is open. Spares are set dont_touch, so
 that no repair uses or removes them. The clusters lie in every unit's
-region at the point with the most free sites near a fixed spot: three along
-the control strip (x = 46.7, 61.4 and 134.5 um), one in each stream fence
-(x = 5.4 and 161.3 um, y = 44.8 um) and nine over the datapath region. In
+region at the point with the most free sites near a fixed spot, and no two
+clusters share a point: three along the control strip (x = 32.1, 46.7 and
+119.9 um), one in each stream fence (x = 5.4 and 161.3 um, y = 44.8 and
+35.4 um) and nine over the datapath region. In
 all that is 266 cells, about 0.3% of the cell count. At TT their leakage is
 31.5 nW, 0.055% of the standard cells' leakage and 0.0023% of the macro's
 with the SRAMs (``make spare-leakage-1.1``). A metal-only fix takes a spare
@@ -1388,10 +1396,10 @@ ID                Input A2 of bit 0's read-mux gate moves onto the    none
                   net of A1, which gives 1.0's bit 0 again
 ================  ==================================================  ================
 
-The six spares are those of cluster ``datapath_2`` (x = 83.3 um, y = 29.4
-um), the nearest cluster to the FAILURES logic, which lies at x = 79 to 89
-um and y = 10 to 19 um in the control strip; the next nearest,
-``control_m``, lies 20 um away. The change moves 18 pins of 1.1's cells,
+The six spares are those of cluster ``control_m`` (x = 46.7 um, y = 9.7
+um), the nearest cluster to the FAILURES logic, whose cells lie at x = 50 to
+69 um and y = 7 to 28 um in the control strip, 14 um from the cluster on
+average; the next nearest, ``control_w``, lies 28 um away. The change moves 18 pins of 1.1's cells,
 takes 14 spare inputs off the tie net and joins 6 spare outputs to new
 nets. It adds, removes, moves and resizes no cell. In a read cycle the
 enable is that of 1.1, since ``full_n | read`` is 1, so a failing beat of
@@ -1468,7 +1476,7 @@ GDS layer by layer and fails on a change outside M1 to M4 and V1 to V3.
 12.4 Clocks and scan
 --------------------
 
-No clock net is in the change, and the stages compare the shapes of all 606
+No clock net is in the change, and the stages compare the shapes of all 712
 clock nets with 1.1's; none changes. No register is added, so the scan
 chains are 1.1's, and the spares used are combinational.
 
@@ -1481,10 +1489,12 @@ pin order, outline, placement, base layers and clock tree against 1.1's
 final DEF, with the wires of V4 and M5 to M9 held as well and no exception.
 ``make signoff-1.2`` runs the stages, the hand-off views, the layout
 picture, the whole sign-off and every own check on 1.2, with the timing of
-the stage, the mask list and the register file test. In run 18 sign-off
-found no change in any frozen item, 17 nets rerouted, setup +48.7 ps at SS
-(1.1's path, as in 1.1) and hold +9.6 ps at FF, and the mask list named M1
-to M4 and V1 to V3 alone.
+the stage, the mask list and the register file test. In run 63 sign-off
+found no change in any frozen item, 17 nets rerouted, setup +29.4 ps at SS
+on the change's own saturation path and hold +10.4 ps at FF, and the mask
+list named M1 to M4 and V1 to V3 alone. The saturation term puts the AND of
+bits 0 to 14 in front of the enable, which drives the fifteen carry gates,
+so this path is the macro's worst at SS.
 
 13 Release 2.0: the 1.2 GHz grade
 =================================

@@ -10,9 +10,10 @@ masirah_bpd is released as one full layout (1.0), as changes made on that
 layout (1.1 and 1.2), as a second grade laid out anew at 1.2 GHz (2.0), as
 1.2's function with clock gates laid out anew (1.3), as 1.3 and 2.0
 with a mend of the resets (1.3.1 and 2.0.1), as 1.3 and 2.0 with the layer
-schedule and the other mends (1.3.2 and 2.0.2), and as 1.0 with the same
-mends laid out anew by 1.0's flow (1.0.2), and every release builds from
-committed files. This
+schedule and the other mends (1.3.2 and 2.0.2), as 1.0 with the same
+mends laid out anew by 1.0's flow (1.0.2), and as the changes of 1.1 and
+1.2 made again on that layout (1.1.2 and 1.2.2), and every release builds
+from committed files. This
 document gives the content, sign-off, release run, views and open items of
 each release, and the README keeps the summary.
 
@@ -39,6 +40,10 @@ Release  Commit   Layout                            Sign-off  Release run  Confi
                   anew
 2.0.2    c37ebdb  2.0 with every mend, laid out     Run 61    n/r          ``signoff/masirah_bpd_1200mhz``   ``views/grade_1200mhz/``
                   anew                                                     ``.toml``
+1.1.2    20928ab  1.1's ECO made again on 1.0.2's   Run 62    n/r          ``signoff/masirah_bpd_1_1.toml``  ``views/release_1_1/``
+                  layout
+1.2.2    20928ab  1.2's metal-only fix made again   Run 63    n/r          ``signoff/masirah_bpd_1_2.toml``  ``views/release_1_2/``
+                  on 1.1.2's layout
 =======  =======  ================================  ========  ===========  ================================  ========================
 
 The configurations of 1.0 to 1.2 include the specification's locked limits,
@@ -326,13 +331,14 @@ saturates and clears when read, and ID reads 0x4250_4403.
 ============
 
 This section gives the rebuilds of releases 1.0 to 1.2 at their commits. At
-commit 98bea22 every release as released rebuilds with the commands below.
-At this commit ``make signoff-1.3`` and ``make signoff-1200mhz`` build and
-sign off 1.3.2 and 2.0.2 (section 11), ``make signoff`` builds and signs off
-1.0.2 (section 12), and the stages of 1.1 and 1.2 stop with a message
-naming commit 98bea22, so 1.1 and 1.2 are signed off only there.
+commit 98bea22 every release as released rebuilds with the commands below,
+``make signoff`` there signing off 1.0 alone. At this commit ``make
+signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` build and sign
+off 1.0.2, 1.1.2 and 1.2.2 (sections 12 and 13), ``make signoff-1.3`` and
+``make signoff-1200mhz`` build and sign off 1.3.2 and 2.0.2 (section 11),
+and ``make signoff`` runs those five targets one after the other.
 
-``make signoff`` rebuilds every result of release 1.0 from a clean checkout:
+At those commits ``make signoff`` rebuilds every result of release 1.0 from a clean checkout:
 synthesis, layout to GDS, the layout picture, the hand-off views, the whole
 ``signoff run`` with its figures recorded in ``runs/signoff.csv``, the
 project's own checks (``check-floorplan``, ``reset-x``, ``scan-shift``,
@@ -778,3 +784,50 @@ Open for 1.0.2: the window latency bound without margin or proof, the four
 surviving mutants of the controller and the unknown bits of the four-state
 simulator on tables with layers of 32 and 40 circulants, as for 1.3.2 and
 2.0.2 (README), and the utilization row.
+
+13 Releases 1.1.2 and 1.2.2: the changes made again on 1.0.2
+=============================================================
+
+Releases 1.1.2 and 1.2.2 are the RTL of 1.1 and 1.2 with every mend of the
+README's faults table, made by the same kinds of change as 1.1 and 1.2: a
+functional ECO on 1.0.2's final layout, and a metal-only fix on the result.
+They keep the ports, pins, pin order, outline, LEF, ID and sign-off
+configurations of 1.1 and 1.2, and their views replace those of 1.1 and 1.2
+in ``views/release_1_1`` and ``views/release_1_2``. The views, figures and
+pictures of 1.1 and 1.2 as released are those of commit 98bea22.
+
+13.1 What changed
+-----------------
+
+* 1.1's change list (``flow/eco_1_1/change_list.py``) reads the mended 1.0
+  netlist. The core reset is formed again from the synchronizer's kept net
+  ``test_reset_n``, the start term reads ``channel_live``, and
+  ``core_reset_n`` enters each read strobe and the error term (*masirah_bpd
+  Design Specification*, section 11.2). 140 gates, 16 scan registers, their
+  leaf buffer and 266 spare and tie cells are added, and no cell of 1.0.2
+  is moved, resized or removed.
+* The spare clusters no longer share a point (section 11.6 of the design
+  specification).
+* 1.2's change list (``flow/eco_1_2/change_list.txt``) takes its six spares
+  from cluster ``control_m``, the nearest to the FAILURES logic on 1.1.2,
+  and names the present nets. Its logic is unchanged.
+
+13.2 Sign-off
+-------------
+
+``make signoff-1.1`` (run 62) and ``make signoff-1.2`` (run 63), each run
+with nothing else beside it, gave ``SIGNOFF PASS`` with 30 checks, and every
+own check passed but the utilization, 60.5% placed, which is open with the
+pending row. ``[frozen]`` of 1.1.2 found 423 cells added and no other
+change outside the named exceptions. That of 1.2.2 found no change at all,
+with the base layers and the wires from V4 up held, and the mask list named
+M1 to M4 and V1 to V3 alone. Setup is +88.1 ps at SS in 1.1.2 and +29.4 ps
+in 1.2.2, whose worst path is its own saturation term; hold is +10.5 and
++10.4 ps at FF. Their figures are recorded in ``runs/signoff.csv`` under
+``masirah_bpd_1_1`` and ``masirah_bpd_1_2``, and commit 20928ab holds them
+with the pictures. No release run of either was made.
+
+Open for 1.1.2 and 1.2.2: the layout tool's extraction gives 1.2.2's
+saturation path -2.1 ps at SS (``make timing-1.2``), where sign-off gives
++29.4 ps; cluster ``control_m`` has no NAND3, AND2, OR2 or AO22 left for a
+later fix of the register file; and the items of 1.0.2 (section 12).

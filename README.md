@@ -30,8 +30,11 @@ off: `make signoff-1.3` and `make signoff-1200mhz`, each run with no other
 sign-off beside it, gave `SIGNOFF PASS` with 30 checks (runs 60 and 61).
 Release 1.0.2 is release 1.0's RTL with the same mends, laid out anew by
 1.0's flow with the controller unfenced and hold of mode shift repaired,
-and is signed off: `make signoff` gave `SIGNOFF PASS` with 29 checks (run
-59). Releases 1.1 and 1.2 are not signed off at this commit (below).
+and is signed off: `make signoff-1.0` gave `SIGNOFF PASS` with 29 checks (run
+59). Releases 1.1.2 and 1.2.2 are the functional ECO of 1.1 and the
+metal-only fix of 1.2 made again on that layout, and are signed off: `make
+signoff-1.1` and `make signoff-1.2` gave `SIGNOFF PASS` with 30 checks
+(runs 62 and 63). `make signoff` runs all five sign-offs in turn.
 
 ![Final layout of release 1.3.2](runs/release_1_3_layout.png)
 
@@ -46,18 +49,17 @@ releases 1.0 to 1.2 and 2.0 are given in
 
 | Fault | Carried by | Mended in |
 |---|---|---|
-| Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit f122c3e (finding 47); laid out in 1.0.2, 1.3.2 and 2.0.2; signed off in 1.0.2 |
-| A transfer whose valids a master in `axi_rst_n` dropped is carried out, and a response to an access cut by a two-period reset is offered after it (finding 46) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit 7092feb, with `axi_rst_n` held for four periods; laid out in 1.0.2, 1.3.2 and 2.0.2; signed off in 1.0.2 |
-| A window on a table with a layer of 18 or more circulants, which the graph table rules forbid, never finishes (finding 55) | The RTL of every release from commit f122c3e to 48cd191; no released layout | RTL of every release from commit 7711ac9; laid out in 1.0.2, 1.3.2 and 2.0.2; signed off in 1.0.2 |
-| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; signed off in 1.3.1, 2.0.1 and 1.0.2 |
-| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c, 7aa5f74 and 886c464 (the test bypass kept through synthesis, finding 45); signed off in 1.3.1, 2.0.1 and 1.0.2 |
+| Window latency over 1,600 cycles on some legal graph tables, up to 1,946 (design review, finding 41) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit f122c3e (finding 47); laid out and signed off in 1.0.2, 1.1.2, 1.2.2, 1.3.2 and 2.0.2 |
+| A transfer whose valids a master in `axi_rst_n` dropped is carried out, and a response to an access cut by a two-period reset is offered after it (finding 46) | 1.0, 1.1, 1.2, 1.3, 2.0, 1.3.1, 2.0.1 | RTL of every release from commit 7092feb, with `axi_rst_n` held for four periods; laid out and signed off in 1.0.2, 1.1.2, 1.2.2, 1.3.2 and 2.0.2 |
+| A window on a table with a layer of 18 or more circulants, which the graph table rules forbid, never finishes (finding 55) | The RTL of every release from commit f122c3e to 48cd191; no released layout | RTL of every release from commit 7711ac9; laid out and signed off in 1.0.2, 1.1.2, 1.2.2, 1.3.2 and 2.0.2 |
+| In test mode a short `rst_n` pulse replays the last AXI access, and an access in flight answers OKAY (finding 42) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL of every release from commit cecae6c; signed off in 1.3.1, 2.0.1 and every release from 1.0.2 on |
+| A reset of one domain, asserted asynchronously, can hang the AXI port, answer twice or write a word wrongly (finding 43) | 1.0, 1.1, 1.2, 1.3, 2.0 | RTL and constraints of every release from commits cecae6c, 7aa5f74 and 886c464 (the test bypass kept through synthesis, finding 45); signed off in 1.3.1, 2.0.1 and every release from 1.0.2 on |
 
-The RTL of 1.0, 1.1 and 1.2 carries every mend, and CI checks it. 1.0's is
-laid out anew and signed off as release 1.0.2 (run 59). 1.1 and 1.2 were
-not laid out again: their ECO and metal-only stages fit only 1.0's layout of
-commit 98bea22, at which every release as released rebuilds
-(`doc/releases.rst`, sections 6 and 10), and 1.3.1 and 1.3.2 replace 1.2 in
-the row.
+The RTL of every release carries every mend, and CI checks it. The layouts
+that carry them are 1.0.2, 1.1.2 and 1.2.2 at 1.0 GHz (1.1.2 and 1.2.2 are
+ECOs on 1.0.2's layout), 1.3.2 and 2.0.2, and each is signed off. Every
+release as released rebuilds at commit 98bea22 (`doc/releases.rst`,
+sections 6 and 10).
 
 ## Documents
 
@@ -135,30 +137,33 @@ branches, 1,373 cycles on the workload.
 | Cells | 61,819 after synthesis, 79,703 placed | 75,547 after synthesis, 84,894 placed |
 | Mutants: 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20; survivors 9, 20, 91, 102, 104 and 109 (`tb/mutants.rst`, section 5) | 28 of 30, 16 of 20; the same survivors, the datapath gate's numbered 10 |
 
-The figures of release 1.0.2 are from run 59 (`make signoff` on the flows
-of commit 5897a99; figures, views and picture in commit ee3b463), which gave
-`SIGNOFF PASS` with 29 checks; every own check passed but the utilization,
-open with the pending row. Targets that the table leaves out are met as by
-1.0: outline, pins and pin order equal 1.0's, with the LEF unchanged,
-signals on M1 to M7, DRC and LVS clean.
+The figures of release 1.0.2 are from run 59 (`make signoff`, now `make
+signoff-1.0`, on the flows of commit 5897a99; figures, views and picture in
+commit ee3b463), and those of 1.1.2 and 1.2.2 from runs 62 and 63 (`make
+signoff-1.1` and `make signoff-1.2`; figures and pictures in commit
+20928ab). Each gave `SIGNOFF PASS`, with 29, 30 and 30 checks; every own
+check passed but the utilization, open with the pending row. Targets that
+the table leaves out are met as by 1.0: outline, pins and pin order equal
+1.0's, with the LEF unchanged, signals on M1 to M7, DRC and LVS clean.
 
-| Target (specification) | Release 1.0.2 |
-|---|---|
-| Setup at SS (`func`), TT, FF | +88.1 ps at 1.0 GHz; +277.8 ps, +335.1 ps |
-| Hold at SS, TT, FF | +32.8, +19.9, +10.8 ps |
-| Scan shift setup at SS | +2,136.7 ps |
-| Port skew of `clk` at SS | 6.1 ps |
-| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV (own check) | `clk` 282.8 to 340.0 ps, skew 57.2 ps; `axi_clk` 288.4 to 328.9 ps |
-| Static IR drop at most 2% per rail (estimate) | 0.55% on VDD, 0.82% on VSS |
-| SLVT at most 25% of cells (own check) | 3.40% of 101,604 cells |
-| Idle standard-cell power at most 15% of full load (own check) | 2.523 mW against 27.534 mW, 9.2% |
-| Power at full load (no target) | 77.45 mW at TT, 27.23 mW in the standard cells, 50.22 mW in the SRAM macros (estimate) |
-| Liberty models within 5 ps of flat timing (own check) | worst setup 0.62, 0.66, 0.87 ps, hold 0.51, 0.38, 0.42 ps; hand-off SDC within 0.12 ps |
-| Window decoded in at most 1,600 cycles | 1,082 cycles on the workload; at most 1,600 on the bench's latency tables |
-| Cells | 90,509 after synthesis, 101,604 placed |
-| Coverage at least 90% of lines and branches | 99.91% of lines, 99.21% of branches |
-| Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (`tb/mutants.rst`, section 6) |
-| Utilization 52% +- 4% | 59.4% placed, open (`signoff/pending`) |
+| Target (specification) | Release 1.0.2 | Release 1.1.2 | Release 1.2.2 |
+|---|---|---|---|
+| Setup at SS (`func`), TT, FF | +88.1 ps at 1.0 GHz; +277.8 ps, +335.1 ps | +88.1 ps; +278.2 ps, +335.5 ps | +29.4 ps, on the change's saturation path; +276.8 ps, +334.8 ps |
+| Hold at SS, TT, FF | +32.8, +19.9, +10.8 ps | +32.8, +19.9, +10.5 ps | +32.8, +19.9, +10.4 ps |
+| Scan shift setup at SS | +2,136.7 ps | +2,124.6 ps | +2,124.9 ps |
+| Port skew of `clk` at SS (`func`) | 6.1 ps | 6.4 ps | 6.7 ps |
+| Insertion 280 to 350 ps, skew at most 80 ps at SS with 5% OCV (own check) | `clk` 282.8 to 340.0 ps, skew 57.2 ps; `axi_clk` 288.4 to 328.9 ps | `clk` 282.9 to 341.1 ps, skew 58.3 ps; `axi_clk` 288.5 to 329.0 ps | `clk` 282.9 to 341.2 ps, skew 58.3 ps; no clock net changed |
+| Static IR drop at most 2% per rail (estimate) | 0.55% on VDD, 0.82% on VSS | 0.55%, 0.82% | 0.55%, 0.82% |
+| SLVT at most 25% of cells (own check) | 3.40% of 101,604 cells | 3.39% of 102,027 cells | as 1.1.2 |
+| Idle standard-cell power at most 15% of full load (own check) | 2.523 mW against 27.534 mW, 9.2% | 2.524 mW against 27.536 mW, 9.2% | as 1.1.2 |
+| Power at full load (no target) | 77.45 mW at TT, 27.23 mW in the standard cells, 50.22 mW in the SRAM macros (estimate) | 77.45 mW at TT (estimate) | 77.45 mW at TT (estimate) |
+| Liberty models within 5 ps of flat timing (own check) | worst setup 0.62, 0.66, 0.87 ps, hold 0.51, 0.38, 0.42 ps; hand-off SDC within 0.12 ps | worst setup 0.62, 0.66, 0.87 ps, hold 0.51, 0.39, 0.43 ps; hand-off SDC within 0.32 ps | worst setup 0.62, 0.66, 0.87 ps, hold 0.51, 0.38, 0.42 ps; hand-off SDC within 0.05 ps |
+| Window decoded in at most 1,600 cycles | 1,082 cycles on the workload; at most 1,600 on the bench's latency tables | as 1.0.2 | as 1.0.2 |
+| Cells | 90,509 after synthesis, 101,604 placed | 90,495 after synthesis of the 1.1 RTL, 102,027 placed with 266 spare and tie cells | 90,537 after synthesis of the 1.2 RTL, 102,027 placed, no cell added; 6 spares in use |
+| Frozen items (`[frozen]`) | none | 423 cells added, none moved, resized or removed; 282 nets rerouted | no change; 17 nets rerouted, only M1 to M4 and V1 to V3 changed (mask list) |
+| Coverage at least 90% of lines and branches | 99.91% of lines, 99.21% of branches | as 1.0.2 | as 1.0.2 |
+| Mutants: 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (`tb/mutants.rst`, section 6) | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| Utilization 52% +- 4% | 59.4% placed, open (`signoff/pending`) | 60.5%, open | 60.5%, open |
 
 The figures of releases 1.3.2 and 2.0.2 are from runs 60 (`make
 signoff-1.3`) and 61 (`make signoff-1200mhz`), which gave `SIGNOFF PASS` on
@@ -185,25 +190,31 @@ same figures. They are recorded in `runs/signoff.csv` under
 
 Each release rebuilds from a clean checkout into `build/`, which is not committed.
 
-- Release 1.0.2: `make signoff` builds it from synthesis to GDS, with its
-  views and picture, and runs the whole sign-off and every own check on it;
-  `make views` writes its views.
-- Releases 1.3.2 and 2.0.2: `make signoff-1.3` and `make signoff-1200mhz`
-  build each from synthesis to GDS, with its views and picture, and run the
-  whole sign-off and every own check on it; `make views-1.3` and `make
-  views-1200mhz` write their views. Both first build release 1.2's final
-  layout as released, the reference of their `[frozen]` check, from the
-  files of commit 98bea22 in `build/release_1_2_released`.
+- `make signoff` runs the five targets below one after the other, so that
+  one whole sign-off runs at a time: `signoff-1.0`, `signoff-1.1`,
+  `signoff-1.2`, `signoff-1.3` and `signoff-1200mhz`. It fails if any
+  fails, and runs the later ones all the same. Each target builds its
+  release from synthesis to GDS with its views and picture, runs the whole
+  sign-off with its figures recorded in `runs/signoff.csv`, and runs every
+  own check on it. Judged from the runs of each target alone (59 to 63),
+  the chain takes six to seven hours on 15 cores; it has not been run as one.
+- Release 1.0.2: `make signoff-1.0`; `make views` writes its views.
+- Releases 1.1.2 and 1.2.2: `make signoff-1.1` runs the ECO stages on
+  1.0.2's final layout, and `make signoff-1.2` the metal-only stages on
+  1.1.2's; `make views-1.1` and `make views-1.2` write their views.
+- Releases 1.3.2 and 2.0.2: `make signoff-1.3` and `make signoff-1200mhz`;
+  `make views-1.3` and `make views-1200mhz` write their views. Both first
+  build release 1.2's final layout as released, the reference of their
+  `[frozen]` check, from the files of commit 98bea22 in
+  `build/release_1_2_released`.
 - Releases 1.3.1 and 2.0.1 as signed off, with their views and figures: the
   same targets at commit ad5c6f1.
 - Releases 1.0, 1.1, 1.2, 1.3 and 2.0 as released, with their views and
-  figures: at commit 98bea22,
-  `make signoff`, `make signoff-1.1` (the ECO on 1.0's final database),
-  `make signoff-1.2` (the metal-only stage on 1.1's), `make signoff-1200mhz`
-  and `make signoff-1.3`, and the `release` targets of each. At later
-  commits the stages of 1.1 and 1.2 stop with a message naming that commit,
-  so `make signoff-1.1` and `make signoff-1.2` sign nothing off here, and
-  `make signoff` lays out release 1.0.2.
+  figures: at commit 98bea22, `make signoff` (1.0 alone there), `make
+  signoff-1.1` (the ECO on 1.0's final database), `make signoff-1.2` (the
+  metal-only stage on 1.1's), `make signoff-1200mhz` and `make
+  signoff-1.3`, and the `release` targets of each. The change lists of 1.1
+  and 1.2 of that commit fit only its layout of 1.0.
 - `make latency-tables` runs the bench's latency run alone with 1.3's
   sources; every release's bench also runs it.
 
@@ -213,7 +224,7 @@ synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst); and Verilator, OpenROAD, OpenSTA,
 KLayout's Python module, make, Tcl and Python 3 with NumPy.
 `signoff/pending` holds one row of the project's own: the placed
-utilization, 59.4% in 1.0.2, 56.3% in 1.3.2 and 59.7% in 2.0.2 against the floorplan
+utilization, 59.4% in 1.0.2, 60.5% in 1.1.2 and 1.2.2, 56.3% in 1.3.2 and 59.7% in 2.0.2 against the floorplan
 target of 52% +- 4%, which the frozen outline and the new schedule's 13,000
 more cells leave out of reach. The floorplan check prints it as open.
 
@@ -242,26 +253,37 @@ has no locked copy to compare, and `signoff lock` passes in the project.
 
 ## Closed and open
 
-Release 1.0.2 is signed off (run 59, `make signoff`: `SIGNOFF PASS`, 29
-checks) and carries every mend of the faults table. Its flow places the
-controller without a fence, whose fence had left the route unclosed and
-stopped the limits stage's extraction (RCX-0577), repairs hold of mode
-shift, which had missed by 10 ps at the reset synchronizers, and stops at
-the route stage on any violation left. Open for 1.0.2:
+Releases 1.0.2, 1.1.2, 1.2.2, 1.3.2 and 2.0.2 carry every mend of the
+faults table and are signed off, each by a whole sign-off of its own target
+with no other sign-off beside it (runs 59 to 63): every design whose
+figures `runs/signoff.csv` records has `SIGNOFF PASS` on the layout that
+this commit builds. The five were not signed off in one run of `make
+signoff`, which runs their targets in turn; that run, from a clean
+checkout, has not been made.
 
-- The placed utilization, 59.4%, is listed in `signoff/pending`.
+1.0.2's flow places the controller without a fence, whose fence had left
+the route unclosed and stopped the limits stage's extraction (RCX-0577),
+repairs hold of mode shift, which had missed by 10 ps at the reset
+synchronizers, and stops at the route stage on any violation left. 1.1.2
+is 1.1's functional ECO made again on 1.0.2's final layout, from a change
+list that reads the mended netlist, and 1.2.2 is 1.2's metal-only fix made
+again on 1.1.2 with the spares of cluster `control_m`. Open for 1.0.2,
+1.1.2 and 1.2.2:
+
+- The placed utilization, 59.4% in 1.0.2 and 60.5% in 1.1.2 and 1.2.2, is
+  listed in `signoff/pending`.
 - The `clk` window leaves 2.8 ps at its early end (282.8 ps) and 10.0 ps at
-  its late end (340.0 ps) with the derates.
+  its late end (340.0 ps) with the derates in 1.0.2, 2.9 and 8.9 ps in
+  1.1.2, and 2.9 and 8.8 ps in 1.2.2.
+- 1.2.2's worst setup path at SS is its own saturation term, +29.4 ps in
+  sign-off. The layout tool's extraction (`make timing-1.2`) gives the same
+  path -2.1 ps (TNS -4.3 ps); the difference between the two extractions
+  was not traced.
+- Cluster `control_m` has no NAND3, AND2, OR2 or AO22 left for a later fix
+  of the register file; `control_w` is the next nearest.
 - The window latency bound, the four surviving mutants and the unknown bits
   of the four-state simulator, as for 1.3.2 and 2.0.2 below.
-- No release run (`make release`) was made.
-
-Releases 1.1 and 1.2 are not signed off at this commit: `make signoff-1.1`
-and `make signoff-1.2` stop with a message naming commit 98bea22, since
-their ECO and metal-only stages fit only 1.0's layout of that commit. Their
-rows in `runs/signoff.csv` are the figures of runs 13 and 18, which the
-files of commit 98bea22 rebuild. Their RTL here carries every mend and
-passes CI's sign-off checks of RTL and bench, but no layout of it was made.
+- No release run (`make release`, `release-1.1`, `release-1.2`) was made.
 
 Releases 1.3.2 and 2.0.2 carry every mend of the faults table, meet every
 target in the table above and are signed off (runs 60 and 61), and every
@@ -269,7 +291,7 @@ own check passed on each but the utilization. Open for them:
 
 - In runs 57 and 58, beside a CI run and another RTL check, the RTL check
   dropped its first, unoptimised reading of the RTL and failed; run alone or
-  beside own checks only (runs 59 to 61) it kept that reading and passed.
+  beside own checks only (runs 59 to 63) it kept that reading and passed.
   Why it drops the reading under load was not found, so a whole sign-off
   runs with no other sign-off or CI run beside it.
 - The window latency is at most 1,600 cycles on every table that the bench
@@ -296,7 +318,7 @@ Open for 1.3.1 and 2.0.1:
 - Their layouts carry the earlier layer schedule, whose window latency exceeds 1,600 cycles on some legal graph tables, up to 1,946 (run 44), and the AXI slave of finding 46. The RTL of every release carries both mends, as the faults table above gives.
 - The `clk` window leaves 1.7 ps at its early end and 4.2 ps at its late end in 1.3.1, and 1.2 and 5.1 ps in 2.0.1, where the window trim turned 88 clock drivers to a slower flavour (run 49).
 - `rst_n` must be held low across two periods of `clk`, and `axi_rst_n` across four periods of `axi_clk`, while the clocks run: a reset given while the clocks are stopped is not seen, so the four-state reset check starts the clocks before its first release.
-- Releases 1.1 and 1.2 carry the mends in their RTL, which CI checks, but were not laid out again; 1.0's RTL is laid out as 1.0.2.
+- The RTL of 1.0, 1.1 and 1.2 with the mends is laid out as 1.0.2, 1.1.2 and 1.2.2.
 - ID reads 0x4250_4403 in 1.3.1 and 2.0.1 as in 1.2, 1.3 and 2.0, so software can't tell a mended release from the others.
 - 2.0.1 has no release run (`make release-1200mhz` was not run on it); 1.3.1's passed (run 52).
 - The items below on mutants, the typical-only SRAM views, the hand-off SDC check's Liberty copies and the bench's time hold for 1.3.1 and 2.0.1 as well.
