@@ -244,10 +244,10 @@ flow through global placement with the endpoint and supply checks, proves
 that netlist equal to the RTL and runs `signoff run --early` on the placed
 DEF; for 1.3 it also runs the register file test and the gate test of
 `tests/mutants_1_3` with its mutants. A failure of any part fails `make ci`
-after the other parts have finished. A clean clone of commit c37ebdb ran
+after the other parts have finished. A clean clone of commit 20928ab ran
 `.ci/run` with an empty HOME and the default 9 jobs, with nothing else
-running, and passed in 17 min 57 s with all 25 parts passing. The commits
-after c37ebdb change documents and run records only. The lock check is N/A in a clone, since a clone outside the project folder
+running, and passed in 17 min 42 s with all 25 parts passing. The commits
+after 20928ab change documents and run records only. The lock check is N/A in a clone, since a clone outside the project folder
 has no locked copy to compare, and `signoff lock` passes in the project.
 
 
