@@ -214,7 +214,9 @@ Each release rebuilds from a clean checkout into `build/`, which is not committe
   signoff-1.1` (the ECO on 1.0's final database), `make signoff-1.2` (the
   metal-only stage on 1.1's), `make signoff-1200mhz` and `make
   signoff-1.3`, and the `release` targets of each. The change lists of 1.1
-  and 1.2 of that commit fit only its layout of 1.0.
+  and 1.2 as released fit only that commit's layout of 1.0. They stay in
+  `flow/eco_1_1/released` and `flow/eco_1_2/released`, outside the build
+  and CI, and run only at commit 98bea22.
 - `make latency-tables` runs the bench's latency run alone with 1.3's
   sources; every release's bench also runs it.
 
