@@ -38,8 +38,10 @@ buffer, and 266 spare and tie cells in 14 clusters. The cluster search no
 longer offers a point that an earlier cluster took: on 1.0.2's layout
 ``datapath_6`` and ``datapath_8`` had met at one point.
 
-The stages ran from 1.0.2's final database (SHA-256 of its DEF
-``1a7349c5``, as in run 59) in 1 min 14 s. Lines of their logs:
+The stages ran in 1 min 14 s from 1.0.2's final database, the one that run
+59 signed off (its final DEF, SHA-256 ``3039ab9a``, was built before run 59
+and not since). The final DEF of 1.1.2 has SHA-256 ``f4765789``. Lines of
+their logs:
 
 .. code-block:: text
 

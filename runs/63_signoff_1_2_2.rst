@@ -21,8 +21,8 @@ logic of the list is unchanged.
 The trim, route and final stages ran from 1.1.2's final database in 56 s.
 The route stage ended with 0 wiring faults and 0 violations, and the final
 stage found 0 cells removed, changed or added, 11 nets with new wires and 0
-of 712 clock nets changed. ``make mask-list-1.2`` named M1, V1, M2, V2, M3,
-V3 and M4 alone.
+of 712 clock nets changed; the final DEF has SHA-256 ``01161810``. ``make
+mask-list-1.2`` named M1, V1, M2, V2, M3, V3 and M4 alone.
 
 2 Sign-off
 ==========
