@@ -10,7 +10,8 @@
 # resynthesis renames gates and nets, so only the registers' names tie the
 # two netlists together: the new registers take the names that synthesis
 # gives them, and every input of the change is the output of a register of
-# 1.0 named as synthesis named it, or a port.
+# 1.0 named as synthesis named it, a port, or the core reset
+# synchronizer's kept net test_reset_n.
 #
 # FAILURES (sixteen registers on the register file's gated clock):
 #   en          = result_valid & !tail_valid & !result_data[5]
