@@ -148,6 +148,10 @@ Run       Stage reached        WNS ps    TNS ps    Hold ps     Overflow    DRC  
           (PASS)                                                           0 deck
 63        1.2.2 sign-off       +29.4     0         +10.4       n/r         0 router,    15,982.8
           (PASS)                                                           0 deck
+64        make signoff, clean  +88.1     0         +10.5       n/r         0 router,    15,982.8
+          clone: 1.0.2 and                                                 0 deck
+          1.1.2 PASS, stopped
+          in 1.2.2
 ========  ===================  ========  ========  ==========  ==========  ===========  ================
 
 n/a: not applicable at that stage; n/r: not recorded. The starred figures
@@ -241,6 +245,7 @@ Record                     Decided
 ``61_signoff_2_0_2``       2.0.2's whole sign-off: passed
 ``62_signoff_1_1_2``       1.1's ECO made again on 1.0.2's layout, whole sign-off: passed
 ``63_signoff_1_2_2``       1.2's metal-only fix made again on 1.1.2, whole sign-off: passed
+``64_make_signoff_clean``  make signoff from a clean clone: 1.0.2 and 1.1.2 passed, stopped in 1.2.2
 =========================  ============================================================
 
 ``final_layout.png`` is the picture of the final layout of run 59 (release

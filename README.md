@@ -197,7 +197,8 @@ Each release rebuilds from a clean checkout into `build/`, which is not committe
   release from synthesis to GDS with its views and picture, runs the whole
   sign-off with its figures recorded in `runs/signoff.csv`, and runs every
   own check on it. Judged from the runs of each target alone (59 to 63),
-  the chain takes six to seven hours on 15 cores; it has not been run as one.
+  the chain takes six to seven hours on 15 cores; it has not been run
+  through to the end (run 64).
 - Release 1.0.2: `make signoff-1.0`; `make views` writes its views.
 - Releases 1.1.2 and 1.2.2: `make signoff-1.1` runs the ECO stages on
   1.0.2's final layout, and `make signoff-1.2` the metal-only stages on
@@ -260,8 +261,10 @@ faults table and are signed off, each by a whole sign-off of its own target
 with no other sign-off beside it (runs 59 to 63): every design whose
 figures `runs/signoff.csv` records has `SIGNOFF PASS` on the layout that
 this commit builds. The five were not signed off in one run of `make
-signoff`, which runs their targets in turn; that run, from a clean
-checkout, has not been made.
+signoff`, which runs their targets in turn. From a clean clone (run 64) it
+rebuilt the final layouts of 1.0.2, 1.1.2 and 1.2.2 byte for byte and gave
+`SIGNOFF PASS` with every own check passed for 1.0.2 and 1.1.2 before it
+was stopped; the sign-offs of 1.2.2, 1.3.2 and 2.0.2 did not run in it.
 
 1.0.2's flow places the controller without a fence, whose fence had left
 the route unclosed and stopped the limits stage's extraction (RCX-0577),
