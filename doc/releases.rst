@@ -825,7 +825,9 @@ M1 to M4 and V1 to V3 alone. Setup is +88.1 ps at SS in 1.1.2 and +29.4 ps
 in 1.2.2, whose worst path is its own saturation term; hold is +10.5 and
 +10.4 ps at FF. Their figures are recorded in ``runs/signoff.csv`` under
 ``masirah_bpd_1_1`` and ``masirah_bpd_1_2``, and commit 20928ab holds them
-with the pictures. No release run of either was made.
+with the pictures. No release run of either was made. ``make signoff`` from
+a clean clone (run 64) rebuilt both final layouts byte for byte and signed
+off 1.1.2 again before it was stopped in 1.2.2's target.
 
 Open for 1.1.2 and 1.2.2: the layout tool's extraction gives 1.2.2's
 saturation path -2.1 ps at SS (``make timing-1.2``), where sign-off gives
